@@ -1,0 +1,161 @@
+Bloedite-PKT interface
+======================
+
+This is what you see at the ports and registers of ``bloedite_pkt``. The
+behaviour behind it is in the specification. Every input is sampled at the
+rising edge of its clock, and every output changes just after one.
+
+Ports
+-----
+
+=================  =====  ======  ========  ======================================================
+Port               Dir    Width   Clock     Use
+=================  =====  ======  ========  ======================================================
+``core_clk``       in     1       ..        core clock, 120 MHz
+``core_rst_n``     in     1       ..        core reset, active low, asynchronous assertion
+``adc_data``       in     320     core      channel ``c`` in bits ``10c+9`` to ``10c``
+``adc_valid``      in     1       core      all 32 samples are new in this cycle
+``hb_strobe``      in     1       core      a rising edge is a heartbeat
+``reg_clk``        in     1       ..        register port clock, 20 MHz
+``reg_rst_n``      in     1       ..        register port reset, active low, asynchronous assertion
+``reg_req``        in     1       reg       access request, four-phase
+``reg_we``         in     1       reg       1 for a write
+``reg_addr``       in     8       reg       register address
+``reg_wdata``      in     16      reg       write data
+``reg_ack``        out    1       reg       access done
+``reg_rdata``      out    16      reg       read data, valid while ``reg_ack`` is 1
+``link_data``      out    16      core      link word
+``link_valid``     out    1       core      ``link_data`` holds a word
+``link_last``      out    1       core      the word is the last of a frame
+``link_ready``     in     1       core      the receiver takes the word
+``scan_en``        in     1       ..        scan shift enable, 0 in ``func``
+``scan_mode``      in     1       ..        scan test mode, 0 in ``func``
+``scan_in``        in     9       ..        chain inputs, chain 8 on ``reg_clk``
+``scan_out``       out    9       ..        chain outputs
+=================  =====  ======  ========  ======================================================
+
+In ``func`` mode, ``scan_en`` and ``scan_mode`` must be 0 and ``scan_in`` is
+ignored.
+
+Input timing is 3.0 ns after the core clock edge for ``adc_data`` and
+``adc_valid``, 4.5 ns for ``hb_strobe`` and 3.7 ns for ``link_ready``. The link
+outputs are valid 3.7 ns before the next edge. The register port allows 20 ns
+each way on ``reg_clk``.
+
+ADC input
+---------
+
+Drive ``adc_valid`` high for one cycle in each sample period, normally every
+twelfth cycle, with the 32 new samples on ``adc_data`` in the same cycle. An
+``adc_valid`` that comes fewer than 12 cycles after the last accepted one is
+ignored and sets ``STATUS.ADC_EARLY``. A later one is accepted whenever it
+comes. ``adc_valid`` is ignored while the core is in reset, and one in the
+first cycle after the reset ends is accepted.
+
+A period is coded once two further periods have been accepted, so keep
+``adc_valid`` running for two periods after the last one you need.
+
+Heartbeat
+---------
+
+A rising edge of ``hb_strobe`` is a heartbeat. If the edge is sampled at core
+clock edge ``n`` and the heartbeat is accepted, the first sample period whose
+``adc_valid`` is accepted at edge ``n + 6`` or later is the first of the new
+heartbeat period. Heartbeats closer than 768 cycles to the last accepted one,
+or while three closed periods are waiting for the link, are merged as the
+specification describes. A heartbeat during truncation is accepted by the
+same rule, and its marker is written.
+
+Link
+----
+
+A word is transferred at each rising edge of ``core_clk`` at which both
+``link_valid`` and ``link_ready`` are 1. While ``link_valid`` is 1 and
+``link_ready`` is 0, ``link_data`` and ``link_last`` hold still. ``link_ready``
+may fall in any cycle, ``link_last`` included, and the word then waits. The
+block never withdraws a word once it has offered it, except at a core reset,
+which drops ``link_valid`` at once and cuts the frame. ``link_valid`` is 0
+during the core reset.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``:
+
+#. Set ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raise ``reg_req`` in the
+   same cycle or later.
+#. Hold them until ``reg_ack`` is 1. For a read, ``reg_rdata`` is valid while
+   ``reg_ack`` is 1.
+#. Lower ``reg_req``. ``reg_ack`` falls at the first edge that samples
+   ``reg_req`` at 0.
+#. Raise ``reg_req`` again for the next access only after ``reg_ack`` is 0.
+
+The port captures the address and data when it takes the request, so they
+may change once ``reg_ack`` is 1. An access takes about eight ``reg_clk``
+cycles, most of it in the two synchronizers.
+
+Resets and the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ============================================================
+Event                                      Outcome
+=========================================  ============================================================
+``reg_req`` high during a register reset   ignored; ``reg_ack`` stays 0
+``reg_req`` high during a core reset       held off; the access is performed once the core is out of reset
+register reset during an access            the access ends; a write may or may not have taken effect; ``reg_ack`` is 0
+core reset during an access                the core's registers clear; if ``reg_req`` is still 1 when the core is out of reset, the access is performed then and acknowledged
+request in the first cycle after a reset   accepted; it waits, if need be, until the last access's handshake has cleared inside the port
+=========================================  ============================================================
+
+No access is lost without ``reg_ack`` staying 0, and no ``reg_ack`` comes for
+an access that was not performed.
+
+Registers
+---------
+
+Addresses are 8 bits and data 16 bits. Bits not listed read 0 and ignore
+writes. Reads of unlisted addresses return 0, and writes to them are ignored,
+but both are acknowledged. Sticky bits are set by the hardware and cleared by
+writing 1 to them. When the hardware sets a sticky bit in the same cycle as a
+write clears it, the bit stays set.
+
+=========  ==================  ======  ========  =============================================
+Address    Name                Access  Reset     Content
+=========  ==================  ======  ========  =============================================
+0x00       ``ID``              RO      0x1420    [15:12] format version 1, [11:8] ``N_LANES``, [7:0] channels
+0x01       ``CTRL``            RW      0x000F    [3:0] ``LANE_ENABLE``, one bit per lane
+0x02       ``STATUS``          W1C     0x0000    [0] ``ADC_EARLY``, [1] ``HB_MERGED``
+0x03       ``HB_COUNT``        RO      0x0000    heartbeats seen, modulo 65536
+0x10+L     ``LANE_STATUS[L]``  mixed   0x0000    [9:0] ``OCCUPANCY`` RO, [13] ``TRUNCATING`` RO, [14] ``OVERFLOW`` W1C, [15] ``TRUNCATED`` W1C
+0x20       ``FRAMER_STATUS``   W1C     0x0000    [0] ``MERGED_SENT``, [15] reserved
+0x21       ``FRAME_COUNT``     RO      0x0000    frames completed on the link, modulo 65536
+0x40+c     ``PEDESTAL[c]``     RW      0x0000    [9:0] pedestal of channel ``c``, 0 to 31
+0x60+c     ``THRESHOLD[c]``    RW      0x03FF    [9:0] threshold of channel ``c``, 0 to 31
+=========  ==================  ======  ========  =============================================
+
+``OCCUPANCY`` is the number of buffer words written and not yet read.
+``TRUNCATING`` is 1 while the lane is truncating. ``TRUNCATED`` is set when
+the lane writes an end marker with trunc 1. ``OVERFLOW`` is set if a word
+was dropped because the buffer was full, which the water marks prevent.
+``MERGED_SENT`` is set when a frame with the merged flag completes.
+``FRAME_COUNT`` counts frames whose last word was transferred.
+
+The reset value of ``THRESHOLD`` keeps every channel below threshold until
+you set it.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+==========================================================  ============================================
+Case                                                        Outcome
+==========================================================  ============================================
+``CTRL`` write in the cycle of an accepted heartbeat        the old value applies to the new heartbeat period
+``PEDESTAL`` or ``THRESHOLD`` write while the channel codes  the new value applies from the next slot of that channel after the write
+sticky bit set by hardware in the cycle of a clearing write  the bit stays 1
+``STATUS`` read in the cycle that a bit is set               the read may show either value; the bit stays 1
+heartbeat during truncation                                  accepted by the usual rule; its marker is written
+heartbeat during a lane-enable change                        the value in ``CTRL`` at the accepted heartbeat applies
+``adc_valid`` during the core reset                          ignored
+``adc_valid`` in the first cycle after the core reset        accepted as period 0
+``link_ready`` falling on ``link_last``                      the last word waits, and the frame completes when it is taken
+==========================================================  ============================================

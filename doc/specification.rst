@@ -1,0 +1,408 @@
+Bloedite-PKT specification
+==========================
+
+Bloedite-PKT is the digital back end of a 32-channel TPC front-end chip in
+IHP SG13G2. It takes 10-bit samples from 32 ADCs at 10 MS/s, keeps only the
+bunches of samples around a signal, Rice-codes the differences inside each
+bunch, packs the codewords into 64-bit words, buffers them in SRAM, and sends
+them as heartbeat-aligned frames, each closed by a CRC-32, over a 16-bit
+valid/ready link. The core clock runs at 120 MHz, twelve times the sample
+rate. The block is one flat sign-off level named ``bloedite_pkt``.
+
+The ports and registers are listed in the interface description. This
+document gives the behaviour behind them, the sizes derived from it, and the
+floorplan and clocking.
+
+Parameters
+----------
+
+========================  =======  ==========================================
+Name                      Value    Meaning
+========================  =======  ==========================================
+``N_LANES``               4        coding lanes, each with two SRAMs
+``N_CH``                  8        channels per lane, ``32 / N_LANES``
+``SLOTS``                 12       core cycles per 10 MS/s sample period
+``FIFO_DEPTH``            32       codeword FIFO entries per lane
+``HIGH_WATER``            480      buffer words at which truncation starts
+``LOW_WATER``             384      buffer words below which it ends
+``HB_MIN_CYCLES``         768      shortest heartbeat spacing, core cycles
+``HB_LATENCY``            6        heartbeat pin to lane tag, core cycles
+``MAX_PENDING``           3        closed periods waiting before a merge
+``DESC_DEPTH``            4        descriptor FIFO entries per lane
+========================  =======  ==========================================
+
+Channel ``c`` belongs to lane ``c / N_CH`` (integer division) and is
+channel ``c % N_CH`` within it. Lane 0 sits at the west end, over channels 0
+to 7. ``HB_LATENCY`` is ``N_LANES + 2``.
+
+Data flow
+---------
+
+Each lane is a pipeline of its own:
+
+#. The ADC capture registers the lane's 80 bits of ``adc_data`` when
+   ``adc_valid`` is accepted, then presents one channel per cycle in slots 0
+   to 7. Slots 8 to 11 are idle.
+#. The bunch finder subtracts the pedestal, compares the result with the
+   threshold, and keeps a delay line of samples and above-threshold flags for
+   each channel.
+#. The Rice coder works on the sample two periods old. It emits up to three
+   codewords for one slot, plus the heartbeat marker and a pad command at the
+   end of a heartbeat period.
+#. The codeword FIFO (32 entries, three writes and one read a cycle) absorbs
+   bursts.
+#. The packer takes one codeword a cycle and funnels it into 64-bit words.
+#. The burst buffer writes each word into its two SRAMs (upper half in one,
+   lower half in the other) at the write pointer. The framer reads it back.
+
+The framer at the east end collects one segment descriptor per lane and
+heartbeat period, and sends frame ``h`` once every lane has closed segment
+``h``.
+
+Sample capture
+--------------
+
+``adc_valid`` is accepted when at least 12 core cycles have passed since the
+last accepted ``adc_valid``, or when none was accepted since the core reset
+ended. An ``adc_valid`` that comes sooner is ignored and sets
+``STATUS.ADC_EARLY``. A late ``adc_valid`` is normal, and the lane waits for
+it. A level held high is accepted once every 12 cycles and sets
+``ADC_EARLY``. Each accepted ``adc_valid`` starts a sample period. Sample
+periods are numbered from 0 at the first one after the core reset.
+
+The sample time ``t`` of a period is its number within the heartbeat
+period, counted from 0 at the tagged period (see below) and modulo 2048.
+Before the first accepted heartbeat, ``t`` counts from the first period after
+the core reset.
+
+Bunch finding
+-------------
+
+For a raw sample ``x`` of channel ``c`` the lane forms the pedestal-subtracted
+value ``y = max(x - PEDESTAL[c], 0)``, a 10-bit unsigned value. The sample is
+above threshold when ``y > THRESHOLD[c]``, and only in a period in which the
+lane is enabled (see lane enable).
+
+Sample ``u`` is in a bunch exactly when some sample from ``u - 3`` to
+``u + 2`` of the same channel is above threshold. A bunch therefore starts
+with two pre-samples and ends with three samples below threshold, and a
+crossing inside the tail extends it. A crossing of one sample gives a bunch
+of six samples. Samples before the core reset, or from periods in which the
+lane was disabled, count as below threshold.
+
+The coder handles period ``p`` when period ``p + 2`` has been captured. A
+period is therefore coded only once two further ``adc_valid`` pulses have been
+accepted, and you must keep ``adc_valid`` running for two periods after the
+last period that you want coded.
+
+Codewords
+---------
+
+A lane segment is a string of codewords, sent most significant bit first.
+Rice codewords never start with eight ones, so the prefix ``11111111``
+followed by a two-bit type marks the reserved codewords:
+
+================  ==========================================  =====
+Codeword          Bits, first to last                         Width
+================  ==========================================  =====
+Rice difference   ``q`` ones, one zero, ``k`` remainder bits  1..17
+Raw sample        ``y[9:0]``                                  10
+Header            prefix, ``00``, channel[2:0], ``t[10:0]``   24
+End marker        prefix, ``01``, trunc, count[12:0]          24
+Escape            prefix, ``10``, ``z[10:0]``                 21
+Heartbeat marker  prefix, ``11``                              10
+================  ==========================================  =====
+
+The channel field is the channel within the lane. A bunch is a header, the
+raw first sample, one difference codeword (Rice or escape) for each later
+sample, and an end marker. The end marker's count is the number of samples
+in the bunch as sent (the raw sample included), modulo 8192, and its trunc
+bit says that the buffer cut the bunch short.
+
+A difference ``d = y[u] - y[u-1]`` is mapped to ``z = 2d`` for ``d >= 0``
+and ``z = -2d - 1`` otherwise, so ``z`` is 0 to 2046. With the channel's
+parameter ``k``, ``q = z >> k`` and the remainder is ``z mod 2^k``. When ``q``
+is 8 or more the difference is sent as an escape.
+
+Code parameter
+~~~~~~~~~~~~~~
+
+Each channel keeps a 13-bit running sum ``A``, cleared by the core reset and
+in every period in which the lane is disabled. ``k`` is the bit length of
+``A >> 4`` (0 for 0, 1 for 1, 2 for 2 and 3, and so on, at most 9). Each
+difference that is coded and sent, Rice or escape, uses the ``k`` from the
+current ``A`` and then updates it to ``A - (A >> 2) + z``. ``A`` settles near
+four times the mean of ``z``. Raw samples, end markers and headers leave
+``A`` alone, and ``A`` is kept from one bunch to the next.
+
+Coding order
+~~~~~~~~~~~~
+
+The coder visits the channels of a period in slot order. For channel ``c``
+in period ``p`` with the lane enabled:
+
+=====================  ======================  ==============================
+Bunch open before      Sample ``p`` in bunch   Codewords
+=====================  ======================  ==============================
+no                     no                      none
+no                     yes                     header with ``t(p)``, raw ``y``
+yes                    yes                     difference
+yes                    no                      end marker, trunc 0
+=====================  ======================  ==============================
+
+When period ``p + 1`` is the tagged first period of a new heartbeat period,
+every bunch still open after channel ``c``'s codewords of period ``p`` is
+closed at once with an end marker (trunc 0). After slot 7 the coder then
+emits the heartbeat marker and a pad command. The still-active bunches open
+again in period ``p + 1`` with new headers at ``t = 0``, so a bunch that
+spans a heartbeat is sent as two bunches, one in each segment.
+
+While the lane is truncating (see below), an open bunch gets an end marker
+with trunc 1 in place of its next codeword, and no bunch opens. Heartbeat
+markers are always written.
+
+A receiver decodes a segment alone. It starts with no bunch open. A header
+opens a bunch at its channel and time, and the raw sample follows it. Every
+other codeword belongs to the open bunch with the lowest (next sample time,
+channel) pair, because the coder emits in period order and then slot order.
+The heartbeat marker ends the segment, and the rest of its 64-bit word is
+zero.
+
+Codeword budget and FIFO depth
+------------------------------
+
+The packer takes one codeword a cycle, twelve a period. The shortest bunch
+(one crossing) has six samples and eight codewords, so each channel adds at
+most 8/6 codewords a period on average, and ``N_CH x 8/6 <= 12`` gives
+``N_CH <= 9``. Three lanes (11 channels) fail this and are excluded. Bunches
+that close and open again make at most eight codewords in seven periods, so
+a lane of eight channels needs at most 9.2 codewords a period on average.
+
+The worst burst is a heartbeat that falls just after every channel opened a
+bunch after a gap. In the last period of the heartbeat period the coder
+emits a header, a raw sample and an end marker for each of the eight
+channels, a heartbeat marker and a pad command (26 entries), and in the
+tagged period a header and raw sample for each (16 entries). The packer
+drains 12 a period, so the FIFO holds at most 14 entries after the first
+period and 18 after the second, and within the first period, where 26
+entries arrive in nine cycles while nine leave, at most 17 plus the backlog
+before it. Heartbeats are at least 64 periods apart, and the average load
+leaves at least 2.8 entries a period of slack, so the backlog has gone long
+before the next one. 32 entries cover the worst case of about 22 with
+margin. An overflow would lose codewords silently, so the RTL asserts that
+the FIFO never overflows.
+
+Packer
+------
+
+A FIFO entry carries a codeword left-aligned in 24 bits, its length (1 to
+24), or a pad command with the segment's truncation flag. The packer keeps
+the fill position ``pos`` (0 to 63) of the current 64-bit word.
+
+The fill pointer is the one-cycle recurrence of the lane. In the first stage
+the next position is the 7-bit sum ``pos + len`` (at most 87); bit 6 says
+that the word is complete and bits 5 to 0 are the new ``pos``. A pad command
+completes the word if ``pos`` is not 0 and sets ``pos`` to 0. The start
+position travels down the pipeline with its codeword.
+
+In the second stage a 96-bit funnel shifts the codeword right by its start
+position into a 96-bit accumulator whose upper 64 bits are the current word.
+When the word is complete its upper 64 bits are written and the lower 32
+bits move up. A pad command writes the partial word with zeros after the
+last codeword, and the lane then pushes a segment descriptor (end address,
+truncation flag).
+
+Burst buffer and truncation
+---------------------------
+
+Each lane's two 512x32 SRAMs form one buffer of 512 x 64-bit words. Port A
+writes, port B reads, and both halves of a word share one address. The
+write and read pointers are 10 bits wide (a wrap bit above the 9-bit
+address), and the occupancy is their difference.
+
+At the start of each coded period the lane compares the occupancy with the
+water marks. It starts truncating at ``HIGH_WATER`` (480) words or more, and
+stops when the occupancy falls below ``LOW_WATER`` (384). The margin of 32
+words covers everything that can still be written after the decision: the
+FIFO (32 entries of at most 24 bits, 12 words), the packer's partial word,
+one end marker per channel (3 words), a heartbeat marker for each of at most
+four closed periods and one partial period (5 words), and spare. The buffer
+therefore never holds more than 504 words, and nothing is written into a
+word that has not been read. The RTL asserts this.
+
+The two SRAM ports never address one word in one cycle, because the framer
+reads only words that a segment descriptor has closed.
+
+Heartbeats
+----------
+
+A rising edge of ``hb_strobe`` is a heartbeat. It is sampled by the core
+clock, and one edge counts once however long the strobe stays high.
+``HB_COUNT`` counts every heartbeat seen out of core reset.
+
+A heartbeat is accepted when at least ``HB_MIN_CYCLES`` (768) core cycles
+have passed since the last accepted one (or none has been accepted since the
+core reset) and fewer than ``MAX_PENDING`` (3) closed periods wait to be sent.
+Otherwise it is merged: the current heartbeat period simply goes on,
+``STATUS.HB_MERGED`` is set, and the frame that eventually closes the period
+carries the merged flag.
+
+An accepted heartbeat whose rising edge is sampled at core clock edge ``n``
+tags the first sample period whose ``adc_valid`` is accepted at edge
+``n + HB_LATENCY`` or later. The tagged period is the first of the new
+heartbeat period, in every lane at once. The lanes close their segments as
+described under coding order, so each segment holds exactly the samples of
+one heartbeat period, in whole bunches.
+
+The supported heartbeat spacing is 768 to 4096 core cycles (6.4 us to 34.1
+us). The upper bound is half the time that the link needs to send every
+buffer full (``N_LANES x 512`` words of four link words each, 8192 cycles),
+so a saturated link never waits for a heartbeat. Longer spacings work, but
+the link may then idle while a full buffer waits for its period to close.
+
+Lane enable
+-----------
+
+``CTRL.LANE_ENABLE`` is sampled at each accepted heartbeat, and the value
+then in the register applies to the whole heartbeat period that the
+heartbeat starts. A write that completes in the same cycle applies from the
+next accepted heartbeat. The lanes' reset value is enabled.
+
+An enabled lane codes its channels. A disabled lane codes nothing, and its
+segments are empty (length 0, its active flag clear in the header). A lane
+that is enabled at a heartbeat starts with cleared bunch state and a cleared
+running sum, and its first possible header has ``t = 0``. A lane that is
+disabled at a heartbeat first closes its bunches, writes its heartbeat
+marker and pushes its segment, exactly as for any other heartbeat.
+
+While a lane is disabled and idle, its gated clock branch (capture, bunch
+finder, coder, FIFO, packer, SRAM write port) stops. The read side, the
+register bank and the slice's pass-through registers run on the lane's
+always-enabled branch, so a disabled lane never blocks another lane, the
+register bus or the framer.
+
+Frames
+------
+
+The framer sends frame ``h`` once every lane has pushed its descriptor for
+heartbeat period ``h``. A frame is a sequence of 16-bit link words:
+
+=============  ================================================================
+Word           Content
+=============  ================================================================
+0              ``HB_NUMBER``, the ``HB_COUNT`` value of the heartbeat that closed the period
+1              flags: bit 15 reserved (0), bit 14 merged, bits ``8 + L`` lane L active, bits ``L`` lane L truncated
+2 .. 5         segment length of lane 0 to 3, in 64-bit words (0 to 511)
+6 ..           the segments in lane order, each 64-bit word as four link words, most significant first
+last two       CRC-32, upper half then lower half; ``link_last`` is set on the lower half
+=============  ================================================================
+
+A lane is marked truncated when its segment holds an end marker with trunc
+1. Reserved bits read 0.
+
+The CRC-32 uses the polynomial 0x04C11DB7 and the initial value 0xFFFFFFFF,
+without reflection or final inversion (the CRC-32/MPEG-2 parameters). It
+covers every header and segment word, most significant bit first.
+
+Within a frame the link carries a word in every cycle in which
+``link_ready`` is high, and the next frame follows at once when it is ready,
+so a saturated link runs at 16 bits a cycle, 1.92 Gb/s.
+
+Clocks, resets and modes
+------------------------
+
+============  =========  ==========  ===========================================
+Clock         Port       Period      Domain
+============  =========  ==========  ===========================================
+``core_clk``  core_clk   8.333 ns    everything but the register port's pin side
+``reg_clk``   reg_clk    50 ns       register port pins and handshake
+============  =========  ==========  ===========================================
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
+``shift`` both clock ports run at 40 ns (25 MHz), ``scan_en`` and
+``scan_mode`` are 1, and every flip-flop, spares included, is in one of
+eight ``core_clk`` chains or the one ``reg_clk`` chain.
+
+``core_rst_n`` and ``reg_rst_n`` assert asynchronously and release
+synchronously, each in its own domain. In ``scan_mode`` both synchronizers
+are bypassed.
+
+A core reset clears every core register, configuration included. The link
+drops ``link_valid`` at once, so a frame in flight is cut short, and the
+first frame after the reset closes period 0. While the core is in reset the
+register port holds off every request.
+
+A register port reset clears the port's handshake and holds ``reg_ack``
+low. The core keeps running, with its configuration. See the interface
+description for the outcome of an access that a reset cuts.
+
+Every tap of the core clock drives one clock-gate cell of one kind, with its
+test enable on ``scan_en``: a gated and an always-enabled branch in each lane,
+one for the framer, and one for the west end.
+
+Floorplan
+---------
+
+The die is a 2.5:1 rectangle. The starting utilization is the standard-cell
+area at the start of placement (scan flip-flops, clock gates and spares
+included, fill excluded) over the core area less the SRAMs, and it is 46%.
+The core area is the SRAM area plus the cell area over 0.46, and the die adds
+about 10 um on each side for pins.
+
+The lanes are vertical slices, lane 0 at the west. In each slice the two
+SRAMs stand rotated at the north edge of the core, their pin edges facing
+each other across a channel of about 100 um (219.77 + 100 + 219.77 = 539.5
+um). The channel holds the read-capture flip-flops, the write-data drivers
+and their hold-delay cells. Capture, bunch finder, coder and packer fill the
+south strip of the slice, with the packer under the mouth of the channel. The
+framer and link logic fill the east end. The register port, heartbeat logic
+and reset synchronizers fill the west end.
+
+========================  ===========================================
+Edge                      Pins
+========================  ===========================================
+south                     ``core_clk`` and ``core_rst_n`` at the west corner, then ``adc_valid`` and ``adc_data`` with channel 0 at the west
+west                      ``hb_strobe``, register port, scan
+east                      link
+========================  ===========================================
+
+Signals between the lanes and the framer run east-west through the south
+strip. Every bus that crosses a slice is registered in it.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the southwest corner. A root buffer drives a trunk
+that runs east along the south strip, buffered about every 500 um, with a
+tap for each lane's two branches, for the framer and for the west end. The
+taps are padded to arrive within about 100 ps of each other. The budget is
+2.2 ns of insertion delay (root 0.2, trunk 1.0, gate 0.35, leaves 0.65)
+against the 2.7 ns limit, and 0.35 ns of skew (taps 0.1, gates 0.05, leaves
+0.2) over every sink, SRAM clock pins included, against 0.6 ns.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps run north-south over the whole
+core at about 75 um pitch and are the block's supply pins. The SRAMs' supply
+pins on Metal4 connect through Metal5 stripes. The static drop limit is 3% of
+1.08 V, 32 mV on each of VDD and VSS, all of it at this level.
+
+Spares
+------
+
+Spare groups stand on a grid of about 100 um over every standard-cell region.
+Every cell's centre lies within 75 um, in a straight line, of a spare cell's
+centre. Each group holds two scan flip-flops on a ``core_clk`` leaf and in a
+scan chain, and a few gates with tied inputs. All spares together stay under
+5% of the cell area.
+
+B revision hooks
+----------------
+
+The base revision keeps what the metal-only B revision needs. The coder holds
+each open bunch's sample count beside the running-sum update enable, every
+segment descriptor carries its truncation flag to the framer, and frame flag
+bit 15 and ``FRAMER_STATUS`` bit 15 are reserved and read 0. The running-sum
+update enable and the framer's header and status paths keep at least 1.0 ns
+of setup slack at the slow corner.
