@@ -62,7 +62,8 @@ A rising edge of ``hb_strobe`` is a heartbeat. If the edge is sampled at core
 clock edge ``n`` and the heartbeat is accepted, the first sample period whose
 ``adc_valid`` is accepted at edge ``n + 6`` or later is the first of the new
 heartbeat period. Heartbeats closer than 768 cycles to the last accepted one,
-or while three closed periods are waiting for the link, are merged as the
+while three closed periods are waiting for the link, or before any sample
+period has started since the last accepted one, are merged as the
 specification describes. A heartbeat during truncation is accepted by the
 same rule, and its marker is written.
 

@@ -105,7 +105,7 @@ followed by a two-bit type marks the reserved codewords:
 ================  ==========================================  =====
 Codeword          Bits, first to last                         Width
 ================  ==========================================  =====
-Rice difference   ``q`` ones, one zero, ``k`` remainder bits  1..17
+Rice difference   ``q`` ones, one zero, ``k`` remainder bits  1..16
 Raw sample        ``y[9:0]``                                  10
 Header            prefix, ``00``, channel[2:0], ``t[10:0]``   24
 End marker        prefix, ``01``, trunc, count[12:0]          24
@@ -127,13 +127,16 @@ is 8 or more the difference is sent as an escape.
 Code parameter
 ~~~~~~~~~~~~~~
 
-Each channel keeps a 13-bit running sum ``A``, cleared by the core reset and
-in every period in which the lane is disabled. ``k`` is the bit length of
+Each channel keeps a 13-bit running sum ``A``. It is cleared by the core
+reset, in every period in which the lane is disabled, and at the start of
+every heartbeat period (in the tagged period, before its first codeword), so
+a receiver can decode each segment without the ones before it. ``k`` is the bit length of
 ``A >> 4`` (0 for 0, 1 for 1, 2 for 2 and 3, and so on, at most 9). Each
 difference that is coded and sent, Rice or escape, uses the ``k`` from the
 current ``A`` and then updates it to ``A - (A >> 2) + z``. ``A`` settles near
 four times the mean of ``z``. Raw samples, end markers and headers leave
-``A`` alone, and ``A`` is kept from one bunch to the next.
+``A`` alone, and ``A`` is kept from one bunch to the next within a heartbeat
+period.
 
 Coding order
 ~~~~~~~~~~~~
@@ -151,9 +154,13 @@ yes                    no                      end marker, trunc 0
 =====================  ======================  ==============================
 
 When period ``p + 1`` is the tagged first period of a new heartbeat period,
-every bunch still open after channel ``c``'s codewords of period ``p`` is
-closed at once with an end marker (trunc 0). After slot 7 the coder then
-emits the heartbeat marker and a pad command. The still-active bunches open
+the coder first emits the codewords of slots 0 to 7 of period ``p`` as usual.
+After slot 7 it closes every bunch that is still open with an end marker
+(trunc 0), in channel order, and then emits the heartbeat marker and a pad
+command. These closing codewords come in the idle slots 8 to 11, at most
+three a cycle. Closing in channel order after the last slot keeps the
+decoding rule below exact, since every open bunch then waits for a sample of
+period ``p + 1``. The still-active bunches open
 again in period ``p + 1`` with new headers at ``t = 0``, so a bunch that
 spans a heartbeat is sent as two bunches, one in each segment.
 
@@ -180,13 +187,14 @@ a lane of eight channels needs at most 9.2 codewords a period on average.
 
 The worst burst is a heartbeat that falls just after every channel opened a
 bunch after a gap. In the last period of the heartbeat period the coder
-emits a header, a raw sample and an end marker for each of the eight
-channels, a heartbeat marker and a pad command (26 entries), and in the
+emits a header and a raw sample for each of the eight channels in slots 0 to
+7, then eight end markers, a heartbeat marker and a pad command in slots 8 to
+11 (26 entries), and in the
 tagged period a header and raw sample for each (16 entries). The packer
 drains 12 a period, so the FIFO holds at most 14 entries after the first
 period and 18 after the second, and within the first period, where 26
-entries arrive in nine cycles while nine leave, at most 17 plus the backlog
-before it. Heartbeats are at least 64 periods apart, and the average load
+entries arrive in twelve cycles while twelve leave, at most about 16 plus the
+backlog before it. Heartbeats are at least 64 periods apart, and the average load
 leaves at least 2.8 entries a period of slack, so the backlog has gone long
 before the next one. 32 entries cover the worst case of about 22 with
 margin. An overflow would lose codewords silently, so the RTL asserts that
@@ -226,9 +234,11 @@ stops when the occupancy falls below ``LOW_WATER`` (384). The margin of 32
 words covers everything that can still be written after the decision: the
 FIFO (32 entries of at most 24 bits, 12 words), the packer's partial word,
 one end marker per channel (3 words), a heartbeat marker for each of at most
-four closed periods and one partial period (5 words), and spare. The buffer
-therefore never holds more than 504 words, and nothing is written into a
-word that has not been read. The RTL asserts this.
+four closed periods and one partial period (5 words), and spare. A decision
+not to truncate at 479 words can still be followed by the words of that
+period, so the buffer holds at most about 505 words, and nothing is written
+into a word that has not been read. The RTL asserts that the occupancy never
+exceeds 511.
 
 The two SRAM ports never address one word in one cycle, because the framer
 reads only words that a segment descriptor has closed.
@@ -240,9 +250,18 @@ A rising edge of ``hb_strobe`` is a heartbeat. It is sampled by the core
 clock, and one edge counts once however long the strobe stays high.
 ``HB_COUNT`` counts every heartbeat seen out of core reset.
 
-A heartbeat is accepted when at least ``HB_MIN_CYCLES`` (768) core cycles
-have passed since the last accepted one (or none has been accepted since the
-core reset) and fewer than ``MAX_PENDING`` (3) closed periods wait to be sent.
+A heartbeat is accepted when all of these hold:
+
+* at least ``HB_MIN_CYCLES`` (768) core cycles have passed since the last
+  accepted heartbeat, or none has been accepted since the core reset,
+* fewer than ``MAX_PENDING`` (3) closed periods wait to be sent,
+* the current heartbeat period holds at least one sample period, that is, an
+  ``adc_valid`` has been accepted since the last accepted heartbeat took
+  effect (or since the core reset).
+
+The last rule keeps every heartbeat period non-empty, so that every lane
+closes exactly one segment for every accepted heartbeat even when the ADC
+stops.
 Otherwise it is merged: the current heartbeat period simply goes on,
 ``STATUS.HB_MERGED`` is set, and the frame that eventually closes the period
 carries the merged flag.
@@ -255,7 +274,9 @@ described under coding order, so each segment holds exactly the samples of
 one heartbeat period, in whole bunches.
 
 The supported heartbeat spacing is 768 to 4096 core cycles (6.4 us to 34.1
-us). The upper bound is half the time that the link needs to send every
+us). A heartbeat period must not exceed 2048 sample periods, because the
+time field wraps there. The first heartbeat after the core reset must come
+within 2048 sample periods too. The upper bound is half the time that the link needs to send every
 buffer full (``N_LANES x 512`` words of four link words each, 8192 cycles),
 so a saturated link never waits for a heartbeat. Longer spacings work, but
 the link may then idle while a full buffer waits for its period to close.
@@ -290,7 +311,7 @@ heartbeat period ``h``. A frame is a sequence of 16-bit link words:
 =============  ================================================================
 Word           Content
 =============  ================================================================
-0              ``HB_NUMBER``, the ``HB_COUNT`` value of the heartbeat that closed the period
+0              ``HB_NUMBER``, the ``HB_COUNT`` value just after counting the heartbeat that closed the period (1 for the first frame after the core reset)
 1              flags: bit 15 reserved (0), bit 14 merged, bits ``8 + L`` lane L active, bits ``L`` lane L truncated
 2 .. 5         segment length of lane 0 to 3, in 64-bit words (0 to 511)
 6 ..           the segments in lane order, each 64-bit word as four link words, most significant first
