@@ -1,0 +1,31 @@
+# Tool commands for synthesis, layout and equivalence
+
+# Views that synthesis and the checks read
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export STDCELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_SLOW_LIB = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEF = $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+export SYNTH_THREADS ?= 4
+
+# Synthesis: output folder, lane count, RTL files
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# The layout flow runs OpenROAD-flow-scripts on this executable
+export OPENROAD_EXE = /usr/local/bin/laypnr
+LAYOUT_SCRIPT = $(OPENROAD_EXE) -no_init -threads $(SYNTH_THREADS) -exit
+
+# Equivalence of the placed netlist with the RTL, in the real folder below build/
+# since the checker refuses paths through links
+EQ_DIR = $(realpath build)/flow/eqcheck
+define EQUIVALENCE
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
+	gatesyn ref --top bloedite_pkt --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --remove-port scan_out -o $(EQ_DIR)/ref/ref.v $(RTL) 2>&1 | tee $(EQ_DIR)/ref.log
+	cp -r build/flow/synth/stages $(EQ_DIR)/stages
+	EQ_NETLIST=$(EQ_DIR)/net/net.v EQ_DB=$(RESULTS)/3_place.odb $(LAYOUT_SCRIPT) tools/eqcheck_netlist.tcl
+	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
+endef
