@@ -1,0 +1,327 @@
+// Coding lane
+module lane
+  import bloedite_pkg::*;
+#(
+  parameter int LANE = 0,
+  parameter int N_LANES = 4,
+  localparam int N_CH = N_CHANNELS / N_LANES
+) (
+  input  logic                      core_clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic [N_CH*SAMPLE_W-1:0]  adc_data,
+  input  logic                      adc_valid,
+  input  beat_t                     beat_in,
+  output beat_t                     beat_out,
+  input  regbus_t                   regbus_in,
+  output regbus_t                   regbus_out,
+  input  descriptor_t [N_LANES-1:0] desc_in,
+  output descriptor_t [N_LANES-1:0] desc_out,
+  input  readout_t                  readout_in,
+  output readout_t                  readout_out,
+  input  request_t                  request_in,
+  output request_t                  request_out,
+  input  regreturn_t                regreturn_in,
+  output regreturn_t                regreturn_out
+);
+
+  localparam int SLOT_W = $clog2(N_CH);
+
+  logic                     free_clk;
+  logic                     gated_clk;
+  logic                     gated_enable;
+
+  logic                     slot_valid;
+  logic                     slot_end;
+  logic [SLOT_W-1:0]        slot;
+  logic [SAMPLE_W-1:0]      sample;
+  logic                     period_active;
+  logic                     previous_active;
+  logic                     coded_active;
+  logic                     next_tag;
+  logic [10:0]              coded_time;
+  logic                     empty_push;
+  logic                     period_busy;
+  logic                     capture_busy;
+
+  logic [N_CH*SAMPLE_W-1:0] pedestal;
+  logic [N_CH*SAMPLE_W-1:0] threshold;
+
+  logic                     found_valid;
+  logic                     found_end;
+  logic                     found_first;
+  logic [SLOT_W-1:0]        found_slot;
+  logic [SAMPLE_W-1:0]      found_sample;
+  logic [SAMPLE_W-1:0]      found_previous;
+  logic                     found_in_bunch;
+  logic                     found_active;
+  logic                     found_next_tag;
+  logic [10:0]              found_time;
+  logic                     finder_busy;
+
+  logic [1:0]               write_count;
+  codeword_t [2:0]          write_entries;
+  logic                     truncating;
+  logic                     truncated_set;
+  logic                     coder_busy;
+
+  logic                     entry_valid;
+  codeword_t                entry;
+  logic                     fifo_busy;
+
+  logic                     word_valid;
+  logic [63:0]              word;
+  logic                     pad_done;
+  logic                     pad_trunc;
+  logic                     packer_busy;
+
+  logic                     write_enable;
+  logic [8:0]               write_addr;
+  logic [63:0]              write_data;
+  logic [9:0]               write_ptr;
+  logic                     writer_push;
+  logic                     writer_trunc;
+  logic [9:0]               writer_end;
+  logic                     overflow_set;
+  logic                     writer_busy;
+
+  logic                     read_enable;
+  logic [8:0]               read_addr;
+  logic [63:0]              read_data;
+  logic [9:0]               read_ptr;
+  logic [9:0]               occupancy;
+
+  // Gate the two clock branches
+  // The gated branch runs while a period of an enabled heartbeat period is
+  // anywhere between capture and the SRAM write port.
+  assign gated_enable = period_busy | capture_busy | finder_busy | coder_busy | fifo_busy | packer_busy | writer_busy;
+
+  clock_gate u_cg_free (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (free_clk)
+  );
+
+  clock_gate u_cg_gated (
+    .clk         (core_clk),
+    .enable      (gated_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Register the buses that cross the slice
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_out <= '0;
+      request_out <= '0;
+      regreturn_out <= '0;
+    end else begin
+      beat_out <= beat_in;
+      request_out <= request_in;
+      regreturn_out <= regreturn_in;
+    end
+  end
+
+  // Put own segment descriptors into this lane's slot
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_out <= '0;
+    end else begin
+      desc_out <= desc_in;
+      desc_out[LANE].push <= writer_push | empty_push;
+      desc_out[LANE].empty <= empty_push;
+      desc_out[LANE].trunc <= writer_push & writer_trunc;
+      desc_out[LANE].end_ptr <= writer_end;
+    end
+  end
+
+  // Measure the buffer occupancy
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= write_ptr - read_ptr;
+    end
+  end
+
+  // Sample capture
+  adc_capture #(
+    .N_CH      (N_CH),
+    .TAG_DELAY (N_LANES - 1 - LANE)
+  ) u_capture (
+    .free_clk        (free_clk),
+    .gated_clk       (gated_clk),
+    .rst_n           (rst_n),
+    .adc_data        (adc_data),
+    .adc_valid       (adc_valid),
+    .beat_tag        (beat_in.tag),
+    .beat_active     (beat_in.active[LANE]),
+    .slot_valid      (slot_valid),
+    .slot_end        (slot_end),
+    .slot            (slot),
+    .sample          (sample),
+    .period_active   (period_active),
+    .previous_active (previous_active),
+    .coded_active    (coded_active),
+    .next_tag        (next_tag),
+    .coded_time      (coded_time),
+    .empty_push      (empty_push),
+    .period_busy     (period_busy),
+    .busy            (capture_busy)
+  );
+
+  // Bunch finding
+  bunch_finder #(
+    .N_CH (N_CH)
+  ) u_finder (
+    .clk             (gated_clk),
+    .rst_n           (rst_n),
+    .slot_valid      (slot_valid),
+    .slot_end        (slot_end),
+    .slot            (slot),
+    .sample          (sample),
+    .period_active   (period_active),
+    .previous_active (previous_active),
+    .coded_active    (coded_active),
+    .next_tag        (next_tag),
+    .coded_time      (coded_time),
+    .pedestal        (pedestal),
+    .threshold       (threshold),
+    .out_valid       (found_valid),
+    .out_end         (found_end),
+    .out_first       (found_first),
+    .out_slot        (found_slot),
+    .out_sample      (found_sample),
+    .out_previous    (found_previous),
+    .out_in_bunch    (found_in_bunch),
+    .out_active      (found_active),
+    .out_next_tag    (found_next_tag),
+    .out_time        (found_time),
+    .busy            (finder_busy)
+  );
+
+  // Coding
+  rice_coder #(
+    .N_CH (N_CH)
+  ) u_coder (
+    .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .in_valid      (found_valid),
+    .in_end        (found_end),
+    .in_first      (found_first),
+    .in_slot       (found_slot),
+    .in_sample     (found_sample),
+    .in_previous   (found_previous),
+    .in_in_bunch   (found_in_bunch),
+    .in_active     (found_active),
+    .in_next_tag   (found_next_tag),
+    .in_time       (found_time),
+    .occupancy     (occupancy),
+    .write_count   (write_count),
+    .write_entries (write_entries),
+    .truncating    (truncating),
+    .truncated_set (truncated_set),
+    .busy          (coder_busy)
+  );
+
+  codeword_fifo u_fifo (
+    .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .write_count   (write_count),
+    .write_entries (write_entries),
+    .read_valid    (entry_valid),
+    .read_entry    (entry),
+    .busy          (fifo_busy)
+  );
+
+  packer u_packer (
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .entry_valid (entry_valid),
+    .entry       (entry),
+    .word_valid  (word_valid),
+    .word        (word),
+    .pad_done    (pad_done),
+    .pad_trunc   (pad_trunc),
+    .busy        (packer_busy)
+  );
+
+  // Burst buffer
+  buffer_writer u_writer (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .word_valid   (word_valid),
+    .word         (word),
+    .pad_done     (pad_done),
+    .pad_trunc    (pad_trunc),
+    .read_ptr     (read_ptr),
+    .write_enable (write_enable),
+    .write_addr   (write_addr),
+    .write_data   (write_data),
+    .write_ptr    (write_ptr),
+    .desc_push    (writer_push),
+    .desc_trunc   (writer_trunc),
+    .desc_end     (writer_end),
+    .overflow_set (overflow_set),
+    .busy         (writer_busy)
+  );
+
+  sram_512x32 u_ram_hi (
+    .write_clk    (gated_clk),
+    .write_enable (write_enable),
+    .write_addr   (write_addr),
+    .write_data   (write_data[63:32]),
+    .read_clk     (free_clk),
+    .read_enable  (read_enable),
+    .read_addr    (read_addr),
+    .read_data    (read_data[63:32])
+  );
+
+  sram_512x32 u_ram_lo (
+    .write_clk    (gated_clk),
+    .write_enable (write_enable),
+    .write_addr   (write_addr),
+    .write_data   (write_data[31:0]),
+    .read_clk     (free_clk),
+    .read_enable  (read_enable),
+    .read_addr    (read_addr),
+    .read_data    (read_data[31:0])
+  );
+
+  buffer_reader #(
+    .LANE (LANE)
+  ) u_reader (
+    .clk           (free_clk),
+    .rst_n         (rst_n),
+    .request_valid (request_in.valid),
+    .request_lane  (request_in.lane),
+    .read_enable   (read_enable),
+    .read_addr     (read_addr),
+    .read_data     (read_data),
+    .readout_in    (readout_in),
+    .readout_out   (readout_out),
+    .read_ptr      (read_ptr)
+  );
+
+  // Register bank
+  lane_regs #(
+    .LANE (LANE),
+    .N_CH (N_CH)
+  ) u_regs (
+    .clk           (free_clk),
+    .rst_n         (rst_n),
+    .regbus_in     (regbus_in),
+    .regbus_out    (regbus_out),
+    .occupancy     (occupancy),
+    .truncating    (truncating),
+    .truncated_set (truncated_set),
+    .overflow_set  (overflow_set),
+    .pedestal      (pedestal),
+    .threshold     (threshold)
+  );
+
+  // Check that the two descriptor sources never meet
+  assert property (@(posedge free_clk) disable iff (!rst_n) !(writer_push & empty_push));
+
+endmodule
