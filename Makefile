@@ -62,3 +62,15 @@ check-layout:
 
 eqcheck:
 	$(EQUIVALENCE)
+
+# Reference model self-test and the generated cases
+model-test:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+
+# Testbench, mutants and lock by the sign-off command
+function:
+	signoff run signoff/bloedite_pkt.toml --only lock,design,bench,mutants --out build/signoff/function
+
+.PHONY: model-test function ci
+ci: model-test function place check-layout eqcheck early

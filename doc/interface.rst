@@ -37,6 +37,14 @@ Port               Dir    Width   Clock     Use
 In ``func`` mode, ``scan_en`` and ``scan_mode`` must be 0 and ``scan_in`` is
 ignored.
 
+Both resets are released through two flip-flops of their own clock. If edge
+``k`` is the first rising edge of ``core_clk`` that samples ``core_rst_n`` at
+1, the core samples its inputs from edge ``k + 2`` on, and that is the first
+cycle after the core reset ends. The same holds for ``reg_rst_n`` and
+``reg_clk``. The register port sees ``core_rst_n`` through two ``reg_clk``
+flip-flops of its own, so it holds off requests until two ``reg_clk`` edges
+have sampled ``core_rst_n`` at 1.
+
 Input timing is 3.0 ns after the core clock edge for ``adc_data`` and
 ``adc_valid``, 4.5 ns for ``hb_strobe`` and 3.7 ns for ``link_ready``. The link
 outputs are valid 3.7 ns before the next edge. The register port allows 20 ns
@@ -50,7 +58,8 @@ twelfth cycle, with the 32 new samples on ``adc_data`` in the same cycle. An
 ``adc_valid`` that comes fewer than 12 cycles after the last accepted one is
 ignored and sets ``STATUS.ADC_EARLY``. A later one is accepted whenever it
 comes. ``adc_valid`` is ignored while the core is in reset, and one in the
-first cycle after the reset ends is accepted.
+first cycle after the reset ends (edge ``k + 2`` above) is accepted as period
+0.
 
 A period is coded once two further periods have been accepted, so keep
 ``adc_valid`` running for two periods after the last one you need.
