@@ -36,7 +36,19 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke +case=smoke",
+      "+test=workload",
+      "+test=saturation",
+      "+test=backpressure +case=lanes +seed=2",
+      "+test=backpressure +case=edges +seed=9",
+      "+test=core_reset +seed=3",
+      "+test=reg_reset +seed=4",
+      "+test=registers +seed=5 +reg_period_ns=50.17",
+      "+test=lane_enable +seed=6",
+      "+test=heartbeats +seed=7",
+      "+test=edges +case=edges +seed=8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bloedite_model.py",
