@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. Each finding below has its failing case, its
+severity, the fix now in the specification, and the test or run that shows
+the fix. Findings 1 to 10 are serious. A test or run marked *open* has not
+passed yet and stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A frame cut at the buffer write pointer ends inside a codeword, leaves
+       an end marker short, and sends bunches that opened just before the
+       heartbeat a frame late with the wrong time base.
+     - serious
+     - The heartbeat tag travels with the samples. The lane closes open
+       bunches, writes a heartbeat marker, pads the word and pushes a segment
+       descriptor, so a segment holds exactly one heartbeat period in whole
+       bunches.
+     - bench runs ``smoke`` and ``heartbeats`` (every segment decoded alone,
+       heartbeats in every sample phase with bunches open across them)
+   * - 2
+     - With 512 unread words as full, open bunches have no room for their
+       flagged end markers, and dropped codewords shift the stream under a
+       good CRC.
+     - serious
+     - High-water mark at 480 words leaves room for the FIFO, the partial
+       word, one end marker per channel and the heartbeat markers.
+       Truncation starts at a period boundary, opens no bunch until the
+       low-water mark, and the running sum moves only on sent differences.
+     - bench run ``saturation`` (every truncated bunch decodes and carries its
+       flag), RTL assertion on buffer occupancy
+   * - 3
+     - Three lanes (11 channels) make 14.7 codewords a period in shortest
+       bunches against 12 packer cycles, so samples are lost far below the
+       link rate.
+     - serious
+     - Codeword budget ``N_CH x 8/6 <= 12`` excludes three lanes, and the
+       FIFO depth follows from the worst burst.
+     - bench run ``edges`` (every channel in shortest bunches back to back),
+       RTL assertion on FIFO overflow
+   * - 4
+     - Ten SRAMs in five slices need 2698 um of width, more than the 2599 um
+       of a five-lane core at 46% and 2.5:1.
+     - serious
+     - Five lanes only if their count is nearer 30,000 and their floorplan
+       reaches global route without overflow.
+     - trial synthesis at four and five lanes in the runs table
+   * - 5
+     - With frames sent after the period closes, an 89 us heartbeat period
+       limits the saturated link to about 1474 Mb/s.
+     - serious
+     - The longest supported heartbeat spacing is 4096 cycles (34.1 us),
+       half the time to send every buffer full.
+     - bench run ``saturation`` prints ``link_mbps``
+   * - 6
+     - A heartbeat during a frame overwrites a single snapshot, so later
+       lanes send more words than the header states.
+     - serious
+     - Per-lane descriptor FIFOs. Heartbeats closer than 768 cycles, or with
+       three closed periods waiting, are merged into one frame with a flag.
+     - bench run ``heartbeats``
+   * - 7
+     - Gating a lane's slice stops the registered read-out bus of the lanes
+       west of it, and a re-enabled lane codes against stale state.
+     - serious
+     - An always-enabled branch in every lane for the read side, the crossing
+       registers and the register bank. Enable changes apply at a heartbeat
+       after the lane is flushed, and bunch state is cleared on enable.
+     - bench run ``lane_enable``
+   * - 8
+     - Counting three samples below threshold while the coder works two
+       periods behind closes a bunch after one post-sample.
+     - serious
+     - Sample ``u`` is in a bunch when any sample from ``u - 3`` to
+       ``u + 2`` is above threshold, evaluated on flags delayed with the
+       samples.
+     - reference model self-test and bench run ``edges`` (crossings of 1 to 3
+       samples, re-crossing in the tail)
+   * - 9
+     - The raw ``reg_req`` pin performs a write while the port is in reset,
+       and a core reset after the first acknowledge stage still yields an
+       acknowledge.
+     - serious
+     - Request, address and data are captured in ``reg_clk`` flip-flops that
+       the port's reset clears. ``core_rst_n`` synchronized into ``reg_clk``
+       clears the acknowledge synchronizer and the pending access.
+     - bench runs ``core_reset`` and ``reg_reset``, each with an access in
+       the first cycle after the reset ends
+   * - 10
+     - Lane flip-flops pass one clock gate and the framer's none, so
+       registers spread 0.7 ns against the 0.6 ns limit.
+     - serious
+     - One gate cell of the same kind at every tap, no inferred gates, SRAM
+       clock pins counted in the skew.
+     - insertion and skew script after the clock tree (*open*, the clock tree
+       is not built yet)
+   * - 11
+     - SRAM write-data hold and read access times were optimistic.
+     - minor
+     - Figures corrected: 1.03 ns hold, 6.97 ns derated access, capture at
+       the pins.
+     - sign-off timing at both corners (*open*)
+   * - 12
+     - A shifter driven by the updated pointer places each codeword one
+       length too high.
+     - minor
+     - The start position travels with its codeword, and bit 6 of the sum
+       marks a full word.
+     - packer unit run over every position and length, bench decode
+   * - 13
+     - On a 100 um grid the spare distance is 70.7 um straight and 100 um
+       Manhattan.
+     - minor
+     - Straight-line distance between cell centres, at most 75 um.
+     - spare coverage script (*open*)
+   * - 14
+     - The SRAM obstructs Metal1 to Metal3 over its whole area.
+     - minor
+     - East-west signals cross lanes in the south strip, and only Metal5 runs
+       over the SRAMs.
+     - global route without overflow (*open*)
+   * - 15
+     - With the status register at the west end, the B truncation path
+       crosses 2.2 mm and queued frames need a third flip-flop.
+     - minor
+     - The truncation flag travels in every segment descriptor, and both
+       reserved bits sit in the framer at the east end.
+     - B revision sign-off (*open*)
