@@ -13,7 +13,7 @@ N_LANES ?= 4
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place early check-layout eqcheck
+.PHONY: synth floorplan place cts route final gds early check-layout check-clock eqcheck
 
 synth: $(BUILD)/synth/netlist.v
 
@@ -28,6 +28,8 @@ $(BUILD)/synth/netlist.v: $(RTL) design.json constraints/*.sdc tools/synth.tcl
 FLOORPLAN_SCRIPTS = flow/config.mk flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macro_place.tcl flow/macro_check.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_SCRIPTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS = flow/clock_trunk.tcl flow/post_cts.tcl flow/port_buffers.tcl
+ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/route_layers.tcl flow/sram_antennas.tcl
 
 $(RESULTS)/floorplan.inputs: $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(RESULTS)
@@ -37,6 +39,16 @@ $(RESULTS)/floorplan.inputs: $(FLOORPLAN_SCRIPTS)
 $(RESULTS)/place.inputs: $(PLACE_SCRIPTS)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/3_3_* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place*
+	touch $@
+
+$(RESULTS)/cts.inputs: $(CTS_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(RESULTS)/route.inputs: $(ROUTE_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
 
 floorplan: synth $(RESULTS)/floorplan.inputs
@@ -54,11 +66,38 @@ place: floorplan $(RESULTS)/place.inputs
 	    $(LAYOUT_SCRIPT) flow/report_timing.tcl || exit 1; \
 	done
 
+cts: place $(RESULTS)/cts.inputs
+	$(FLOW) cts
+	STAGE_DB=$(RESULTS)/4_cts.odb STAGE_DEF=$(RESULTS)/4_cts.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	for mode in func shift; do \
+	  STAGE_DB=$(RESULTS)/4_cts.odb TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(REPORTS)/4_cts_$$mode.rpt \
+	    $(LAYOUT_SCRIPT) flow/report_timing.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(RESULTS)/4_cts.odb CLOCK_REPORT=$(REPORTS)/4_clock.rpt
+
+route: cts $(RESULTS)/route.inputs
+	$(FLOW) route
+	STAGE_DB=$(RESULTS)/5_route.odb STAGE_DEF=$(RESULTS)/5_route.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+final: route
+	$(FLOW) finish
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_REPORT=$(REPORTS)/6_clock.rpt
+	$(MAKE) --no-print-directory check-layout LAYOUT_DEF=$(RESULTS)/6_final.def
+
+gds: final
+
+# Insertion delay and skew of core_clk at the slow corner
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_REPORT ?= $(REPORTS)/6_clock.rpt
+check-clock:
+	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CLOCK_REPORT) $(LAYOUT_SCRIPT) scripts/clock_report.tcl
+
 early:
 	signoff run signoff/bloedite_pkt.toml --early $(RESULTS)/3_place.def
 
+LAYOUT_DEF ?= $(RESULTS)/3_place.def
 check-layout:
-	python3 scripts/check_layout.py --def $(RESULTS)/3_place.def --start-def $(RESULTS)/2_floorplan.def --config flow/config.mk
+	python3 scripts/check_layout.py --def $(LAYOUT_DEF) --start-def $(RESULTS)/2_floorplan.def --config flow/config.mk
 
 eqcheck:
 	$(EQUIVALENCE)
@@ -70,7 +109,7 @@ model-test:
 
 # Testbench, mutants and lock by the sign-off command
 function:
-	signoff run signoff/bloedite_pkt.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/bloedite_pkt.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
 
 .PHONY: model-test function ci
 ci: model-test function place check-layout eqcheck early

@@ -25,8 +25,8 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Run on four threads, so that two runs fit side by side
-export NUM_CORES ?= 4
+# Run on eight threads; results repeat exactly only at a fixed count
+export NUM_CORES ?= 8
 
 # Floorplan: outline from the netlist, pins by edge, scan flip-flops
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -37,6 +37,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # Drop the buffers of synthesis at the floorplan; timing-driven placement
 # builds its own, and no cell is sized before the outline is measured
 export REMOVE_ABC_BUFFERS = 1
+
+# Tracks on the cells' grid, so that pins line up with them
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 
 # Macros, rows and power grid
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
@@ -54,3 +57,17 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# Clock tree: own trunk and taps, leaf trees by the tree builder, then repair
+# against the port budgets that the built tree gives
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export LAYOUT_SDC = $(abspath $(FLOW_DIR)/../constraints/flow.sdc)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing: layer reserves and SRAM antenna diodes ahead of global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
+# Fill without decap cells, whose Metal1 breaks the kit's spacing rule
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

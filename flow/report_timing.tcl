@@ -1,9 +1,13 @@
-# Placed timing at the slow corner, in one mode
+# Stage timing at the slow corner, in one mode
 
 read_liberty $::env(STDCELL_SLOW_LIB)
 read_liberty $::env(SRAM_SLOW_LIB)
 read_db $::env(STAGE_DB)
+
+# Behind a built tree, propagate the clocks and take port budgets from it
+set ::clock_tree_built [expr {[[ord::get_db_block] findInst clock_root] ne "NULL"}]
 read_sdc $::env(TIMING_SDC)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 

@@ -24,6 +24,12 @@ set ::spare_ties {sg13g2_tielo sg13g2_tiehi}
 set ::spare_pitch 100.0
 set ::spare_reach 75.0
 
+# Cover to 4 um inside the reach at global placement, since the clock tree
+# and the repairs later put cells a little beyond the placed ones. The grid
+# itself reaches 70.7 um, so a wider margin adds groups everywhere and lifts
+# the starting utilization past its target.
+set ::spare_margin 4.0
+
 proc um {dbu} {
   expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }

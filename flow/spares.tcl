@@ -186,6 +186,7 @@ puts "spares: $groups groups on a $columns x $lines grid and up the channels, cl
 proc uncovered {} {
   upvar block block spare_cells spare_cells blocked blocked
   set bin [dbu $::spare_reach]
+  set reach [dbu [expr {$::spare_reach - $::spare_margin}]]
   set bins {}
   foreach inst $spare_cells {
     set box [$inst getBBox]
@@ -208,7 +209,7 @@ proc uncovered {} {
         if {![dict exists $bins $key]} continue
         foreach point [dict get $bins $key] {
           lassign $point sx sy
-          if {hypot($sx - $cx, $sy - $cy) <= $bin} { set reached 1; break }
+          if {hypot($sx - $cx, $sy - $cy) <= $reach} { set reached 1; break }
         }
       }
     }
@@ -233,14 +234,14 @@ for {set round 0} {$round < 5} {incr round} {
     build_group {*}$place
     lappend added $cx $cy
   }
-  puts "spares: round [expr {$round + 1}], [llength $far] cells beyond $::spare_reach um, [expr {[llength $added] / 2}] groups added"
+  puts "spares: round [expr {$round + 1}], [llength $far] cells beyond [expr {$::spare_reach - $::spare_margin}] um, [expr {[llength $added] / 2}] groups added"
 }
 set far [uncovered]
 foreach cell [lrange $far 0 9] {
   lassign $cell cx cy name
   puts [format "spares: %s at %.1f %.1f um is beyond reach" $name [um $cx] [um $cy]]
 }
-if {[llength $far]} { error "[llength $far] cells beyond $::spare_reach um of a spare, such as [lindex $far 0 2]" }
+if {[llength $far]} { error "[llength $far] cells beyond [expr {$::spare_reach - $::spare_margin}] um of a spare, such as [lindex $far 0 2]" }
 
 # Hold the spares under the area limit
 set spare_area 0.0

@@ -4,3 +4,9 @@ place-1,detailed placement (constraint check failed),,,,not run,not run,die 3899
 place-2,detailed placement,-0.315 (layout SDC),-8.955 (layout SDC),not judged before the clock tree,not run,not run,die 3899939,place_start_utilization.rst
 place-3,detailed placement,-0.356 (layout SDC),-2.674 (layout SDC),not judged before the clock tree,not run,not run,die 3846418,place_spare_reach.rst
 place-4,detailed placement,0.298 (func),0.000 (func),not judged before the clock tree,not run,not run,die 3846418,place_baseline.rst
+cts-1,clock tree (own trunk),-9.133 (layout SDC: scan_en to scan_out[8]; core_clk paths 0.571),-9.133 (layout SDC; one path),0.100 (layout SDC; both corners),not run,not run,die 3897517,cts_trunk.rst
+route-1,detailed route,-9.04 (layout SDC: same path; core_clk paths 0.43),-9.04 (layout SDC; one path),0.100 (layout SDC; both corners),13 tracks on Metal2 (24 after repair),0,die 3897517; cells and macros 2551809,route_overflow.rst
+final-2,GDS,0.662 (sign-off func slow),0.000,-0.010 (sign-off shift fast; scan_in[6]),0 (1 track after repair),0,die 3897517; cells and macros 2551932,final_ports_spares.rst
+final-3,GDS (layout check failed: utilization 46.59%),0.755 (func slow after the tree; placement estimate),0.000 (same),0.126 (func slow after the tree),2 tracks,0,die 3897517; cells and macros 2554068,final_ports_spares.rst
+final-4,GDS and whole sign-off,0.773 (sign-off func slow),0.000 (sign-off; slack passes),0.070 (sign-off shift fast),3 tracks (Metal2 2; Metal4 1; 3 after repair),0 (router); kit deck DRC_COUNT,die 3897517; cells and macros 2579067,final_ports_spares.rst signoff_first.rst
+trial-5,global route (placer given the routing reserves; 3 threads; not taken),-9.189 (layout SDC: scan_en to scan_out[8]),-9.189 (layout SDC; one path),0.100 (layout SDC; both corners),2 tracks (1 after repair),not run,die 3897517; cells and macros 2578682,grt_placer_reserve.rst

@@ -15,6 +15,7 @@ FIRST_STAGE = re.compile(r"(^|\.)stage1(\$|$)")
 SKIPPED_CELLS = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_inv_")
 OUTPUT_GATE = re.compile(r"^sg13g2_and2_")
 
 
@@ -331,22 +332,29 @@ def main():
             net = net_of.get((source, "CLK" if "CLK" in inputs else inputs[0]))
         return None
 
-    def reached_ports(net, depth=0):
-        """Output ports that a net reaches, through buffers"""
-        found = [p for i, p in design["nets"].get(net, []) if i == "PIN"]
+    def reached_ports(net, depth=0, inverted=False):
+        """Output ports that a net reaches, through buffers and inverters, with the inversion on the way"""
+        found = [(p, inverted) for i, p in design["nets"].get(net, []) if i == "PIN"]
         for inst, pin in loads.get(net, []):
-            if (BUFFER.match(components[inst]["master"]) or OUTPUT_GATE.match(components[inst]["master"])) and depth < 20:
-                found.extend(reached_ports(net_of.get((inst, "X")), depth + 1))
+            master = components[inst]["master"]
+            if (BUFFER.match(master) or OUTPUT_GATE.match(master)) and depth < 20:
+                found.extend(reached_ports(net_of.get((inst, "X")), depth + 1, inverted))
+            elif INVERTER.match(master) and depth < 20:
+                found.extend(reached_ports(net_of.get((inst, "Y")), depth + 1, not inverted))
         return found
 
-    def scan_loads(net, depth=0):
-        """Scan inputs that a net reaches, through the buffers that repair put in"""
+    def scan_loads(net, depth=0, inverted=False):
+        """Scan inputs that a net reaches through the buffers and inverter pairs that repair
+        put in, each with the inversion on the way"""
         found = []
         for inst, pin in loads.get(net, []):
+            master = components[inst]["master"]
             if pin == "SCD":
-                found.append(inst)
-            elif BUFFER.match(components[inst]["master"]) and depth < 20:
-                found.extend(scan_loads(net_of.get((inst, "X")), depth + 1))
+                found.append((inst, inverted))
+            elif BUFFER.match(master) and depth < 20:
+                found.extend(scan_loads(net_of.get((inst, "X")), depth + 1, inverted))
+            elif INVERTER.match(master) and depth < 20:
+                found.extend(scan_loads(net_of.get((inst, "Y")), depth + 1, not inverted))
         return found
 
     flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
@@ -365,14 +373,16 @@ def main():
             following = scan_loads(net)
             if len(following) != 1:
                 break
-            inst = following[0]
+            inst, inverted = following[0]
+            if inverted:
+                chain_faults.append(f"chain {chain} inverts on its way into {inst}")
             if inst in seen:
                 chain_faults.append(f"chain {chain} loops at {inst}")
                 break
             seen.add(inst)
             members.append(inst)
             net = net_of.get((inst, "Q"))
-        ends = f"scan_out[{chain}]" in reached_ports(net)
+        ends = (f"scan_out[{chain}]", False) in reached_ports(net)
         clocks = {clock_port(m) for m in members}
         domains.append(clocks)
         if not ends:
