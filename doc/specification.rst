@@ -370,10 +370,20 @@ included, fill excluded) over the core area less the SRAMs, and it is 46%.
 The core area is the SRAM area plus the cell area over 0.46, and the die adds
 about 10 um on each side for pins.
 
+The cell area sets the outline. Synthesis gives about 53,000 cells with
+about 0.97 mm2 of area at four lanes, far above the 30,000 cells and 0.55
+mm2 that were first estimated, because each lane's per-channel state, its
+codeword FIFO and their slot multiplexers are held in flip-flops. The core
+is therefore the SRAM area (1.205 mm2) plus about 2.1 mm2 of cell area over
+0.46, about 3.08 x 1.22 mm at 2.5:1, and the die is 3121.8 x 1248.5 um.
+The floorplan script derives these figures from the netlist on every run.
+
 The lanes are vertical slices, lane 0 at the west. In each slice the two
 SRAMs stand rotated at the north edge of the core, their pin edges facing
-each other across a channel of about 100 um (219.77 + 100 + 219.77 = 539.5
-um). The channel holds the read-capture flip-flops, the write-data drivers
+each other across a channel of about 100 um (219.77 + 101.6 + 219.77 =
+541.1 um). The slices are about 743 um wide, so each holds about 200 um of
+standard-cell columns beside its SRAM pair, and the ends are about 50 um
+(west) and 56 um (east). The channel holds the read-capture flip-flops, the write-data drivers
 and their hold-delay cells. Capture, bunch finder, coder and packer fill the
 south strip of the slice, with the packer under the mouth of the channel. The
 framer and link logic fill the east end. The register port, heartbeat logic
@@ -405,8 +415,11 @@ Power grid
 ----------
 
 Metal1 rails follow the rows. TopMetal1 straps run north-south over the whole
-core at about 75 um pitch and are the block's supply pins. The SRAMs' supply
-pins on Metal4 connect through Metal5 stripes. The static drop limit is 3% of
+core at about 75 um pitch and are the block's supply pins. The rotated SRAMs'
+supply pins on Metal4 run east-west, parallel to any Metal5 stripe, so the
+straps reach every pin shape through stacked vias instead. The strap pitch
+(74.33 um) repeats in every slice, and the channel width places a VDD strap
+on the short ``VDD!`` pins at both pin edges. The static drop limit is 3% of
 1.08 V, 32 mV on each of VDD and VSS, all of it at this level.
 
 Spares
