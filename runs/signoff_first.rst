@@ -3,7 +3,9 @@ First whole sign-off, on final 4
 
 The sign-off command ran whole on the GDS, DEF and synthesized netlist of
 final 4 (``signoff run signoff/bloedite_pkt.toml --out build/signoff/full
--j 8``). Its verdicts:
+-j 8``). It took 93 minutes, most of it in the kit's extra DRC rules, and ended
+with ``SIGNOFF FAIL bloedite_pkt (not signed off): 26 passed; failed:
+structure, crossings, electrical, record``. Its verdicts:
 
 =============  =======  ====================================================================
 Check          Verdict  First failing item, or what the command noted
@@ -40,7 +42,9 @@ sdc            pass
 lvs            pass     the SRAMs are black boxes
 ir             pass     static, with ideal supplies at the TopMetal1 pin shapes
 mutants        pass     five survivors noted, in the register port, framer and lane RTL
-drc            DRC_VERDICT
+drc            pass     3 of 3; the kit's main and extra rules, density not checked, SRAMs as
+                        black boxes
+record         ERROR    the sign-off runs table has no row for ``bloedite_pkt`` yet
 =============  =======  ====================================================================
 
 Timing by mode and corner, worst slack of the reported paths (extracted,
@@ -68,3 +72,28 @@ The third is the layout's. In final 4 hold repair had put delay cells in
 front of every scan output but ``scan_out[1]``, which its AND gate drives
 alone. The port buffer step now buffers output ports too. Trial 5, through
 global routing only, put buffers on all nine scan outputs.
+
+Final 6 is final 4 with that step, built at seven threads in a flow
+variant of its own while the DRC of this run still held one thread, so it
+is not the layout that the pinned eight threads give. Sign-off on it with
+``--only slack,electrical,clocks`` passed electrical (19 of 19) and slack
+(39 of 39). Its first global route overflowed by 2 tracks and detailed
+routing ended with no violation. Its DRC and LVS were not run.
+
+======================================  ====================  ====================
+Sign-off figure                         Final 4               Final 6
+======================================  ====================  ====================
+Setup slack, worst mode and corner      0.773 ns              0.487 ns
+Hold slack, worst mode and corner       0.070 ns              0.070 ns
+Power (workload, typical corner)        107.94 mW             not run
+Cell area                               1,373,900 um2         1,373,550 um2 (flow)
+Signal wire length                      3,762,200 um          not measured
+Workload samples, link                  320.01 MS/s,          not run
+                                        1920.1 Mb/s
+======================================  ====================  ====================
+
+In both, the worst setup path runs from the framer's state register into
+the CRC-32 update (``u_framer.crc[12]``, func, slow corner), and final 6
+has 0.29 ns less there than final 4. The paths that the B revision needs
+to keep 1.0 ns of setup slack (the coders' running-mean update enables and
+the framer's header and status paths) were not probed on either layout.
