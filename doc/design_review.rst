@@ -54,7 +54,7 @@ passed yet and stands in the pending list.
      - serious
      - Five lanes only if their count is nearer 30,000 and their floorplan
        reaches global route without overflow.
-     - trial synthesis at four and five lanes in the runs table
+     - trial synthesis at four and five lanes (runs, lane count record)
    * - 5
      - With frames sent after the period closes, an 89 us heartbeat period
        limits the saturated link to about 1474 Mb/s.
@@ -102,14 +102,14 @@ passed yet and stands in the pending list.
      - serious
      - One gate cell of the same kind at every tap, no inferred gates, SRAM
        clock pins counted in the skew.
-     - insertion and skew script after the clock tree (*open*, the clock tree
-       is not built yet)
+     - clock script on layout final 4: 2.018 ns insertion and 0.243 ns skew
+       over every sink, SRAM clock pins included
    * - 11
      - SRAM write-data hold and read access times were optimistic.
      - minor
      - Figures corrected: 1.03 ns hold, 6.97 ns derated access, capture at
        the pins.
-     - sign-off timing at both corners (*open*)
+     - sign-off timing of final 4 at the slow, typical and fast corners
    * - 12
      - A shifter driven by the updated pointer places each codeword one
        length too high.
@@ -122,13 +122,14 @@ passed yet and stands in the pending list.
        Manhattan.
      - minor
      - Straight-line distance between cell centres, at most 75 um.
-     - spare coverage script (*open*)
+     - spare coverage and area in the layout check of final 4
    * - 14
      - The SRAM obstructs Metal1 to Metal3 over its whole area.
      - minor
      - East-west signals cross lanes in the south strip, and only Metal5 runs
        over the SRAMs.
-     - global route without overflow (*open*)
+     - global route without overflow (*open*: final 4 ends global routing
+       with three tracks of overflow at lane 3's south-east SRAM corner)
    * - 15
      - With the status register at the west end, the B truncation path
        crosses 2.2 mm and queued frames need a third flip-flop.
