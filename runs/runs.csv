@@ -8,5 +8,7 @@ cts-1,clock tree (own trunk),-9.133 (layout SDC: scan_en to scan_out[8]; core_cl
 route-1,detailed route,-9.04 (layout SDC: same path; core_clk paths 0.43),-9.04 (layout SDC; one path),0.100 (layout SDC; both corners),13 tracks on Metal2 (24 after repair),0,die 3897517; cells and macros 2551809,route_overflow.rst
 final-2,GDS,0.662 (sign-off func slow),0.000,-0.010 (sign-off shift fast; scan_in[6]),0 (1 track after repair),0,die 3897517; cells and macros 2551932,final_ports_spares.rst
 final-3,GDS (layout check failed: utilization 46.59%),0.755 (func slow after the tree; placement estimate),0.000 (same),0.126 (func slow after the tree),2 tracks,0,die 3897517; cells and macros 2554068,final_ports_spares.rst
-final-4,GDS and whole sign-off,0.773 (sign-off func slow),0.000 (sign-off; slack passes),0.070 (sign-off shift fast),3 tracks (Metal2 2; Metal4 1; 3 after repair),0 (router); kit deck DRC_COUNT,die 3897517; cells and macros 2579067,final_ports_spares.rst signoff_first.rst
+final-4,GDS and whole sign-off,0.773 (sign-off func slow),0.000 (sign-off; slack passes),0.070 (sign-off shift fast),3 tracks (Metal2 2; Metal4 1; 3 after repair),0 (router; kit deck with its extra rules),die 3897517; cells and macros 2579067,final_ports_spares.rst signoff_first.rst
 trial-5,global route (placer given the routing reserves; 3 threads; not taken),-9.189 (layout SDC: scan_en to scan_out[8]),-9.189 (layout SDC; one path),0.100 (layout SDC; both corners),2 tracks (1 after repair),not run,die 3897517; cells and macros 2578682,grt_placer_reserve.rst
+final-6,GDS (final 4 with output port buffers; 7 threads; own flow variant),0.487 (sign-off func slow),0.000 (sign-off; slack passes),0.070 (sign-off shift fast),2 tracks (1 after repair),0 (router; kit deck not run),die 3897517; cells and macros 2578753,signoff_first.rst
+final-7,GDS (make final at 8 threads; DEF equal to final 6),0.487 (sign-off func slow; on final 6),0.000 (same),0.070 (same),2 tracks (1 after repair),0 (router; kit deck not run),die 3897517; cells and macros 2578753,signoff_first.rst

@@ -74,11 +74,15 @@ alone. The port buffer step now buffers output ports too. Trial 5, through
 global routing only, put buffers on all nine scan outputs.
 
 Final 6 is final 4 with that step, built at seven threads in a flow
-variant of its own while the DRC of this run still held one thread, so it
-is not the layout that the pinned eight threads give. Sign-off on it with
-``--only slack,electrical,clocks`` passed electrical (19 of 19) and slack
-(39 of 39). Its first global route overflowed by 2 tracks and detailed
-routing ended with no violation. Its DRC and LVS were not run.
+variant of its own while the DRC of this run still held one thread. A
+rebuild by ``make final`` at the pinned eight threads (final 7) then gave
+the same placed and final DEF, byte for byte, so the figures below hold for
+it too. Their GDS files differ in checksum and were not compared further.
+Sign-off on final 6 with
+``--only slack,electrical,clocks`` passed electrical (19 of 19), clocks
+(16 of 16) and slack (39 of 39). Its first global route overflowed by 2
+tracks and detailed routing ended with no violation. Its DRC and LVS were
+not run.
 
 ======================================  ====================  ====================
 Sign-off figure                         Final 4               Final 6

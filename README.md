@@ -9,7 +9,7 @@ sends heartbeat-aligned frames, each closed by a CRC-32, over a 16-bit
 valid/ready link at 120 MHz. Configuration sits behind a four-phase register
 port on its own 20 MHz clock.
 
-![Routed layout](doc/images/layout_routed.png)
+![Routed layout, final 7](doc/images/layout_routed.png)
 
 **The design is not signed off.** It reaches GDS, and the first whole run
 of the sign-off command (on layout final 4) ended in SIGNOFF FAIL with 26
@@ -55,7 +55,10 @@ Closed:
 Open:
 
 * `electrical`: one scan output had no port buffer in final 4. The flow now
-  buffers every output port, and the fix is not yet through a whole run.
+  buffers every output port. On the rebuilt layout (final 7) the checks
+  slack, electrical and clocks pass when run alone, with worst setup slack
+  +0.487 ns and hold +0.070 ns, but no whole run has been made on it, and its
+  DRC and LVS are not run.
 * `crossings` and `structure` failed in final 4 for want of entries in the
   sign-off configuration. The entries now exist, and both checks pass on the
   routed netlist when run alone.
