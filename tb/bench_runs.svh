@@ -227,11 +227,15 @@
     heartbeat_in(1700);
     wait_frames(frames_checked + 2, 20000);
 
-    // Core reset while a heartbeat waits for its tagged period
-    for (int delay = 2; delay <= 8; delay += 3) begin
+    // Core reset while a heartbeat waits for its tagged period; sampled 7 edges after
+    // an adc_valid, the heartbeat tags the period 17 edges later
+    for (int delay = 1; delay <= 11; delay += 2) begin
       int seen;
+      int edge_number;
       seen = hb_edge.size();
-      heartbeat_in(HB_MIN_CYCLES + 20 + delay);
+      edge_number = adc_next_edge + 7;
+      while (edge_number < edge_count + HB_MIN_CYCLES + 20) edge_number += SLOTS;
+      heartbeat_at(edge_number);
       while (hb_edge.size() == seen) wait_cycles(1);
       wait_cycles(delay);
       note($sformatf("core reset %0d cycles after heartbeat %0d", delay, hb_edge.size()));
@@ -244,14 +248,19 @@
       wait_frames(frames_checked + 2, 20000);
     end
 
-    // Core resets at other points of a frame
-    for (int word = 7; word < 80; word += 36) begin
+    // Core resets at other points of a frame, some with the link stalled first
+    for (int word = 7; word < 60; word += 9) begin
       int give_up;
       heartbeat_in(800);
       give_up = edge_count + 6000;
       while (!(frame_words.size() >= word && link_valid) && edge_count < give_up) wait_cycles(1);
+      if (word % 2 == 1) begin
+        ready_mode = READY_LOW;
+        wait_cycles(4);
+      end
       note($sformatf("core reset after word %0d of a frame, link_ready %0d", frame_words.size(), link_ready));
       assert_core_reset();
+      ready_mode = READY_RANDOM;
       wait_cycles(6);
       release_core_reset(1'b1);
       restart_traffic();
@@ -360,9 +369,9 @@
     reg_rst_n = 1'b1;
     wait_reg_edges(1);
     reg_read(REG_THRESHOLD, data);
-    if (data[9:0] != model_thr[0]) fail($sformatf("THRESHOLD[0] reads %04h after the register reset, expected %04h", data, model_thr[0]));
+    if (data != 16'(model_thr[0])) fail($sformatf("THRESHOLD[0] reads %04h after the register reset, expected %04h", data, model_thr[0]));
     reg_read(REG_PEDESTAL + 8'd31, data);
-    if (data[9:0] != model_ped[31] && data != 16'h02AA) fail($sformatf("PEDESTAL[31] reads %04h after a write cut by the register reset", data));
+    if (data != 16'(model_ped[31]) && data != 16'h02AA) fail($sformatf("PEDESTAL[31] reads %04h after a write cut by the register reset", data));
     note($sformatf("write cut by the register reset left PEDESTAL[31] at %04h", data));
     model_ped[31] = data[9:0];
     push_config();
@@ -370,9 +379,11 @@
     for (int c = 0; c < 4; c++) reg_expect(REG_PEDESTAL + 8'(c), 16'(model_ped[c]), 16'hFFFF, " (PEDESTAL kept)");
 
     // Short resets at each point of an access, each followed by an access at once
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int trial = 0; trial < 30; trial++) begin
       bit [15:0] value;
-      value = 16'h0100 + 16'(offset);
+      int offset;
+      offset = trial % 10;
+      value = 16'h0100 + 16'(trial);
       @(reg_sampled);
       #(DRIVE_NS);
       reg_addr = REG_PEDESTAL + 8'd31;
@@ -385,19 +396,20 @@
       reg_rst_n = 1'b0;
       reg_req = 1'b0;
       reg_master_active = 1'b0;
-      wait_reg_edges(1 + offset % 3);
+      wait_reg_edges(1 + trial / 10);
       #(DRIVE_NS);
       reg_rst_n = 1'b1;
       wait_reg_edges(1);
-      reg_expect(REG_ID, 16'h1420, 16'hFFFF, $sformatf(" (ID read at once after a reset %0d edges into a write)", offset));
-      reg_read(REG_PEDESTAL + 8'd31, data);
-      if (data[9:0] != model_ped[31] && data != value) begin
-        fail($sformatf("PEDESTAL[31] reads %04h after a write of %04h cut by the register reset", data, value));
+      if (trial % 2 == 0) begin
+        reg_expect(REG_ID, 16'h1420, 16'hFFFF, $sformatf(" (ID read at once after a reset %0d edges into a write)", offset));
+        reg_read(REG_PEDESTAL + 8'd31, data);
+        if (data != 16'(model_ped[31]) && data != value) begin
+          fail($sformatf("PEDESTAL[31] reads %04h after a write of %04h cut by the register reset", data, value));
+        end
       end
-      model_ped[31] = data[9:0];
-      push_config();
-      reg_write(REG_PEDESTAL + 8'd31, 16'h0011 * 16'(offset));
-      reg_expect(REG_PEDESTAL + 8'd31, 16'h0011 * 16'(offset), 16'hFFFF, " (PEDESTAL[31] written after the reset)");
+      reg_write(REG_PEDESTAL + 8'd31, 16'h0200 + 16'(trial));
+      reg_expect(REG_PEDESTAL + 8'd31, 16'h0200 + 16'(trial), 16'hFFFF,
+                 $sformatf(" (PEDESTAL[31] written at once after a reset %0d edges into a write)", offset));
     end
 
     close_and_drain();
@@ -541,7 +553,7 @@
   // Lanes switched off and on between heartbeats, in mid-frame
   task automatic run_lane_enable();
     bit [3:0] values[$] = '{4'hE, 4'hF, 4'hD, 4'hF, 4'hB, 4'hF, 4'h7, 4'hF, 4'h0, 4'hF, 4'h5, 4'hA, 4'hF};
-    bit [3:0] stalled_values[$] = '{4'h9, 4'h6, 4'hC, 4'h3, 4'hF};
+    bit [3:0] stalled_values[$] = '{4'h9, 4'h6, 4'hC, 4'h3, 4'hE, 4'h1, 4'hF};
     int next_heartbeat;
     ready_mode = READY_HIGH;
     reset_both();
@@ -565,9 +577,10 @@
       heartbeat_at(next_heartbeat);
     end
 
-    // Enable changes while closed periods wait for a stalled link
-    note("enable changes with the link stalled");
-    ready_mode = READY_LOW;
+    // Enable changes while closed periods wait for a slow link
+    note("enable changes with the link slowed down");
+    ready_mode = READY_RANDOM;
+    ready_percent = 8;
     foreach (stalled_values[i]) begin
       while (edge_count < next_heartbeat + 40) wait_cycles(1);
       wait_cycles(300);
@@ -649,6 +662,7 @@
 
   // Coder edges of a case, then adc_valid early, late and held high
   task automatic run_edges();
+    int edge_number;
     ready_mode = READY_HIGH;
     reset_both();
     play_case((case_name != "") ? case_name : "edges", 40000);
@@ -667,6 +681,16 @@
     reg_expect(REG_STATUS, 16'h0001, 16'h0001, " (ADC_EARLY)");
     reg_write(REG_STATUS, 16'h0001);
     reg_expect(REG_STATUS, 16'h0000, 16'h0001, " (ADC_EARLY cleared)");
+
+    // Every channel in shortest bunches back to back, eight codewords in seven periods
+    note("every channel in shortest bunches back to back");
+    signal_mode = SIGNAL_CADENCE;
+    cadence_mask = '1;
+    pulse_permille = 0;
+    edge_number = hb_edge[hb_edge.size() - 1] + HB_MIN_CYCLES + 300;
+    if (edge_number < edge_count + 480) edge_number = edge_count + 480;
+    heartbeat_at(edge_number);
+    wait_cycles(80 * SLOTS);
     close_and_drain();
     adc_stop();
     case_compare = 1'b0;

@@ -232,8 +232,9 @@ module bloedite_pkt_tb;
     edge_count++;
     core_release_edges = core_rst_n ? core_release_edges + 1 : 0;
     core_live = core_release_edges >= 3;
+    // Outputs are judged once the reset has acted at a first edge
     if (!core_live) begin
-      if (link_valid) fail("link_valid is 1 during the core reset");
+      if (link_valid && edge_count > 1) fail("link_valid is 1 during the core reset");
       link_stalled = 1'b0;
     end else begin
       watch_link();
@@ -318,11 +319,13 @@ module bloedite_pkt_tb;
   bit reg_req_sampled = 1'b0;
   bit reg_master_active = 1'b0;
   int core_reset_reg_edges = 0;
+  int reg_edges = 0;
 
   always @(posedge reg_clk) begin
+    reg_edges++;
     core_reset_reg_edges = core_rst_n ? 0 : core_reset_reg_edges + 1;
     if (!reg_rst_n) begin
-      if (reg_ack) fail("reg_ack is 1 during the register port reset");
+      if (reg_ack && reg_edges > 1) fail("reg_ack is 1 during the register port reset");
     end else begin
       if (reg_ack && !reg_ack_sampled) begin
         if (!reg_req_sampled) fail("reg_ack rose although the last edge sampled reg_req at 0");
