@@ -66,8 +66,9 @@ Open:
   corner of lane 3's SRAMs, although detailed routing is clean
   (runs/route_overflow.rst).
 * `record`: the sign-off runs table `runs/signoff.csv` is not written yet.
-* Mutant survivors in the register port, the buffer reader, the capture and
-  the framer still need better tests.
+* Five mutant survivors, in the register port, the buffer reader, the
+  capture and the framer, still need better tests, although the mutants
+  check passes its bars.
 * The cell count is far above the estimate, and the die is larger than the
   plan's. The plan review of that change is open.
 * Not yet written: the scan shift simulation, the four-state reset
