@@ -13,7 +13,7 @@ N_LANES ?= 4
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final gds early check-layout check-clock eqcheck
+.PHONY: synth floorplan place cts route final gds early check-layout check-clock equivalence
 
 synth: $(BUILD)/synth/netlist.v
 
@@ -99,7 +99,7 @@ LAYOUT_DEF ?= $(RESULTS)/3_place.def
 check-layout:
 	python3 scripts/check_layout.py --def $(LAYOUT_DEF) --start-def $(RESULTS)/2_floorplan.def --config flow/config.mk
 
-eqcheck:
+equivalence:
 	$(EQUIVALENCE)
 
 # Reference model self-test and the generated cases
@@ -112,4 +112,4 @@ function:
 	signoff run signoff/bloedite_pkt.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
 
 .PHONY: model-test function ci
-ci: model-test function place check-layout eqcheck early
+ci: model-test function place check-layout equivalence early

@@ -3,7 +3,7 @@ Placement 4: first placement that passes the layout checks
 
 The real RTL, synthesized with four lanes, was taken through detailed
 placement. Figures come from ``make place``, ``make check-layout``,
-``make eqcheck`` and ``make early`` on this database.
+``make equivalence`` and ``make early`` on this database.
 
 ==========================================  ==========================================
 Figure                                      Value
