@@ -1,10 +1,10 @@
 // Testbench runs
 
   function automatic bit mapped_address(int address);
-    if (address <= REG_HB_COUNT) return 1'b1;
-    if (address >= REG_LANE_STATUS && address < REG_LANE_STATUS + N_LANES) return 1'b1;
-    if (address == REG_FRAMER_STATUS || address == REG_FRAME_COUNT) return 1'b1;
-    if (address >= REG_PEDESTAL && address < REG_THRESHOLD + CHANNELS) return 1'b1;
+    if (address <= int'(REG_HB_COUNT)) return 1'b1;
+    if (address >= int'(REG_LANE_STATUS) && address < int'(REG_LANE_STATUS) + N_LANES) return 1'b1;
+    if (address == int'(REG_FRAMER_STATUS) || address == int'(REG_FRAME_COUNT)) return 1'b1;
+    if (address >= int'(REG_PEDESTAL) && address < int'(REG_THRESHOLD) + CHANNELS) return 1'b1;
     return 1'b0;
   endfunction
 

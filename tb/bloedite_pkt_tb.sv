@@ -507,16 +507,23 @@ module bloedite_pkt_tb;
   endfunction
 
   // Register master, four-phase, driven just after a reg_clk edge
+  function automatic int channel_of(bit [7:0] address, bit [7:0] base);
+    int offset;
+    offset = int'(address) - int'(base);
+    return (offset >= 0 && offset < CHANNELS) ? offset : -1;
+  endfunction
+
+  // A write that cannot change what the lanes code, so traffic may go on during it
   function automatic bit harmless_write(bit [7:0] address, bit [15:0] data);
-    if (address >= REG_PEDESTAL && address < REG_PEDESTAL + CHANNELS) return model_thr[address - REG_PEDESTAL] == 10'h3FF;
-    if (address >= REG_THRESHOLD && address < REG_THRESHOLD + CHANNELS) return model_thr[address - REG_THRESHOLD] == data[9:0];
+    if (channel_of(address, REG_PEDESTAL) >= 0) return model_thr[channel_of(address, REG_PEDESTAL)] == 10'h3FF;
+    if (channel_of(address, REG_THRESHOLD) >= 0) return model_thr[channel_of(address, REG_THRESHOLD)] == data[9:0];
     return 1'b1;
   endfunction
 
   function automatic void model_write(bit [7:0] address, bit [15:0] data);
     if (address == REG_CTRL) model_ctrl = data[3:0];
-    if (address >= REG_PEDESTAL && address < REG_PEDESTAL + CHANNELS) model_ped[address - REG_PEDESTAL] = data[9:0];
-    if (address >= REG_THRESHOLD && address < REG_THRESHOLD + CHANNELS) model_thr[address - REG_THRESHOLD] = data[9:0];
+    if (channel_of(address, REG_PEDESTAL) >= 0) model_ped[channel_of(address, REG_PEDESTAL)] = data[9:0];
+    if (channel_of(address, REG_THRESHOLD) >= 0) model_thr[channel_of(address, REG_THRESHOLD)] = data[9:0];
     push_config();
   endfunction
 
@@ -809,7 +816,6 @@ module bloedite_pkt_tb;
 
   // Watchdog and run selection
   initial begin
-    string text;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("casedir=%s", case_folder));
