@@ -51,18 +51,19 @@ module reg_port
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       held_req <= 1'b0;
-      held_we <= 1'b0;
-      held_addr <= '0;
-      held_wdata <= '0;
     end else if (!held_req) begin
-      if (reg_req && !ack_seen) begin
-        held_req <= 1'b1;
-        held_we <= reg_we;
-        held_addr <= reg_addr;
-        held_wdata <= reg_wdata;
-      end
+      held_req <= reg_req && !ack_seen;
     end else if (reg_ack && !reg_req) begin
       held_req <= 1'b0;
+    end
+  end
+
+  // Hold the access fields without a reset. A port reset can come while the core samples them, and it must never change them then.
+  always_ff @(posedge reg_clk) begin
+    if (!held_req && reg_req && !ack_seen) begin
+      held_we <= reg_we;
+      held_addr <= reg_addr;
+      held_wdata <= reg_wdata;
     end
   end
 
