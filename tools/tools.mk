@@ -29,3 +29,6 @@ define EQUIVALENCE
 	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
 endef
+
+# Simulation of the scan shift and reset benches: file list, top module, plusargs
+SIMULATE = tools/simulate.sh
