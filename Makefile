@@ -92,6 +92,20 @@ CLOCK_REPORT ?= $(REPORTS)/6_clock.rpt
 check-clock:
 	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CLOCK_REPORT) $(LAYOUT_SCRIPT) scripts/clock_report.tcl
 
+# Scan shift through every chain (SCAN_BREAK=scan-data or scan-enable breaks one in a copy)
+.PHONY: check-scan check-reset
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+check-scan:
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --simulator "$(SIMULATE)" \
+	  --work build/scripts/scan$(if $(SCAN_BREAK),_$(SCAN_BREAK) --break $(SCAN_BREAK))
+
+# Reset from X on the RTL and a netlist (RESET_FAULT=link-valid-reset plants a fault)
+RESET_NETLIST ?= $(RESULTS)/6_final.v
+check-reset:
+	python3 scripts/reset_xcheck.py --rtl --simulator "$(SIMULATE)" --work build/scripts/reset_rtl
+	python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --simulator "$(SIMULATE)" \
+	  --work build/scripts/reset$(if $(RESET_FAULT),_$(RESET_FAULT) --fault $(RESET_FAULT))
+
 early:
 	signoff run signoff/bloedite_pkt.toml --early $(RESULTS)/3_place.def
 
