@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Add the spares, one group per spare pitch squared of cell region
+# Add the spares, one group per spare pitch squared of cell region and those of the coverage round
 set group_area 0.0
 foreach name [concat $::spare_flops $::spare_gates $::spare_ties] {
   set group_area [expr {$group_area + [master_area $name]}]
@@ -40,7 +40,7 @@ set start_area [expr {$cell_area + $scan_extra}]
 set spare_area 0.0
 for {set i 0} {$i < 5} {incr i} {
   set region [expr {($start_area + $spare_area) / $::target_utilization}]
-  set spare_area [expr {ceil($region / ($::spare_pitch * $::spare_pitch)) * $group_area}]
+  set spare_area [expr {ceil($region / ($::spare_pitch * $::spare_pitch) * (1.0 + $::spare_topup)) * $group_area}]
 }
 set start_area [expr {$start_area + $spare_area}]
 

@@ -30,6 +30,11 @@ set ::spare_reach 75.0
 # the starting utilization past its target.
 set ::spare_margin 4.0
 
+# Allow for the groups that the coverage round after global placement adds,
+# mostly beside the SRAMs' keep-outs where grid points are lost: 38 and 41
+# groups on top of 256 in the two layouts before this setting
+set ::spare_topup 0.15
+
 proc um {dbu} {
   expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }
