@@ -178,7 +178,21 @@ foreach {lane pair} [lane_macros $block] {
     if {[llength $place]} { build_group {*}$place }
   }
 }
-puts "spares: $groups groups on a $columns x $lines grid and up the channels, clear of the SRAMs"
+# Lay a row of groups along the foot of each lane's SRAMs. The grid's points
+# there fall in the keep-outs, and the clock tree and the repairs later put
+# buffers right below them, beyond the reach of the row of points further south.
+foreach {lane pair} [lane_macros $block] {
+  lassign $pair west east
+  set left [expr {min([[$west getBBox] xMin], [[$east getBBox] xMin])}]
+  set right [expr {max([[$west getBBox] xMax], [[$east getBBox] xMax])}]
+  set foot [expr {min([[$west getBBox] yMin], [[$east getBBox] yMin]) - [dbu $::macro_halo] - 2 * $row_height}]
+  set count [expr {int(ceil(($right - $left) / double([dbu $::spare_pitch])))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set place [free_place [expr {$left + int(($i + 0.5) * ($right - $left) / $count)}] $foot]
+    if {[llength $place]} { build_group {*}$place }
+  }
+}
+puts "spares: $groups groups on a $columns x $lines grid, up the channels and along the SRAMs' feet"
 
 # Add groups where a cell is still beyond reach of every spare
 # Cells that global placement left over an SRAM move out at legalization, so
