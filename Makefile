@@ -9,15 +9,44 @@ REPORTS = $(BUILD)/reports/ihp-sg13g2/bloedite_pkt/base
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 N_LANES ?= 4
 
-# Layout stages run in OpenROAD-flow-scripts; the netlist comes from the synth target
+# Layout stages run in OpenROAD-flow-scripts; the netlist comes from the synth target.
+# The stock flow also redoes a step when one of the hooks below is newer than
+# its result. The stage stamps decide that here by content, so the flow is
+# told to take these files as old.
+FLOW_HOOKS = flow/pins.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl flow/pre_global_route.tcl
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(BUILD) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+  WORK_HOME=$(BUILD) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(addprefix -o $(CURDIR)/,$(FLOW_HOOKS))
 
 .PHONY: synth floorplan place cts route final gds early check-layout check-clock equivalence
 
 synth: $(BUILD)/synth/netlist.v
 
-$(BUILD)/synth/netlist.v: $(RTL) design.json constraints/*.sdc tools/synth.tcl
+# Stage stamps hold the sha256 sums of a stage's inputs. A stamp is rewritten
+# only when a sum differs, and then clears the results that it governs, so a
+# stage is redone exactly when the content of its inputs changes, whatever the
+# files' dates. Arguments: input files, further text to hash, results to clear.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then \
+	  rm -f $@.new; \
+	else \
+	  echo "stamp: inputs of $(notdir $@) changed"; \
+	  rm -f $(3); \
+	  mv $@.new $@; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+SYNTH_INPUTS = $(RTL) design.json $(wildcard constraints/*.sdc) tools/synth.tcl
+
+$(BUILD)/synth.inputs: FORCE
+	$(call stamp,$(SYNTH_INPUTS),N_LANES=$(N_LANES))
+
+$(BUILD)/synth/netlist.v: $(BUILD)/synth.inputs
+	mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $(BUILD)/synth $(N_LANES) $(RTL) 2>&1 | tee $(BUILD)/synth.log; exit $${PIPESTATUS[0]}
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
@@ -25,31 +54,23 @@ $(BUILD)/synth/netlist.v: $(RTL) design.json constraints/*.sdc tools/synth.tcl
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 
 # Restart from the stage whose own scripts changed
-FLOORPLAN_SCRIPTS = flow/config.mk flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
-  flow/macro_place.tcl flow/macro_check.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_SCRIPTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS = flow/clock_trunk.tcl flow/post_cts.tcl flow/port_buffers.tcl
-ROUTE_SCRIPTS = flow/pre_global_route.tcl flow/route_layers.tcl flow/sram_antennas.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/tracks.tcl flow/macro_place.tcl flow/macro_check.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl
+PLACE_INPUTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
+CTS_INPUTS = flow/clock_trunk.tcl flow/post_cts.tcl flow/port_buffers.tcl
+ROUTE_INPUTS = flow/pre_global_route.tcl flow/route_layers.tcl flow/sram_antennas.tcl
 
-$(RESULTS)/floorplan.inputs: $(FLOORPLAN_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
-	touch $@
+$(RESULTS)/floorplan.inputs: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),,$(RESULTS)/2_* $(RESULTS)/3_*)
 
-$(RESULTS)/place.inputs: $(PLACE_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/3_3_* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place*
-	touch $@
+$(RESULTS)/place.inputs: FORCE
+	$(call stamp,$(PLACE_INPUTS),,$(RESULTS)/3_3_* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place*)
 
-$(RESULTS)/cts.inputs: $(CTS_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
-	touch $@
+$(RESULTS)/cts.inputs: FORCE
+	$(call stamp,$(CTS_INPUTS),,$(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*)
 
-$(RESULTS)/route.inputs: $(ROUTE_SCRIPTS)
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
-	touch $@
+$(RESULTS)/route.inputs: FORCE
+	$(call stamp,$(ROUTE_INPUTS),,$(RESULTS)/5_* $(RESULTS)/6_*)
 
 floorplan: synth $(RESULTS)/floorplan.inputs
 	$(FLOW) floorplan

@@ -108,3 +108,8 @@ verdict SIGNOFF PASS counts as signed off.
 | `make early` | early sign-off of the constraints on the placed design |
 | `make ci` | what CI runs (`.ci/run`) |
 | `signoff run signoff/bloedite_pkt.toml` | the whole sign-off |
+
+Each stage keeps a stamp in the results folder with the sha256 sums of its
+scripts and settings (for synthesis, of the RTL and constraints). A stage is
+redone only when one of those sums changes, so a fresh checkout over an
+existing build folder rebuilds nothing that is unchanged.
