@@ -148,3 +148,23 @@ function:
 
 .PHONY: model-test function ci
 ci: model-test function place check-layout equivalence early
+
+# Whole sign-off: the layout to GDS, the sign-off command and the project's
+# own checks on the final layout. Every step runs even when an earlier one
+# fails, and the target fails when any did. RECORD=1 records the run.
+SIGNOFF_OUT = build/signoff/bloedite_pkt
+SIGNOFF_STEPS = final signoff-run check-layout check-clock check-scan check-reset
+
+signoff-run:
+	signoff run signoff/bloedite_pkt.toml --out $(SIGNOFF_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step LAYOUT_DEF=$(RESULTS)/6_final.def || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+.PHONY: signoff signoff-run

@@ -107,6 +107,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make ci` | what CI runs (`.ci/run`) |
+| `make signoff` | builds to GDS, then runs the sign-off command and the project's checks on the final layout (clock, layout, scan, reset), every one even after a failure; `RECORD=1` records the run |
 | `signoff run signoff/bloedite_pkt.toml` | the whole sign-off |
 
 Each stage keeps a stamp in the results folder with the sha256 sums of its
