@@ -55,7 +55,8 @@ $(BUILD)/synth/netlist.v: $(BUILD)/synth.inputs
 
 # Restart from the stage whose own scripts changed
 FLOORPLAN_INPUTS = flow/config.mk flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
-  flow/tracks.tcl flow/macro_place.tcl flow/macro_check.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl
+  flow/tracks.tcl flow/macro_place.tcl flow/macro_check.tcl flow/rows.tcl flow/mouths.tcl flow/pdn.tcl \
+  flow/pdn_check.tcl
 PLACE_INPUTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 CTS_INPUTS = flow/clock_trunk.tcl flow/post_cts.tcl flow/port_buffers.tcl
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/route_layers.tcl flow/sram_antennas.tcl

@@ -6,6 +6,13 @@ set ::pin_margin 10.0
 set ::macro_halo 10.0
 set ::sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
+# Corridor mouths: partial blockages beside the outer south corner of each
+# SRAM pair, in um from the SRAM's side and south edge, and the density allowed
+set ::mouth_reach 60.0
+set ::mouth_below 30.0
+set ::mouth_above 90.0
+set ::mouth_density 30
+
 # Plain flip-flops and their scan twins
 set ::scan_twin {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1

@@ -12,3 +12,5 @@ final-4,GDS and whole sign-off,0.773 (sign-off func slow),0.000 (sign-off; slack
 trial-5,global route (placer given the routing reserves; 3 threads; not taken),-9.189 (layout SDC: scan_en to scan_out[8]),-9.189 (layout SDC; one path),0.100 (layout SDC; both corners),2 tracks (1 after repair),not run,die 3897517; cells and macros 2578682,grt_placer_reserve.rst
 final-6,GDS (final 4 with output port buffers; 7 threads; own flow variant),0.487 (sign-off func slow),0.000 (sign-off; slack passes),0.070 (sign-off shift fast),2 tracks (1 after repair),0 (router; kit deck not run),die 3897517; cells and macros 2578753,signoff_first.rst
 final-7,GDS (make final at 8 threads; DEF equal to final 6),0.487 (sign-off func slow; on final 6),0.000 (same),0.070 (same),2 tracks (1 after repair),0 (router; kit deck not run),die 3897517; cells and macros 2578753,signoff_first.rst
+trial-8,detailed route (reference for the mouth blockages; 4 threads),-0.235 (func slow; routed DEF with placement estimates),-1.582 (same),0.223 (func slow),3 tracks (Metal2 1; Metal4 2; 1 after repair),0 (router),die 3897517; cells and macros 2552645,route_mouths.rst
+trial-9,detailed route (mouth blockages; 4 threads; taken),0.701 (func slow; routed DEF with placement estimates),0.000 (same),0.199 (func slow),0,0 (router),die 3897517; cells and macros 2590192,route_mouths.rst

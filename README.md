@@ -62,9 +62,11 @@ Open:
 * `crossings` and `structure` failed in final 4 for want of entries in the
   sign-off configuration. The entries now exist, and both checks pass on the
   routed netlist when run alone.
-* Global routing ends with two or three tracks of overflow at the south-east
-  corner of lane 3's SRAMs, although detailed routing is clean
-  (runs/route_overflow.rst).
+* Global routing ended with two or three tracks of overflow at the
+  south-east corner of lane 3's SRAMs in finals 3 to 7, although detailed
+  routing was clean. Partial placement blockages at the corridor mouths
+  ended it in a four-thread trial (runs/route_mouths.rst), which no whole
+  run has repeated yet.
 * `record`: the sign-off runs table `runs/signoff.csv` is not written yet.
 * Five mutant survivors, in the register port, the buffer reader, the
   capture and the framer, still need better tests, although the mutants
