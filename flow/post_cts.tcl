@@ -93,10 +93,6 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-
-# Time the scan inputs too. The layout constraints hold them at 0, so hold
-# repair never saw the shift paths from them, and sign-off found them short.
-unset_case_analysis [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
