@@ -150,6 +150,32 @@ function:
 .PHONY: model-test function ci
 ci: model-test function place check-layout equivalence early
 
+# Hand-off views of the final layout. Each corner's SPEF and Liberty are
+# written in a session of their own with only that corner loaded, since
+# with both loaded the fast model takes the slow clock-to-output delays.
+VIEWS = build/views
+SLOW_VIEW_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+FAST_VIEW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/bloedite_pkt.gds
+	cp $(RESULTS)/6_final.def $(VIEWS)/bloedite_pkt.def
+	cp $(RESULTS)/6_final.v $(VIEWS)/bloedite_pkt.v
+	for corner in slow fast; do \
+	  libs="$(SLOW_VIEW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_VIEW_LIBS)"; \
+	  VIEW_DIR=$(VIEWS) VIEW_DB=$(RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	    $(LAYOUT_SCRIPT) flow/write_views.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW_DIR=$(VIEWS) VIEW_DB=$(RESULTS)/6_final.odb VIEW_MODE=$$mode VIEW_LIBS="$(SLOW_VIEW_LIBS)" \
+	    $(LAYOUT_SCRIPT) flow/write_views.tcl || exit 1; \
+	done
+	ls -l $(VIEWS)
+
+.PHONY: views
+
 # Whole sign-off: the layout to GDS, the sign-off command and the project's
 # own checks on the final layout. Every step runs even when an earlier one
 # fails, and the target fails when any did. RECORD=1 records the run.

@@ -109,8 +109,17 @@ verdict SIGNOFF PASS counts as signed off.
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make ci` | what CI runs (`.ci/run`) |
+| `make views` | writes the hand-off views into `build/views/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for each corner, the SDC of each mode and an abstract LEF |
 | `make signoff` | builds to GDS, then runs the sign-off command and the project's checks on the final layout (clock, layout, scan, reset), every one even after a failure; `RECORD=1` records the run |
 | `signoff run signoff/bloedite_pkt.toml` | the whole sign-off |
+
+Each corner's SPEF and Liberty model come from a session that loads only
+that corner, and the model is written from the functional constraints
+without their driving cells, which would add the port driver's delay to
+every arc. The kit's extraction rules hold one model, so the slow and fast
+SPEF are the same extraction. The mode SDC files are written as the timer
+reads them, with each port budget taken from the mean clock arrival of the
+final tree.
 
 Each stage keeps a stamp in the results folder with the sha256 sums of its
 scripts and settings (for synthesis, of the RTL and constraints). A stage is
