@@ -143,9 +143,9 @@ model-test:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
 
-# Testbench, mutants and lock by the sign-off command
+# Testbench, coverage, mutants and lock by the sign-off command
 function:
-	signoff run signoff/bloedite_pkt.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
+	signoff run signoff/bloedite_pkt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 .PHONY: model-test function ci
 ci: model-test function place check-layout equivalence early
