@@ -79,14 +79,41 @@ Cell and macro area after routing      2,552,645 um2               2,590,192 um2
 Detailed route violations              0                           0
 =====================================  ==========================  ==========================
 
+Final 10
+--------
+
+Final 10 took the change, together with the layout constraints that leave
+the scan inputs free, onto the outline that now counts the spares'
+coverage round (die 3129.0 x 1252.3 um) and the spare row along the SRAMs'
+feet, through ``make final`` at four threads. Global routing again ended
+with no overflow (first routes 2459 tracks on 1582 edges, then 164, 34, 13,
+4 and 0), and the repairs after it left none. The tightest area moved to
+the east end column, east of its box:
+
+::
+
+  [INFO GRT-9011] Tightest area (3052.8, 604.8) (3081.6, 633.6) um: 104% of what detailed routing can fill; 0.0% of the die is above 100%.
+  [INFO GRT-0018] Total wirelength: 5274776 um
+
+The route guides had 115 vertical edges at 18 tracks or more, now mostly in
+the framer's corridor and inside the west end column, none above 19.
+Detailed routing ended with no violation. Insertion delay was 2.149 ns after
+the tree and 2.047 ns extracted, with 0.238 ns of skew, so the rise seen in
+trial 9 did not come back. Starting utilization measured 46.26% and every
+layout check passed. Read in the same way as above, the functional mode's
+worst setup slack was +0.568 ns with no TNS, worst hold slack +0.182 ns,
+and the layout constraints' own worst setup slack +0.246 ns.
+
 Open points
 -----------
 
-The change is judged on one placement. A run of trial 9 at three threads
-gave the same placement and routes to the last digit, so it is not a second
-draw, and no run at eight threads was made. The tightest area is now inside
-the west end column, outside the boxes, at 95%. Insertion delay rose by
-0.22 ns and the area after routing by 1.5%; whether the blockages or the
-different placement cause that was not separated. Trial 8's starting
-utilization measured 46.51% with 297 spare groups, which the layout check
-fails by 0.01 point, and trial 9's 46.49% with 294 groups.
+The change was judged on two placements, trial 9 and final 10. A run of
+trial 9 at three threads gave the same placement and routes to the last
+digit, so it is not a third draw, and no run at eight threads was made.
+The tightest area lies outside the boxes, at 95% in trial 9 and 104% in
+final 10. In trial 9 the insertion delay rose by 0.22 ns and the area after
+routing by 1.5%. Final 10 did not repeat the rise in insertion delay, and
+its area was not compared with a run without the blockages on the new
+outline. On the old outline, trial 8's starting utilization measured
+46.51% with 297 spare groups, which the layout check fails by 0.01 point,
+and trial 9's 46.49% with 294 groups.

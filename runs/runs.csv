@@ -14,3 +14,4 @@ final-6,GDS (final 4 with output port buffers; 7 threads; own flow variant),0.48
 final-7,GDS (make final at 8 threads; DEF equal to final 6),0.487 (sign-off func slow; on final 6),0.000 (same),0.070 (same),2 tracks (1 after repair),0 (router; kit deck not run),die 3897517; cells and macros 2578753,signoff_first.rst
 trial-8,detailed route (reference for the mouth blockages; 4 threads),-0.235 (func slow; routed DEF with placement estimates),-1.582 (same),0.223 (func slow),3 tracks (Metal2 1; Metal4 2; 1 after repair),0 (router),die 3897517; cells and macros 2552645,route_mouths.rst
 trial-9,detailed route (mouth blockages; 4 threads; taken),0.701 (func slow; routed DEF with placement estimates),0.000 (same),0.199 (func slow),0,0 (router),die 3897517; cells and macros 2590192,route_mouths.rst
+final-10,GDS (mouth blockages and freed scan inputs on the outline with the spare round; 4 threads),0.568 (func slow; routed DEF with placement estimates; layout SDC 0.246),0.000 (same),0.182 (func slow),0,0 (router),die 3918352; cells and macros 2580008,route_mouths.rst
