@@ -10,17 +10,20 @@ read_db $::env(VIEW_DB)
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 
-# Write a mode's constraints as the timer reads them, with every helper resolved
+# Write a mode's constraints as the timer reads them, with every helper
+# resolved against the slow corner's extraction
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
+  read_spef $views/${design}_slow.spef
   read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $views/${design}_$mode.sdc
   puts "views: wrote ${design}_$mode.sdc"
   exit
 }
 set corner $::env(VIEW_CORNER)
 
-# Extract the routed layout; the kit's rules hold one model
+# Extract the routed layout with the kit's only model
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${design}_$corner.spef
