@@ -146,4 +146,7 @@ module reg_port
     end
   end
 
+  // Check that the held fields never change while the core can sample them
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) req_seen |-> $stable({held_we, held_addr, held_wdata}));
+
 endmodule
