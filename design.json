@@ -47,7 +47,8 @@
       "+test=registers +seed=5 +reg_period_ns=50.17",
       "+test=lane_enable +seed=6",
       "+test=heartbeats +seed=7",
-      "+test=edges +case=edges +seed=8"
+      "+test=edges +case=edges +seed=8",
+      "+test=truncation +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

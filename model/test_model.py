@@ -240,6 +240,81 @@ def test_carried_running_sum_needs_previous_frame():
     assert [b.samples for b in bunches] == [b.samples for b in round_trip(result)[0][1][1]]
 
 
+def rising_k_run():
+    samples = flat(330, 40)
+    rng = random.Random(11)
+
+    # Swing one channel of every lane hard in the second period, then hold it above threshold
+    for channel in (0, 9, 18, 27):
+        for period in range(70, 120):
+            samples[period][channel] = 1000 if period % 2 else 0
+        for period in range(120, 240):
+            samples[period][channel] = 600 + rng.randrange(-3, 4)
+
+    # Add small bunches in every heartbeat period
+    for period in range(5, 320, 17):
+        samples[period][(period * 7) % N_CHANNELS] = 300 + rng.randrange(0, 200)
+
+    thresholds = {c: 200 for c in range(N_CHANNELS)}
+    thresholds.update({c: 500 for c in (0, 9, 18, 27)})
+    return run(Stimulus(samples, [60, 120, 180, 240, 300]), configuration(thresholds))
+
+
+def samples_of_frames(result, frames, first_frame=0, skip=()):
+    """Decode frames from first_frame on with one decoder, leaving out the indices in skip."""
+    decoder = Decoder()
+    decoded = [decoder.decode_frame(frame) for index, frame in enumerate(frames)
+               if index >= first_frame and index not in skip]
+    return decoded_samples(decoded, result.timeline.starts)
+
+
+def decodes_alone(result):
+    """Tell whether late, gapped and single-frame decodes give the samples of a decode from the start."""
+    frames = split_frames(result.link)
+    full = samples_of_frames(result, frames)
+
+    def within(frame_indices):
+        ranges = [(result.timeline.starts[i], result.timeline.last_period(i)) for i in frame_indices]
+        return [s for s in full if any(first <= s[1] <= last for first, last in ranges)]
+
+    outcomes = {}
+    try:
+        outcomes["late"] = samples_of_frames(result, frames, first_frame=2) == within(range(2, len(frames)))
+    except DecodeError:
+        outcomes["late"] = False
+    try:
+        kept = [i for i in range(len(frames)) if i != 1]
+        outcomes["dropped"] = samples_of_frames(result, frames, skip=(1,)) == within(kept)
+    except DecodeError:
+        outcomes["dropped"] = False
+    single = True
+    for index in range(len(frames)):
+        try:
+            single = single and samples_of_frames(result, frames, index, range(index + 1, len(frames))) == within([index])
+        except DecodeError:
+            single = False
+    outcomes["single"] = single
+    return full, outcomes
+
+
+def test_segments_decode_alone_after_k_rises():
+    result = rising_k_run()
+    words = [w for w in result.lane_segments[0][1].codewords if w.channel == 0 and w.kind in ("rice", "escape")]
+    assert any(w.kind == "rice" and w.length >= 1 + 1 + 8 for w in words), "k did not rise above 7"
+    assert result.lane_segments[0][2].codewords[0].kind == "header", "bunch does not reopen at the heartbeat"
+    full, outcomes = decodes_alone(result)
+    assert full == result.expected
+    assert len(split_frames(result.link)) == 5
+    assert outcomes == {"late": True, "dropped": True, "single": True}, outcomes
+
+    # Carrying the running sum across heartbeats must break each of these decodes
+    with reading(CLEAR_RUNNING_SUM_AT_HEARTBEAT=False):
+        carried = rising_k_run()
+        full, outcomes = decodes_alone(carried)
+    assert full == carried.expected
+    assert outcomes == {"late": False, "dropped": False, "single": False}, outcomes
+
+
 def test_lane_disabled_and_enabled_again():
     samples = flat(200)
     samples[58][9] = 400

@@ -269,6 +269,22 @@
       wait_frames(frames_checked + 2, 20000);
     end
 
+    // Core reset while every lane is disabled; the first period after it codes in every lane
+    note("core reset with every lane disabled");
+    reg_write(REG_CTRL, 16'h0000);
+    heartbeat_in(HB_MIN_CYCLES + 40);
+    wait_cycles(HB_MIN_CYCLES + 40);
+    heartbeat_in(HB_MIN_CYCLES + 40);
+    wait_frames(frames_checked + 2, 20000);
+    if (empty_segments < N_LANES) fail($sformatf("bench: %0d empty segments before the core reset", empty_segments));
+    assert_core_reset();
+    wait_cycles(6);
+    release_core_reset(1'b1);
+    restart_traffic();
+    heartbeat_in(800);
+    heartbeat_in(1700);
+    wait_frames(frames_checked + 2, 20000);
+
     // Core reset in mid-access
     adc_stop();
     fork
@@ -415,6 +431,10 @@
     close_and_drain();
     adc_stop();
     wait_cycles(100);
+    expect_counters();
+
+    // Reset at every point of a write, with the core idle
+    sweep_register_reset();
     expect_counters();
   endtask
 
@@ -696,4 +716,196 @@
     case_compare = 1'b0;
     wait_cycles(100);
     expect_counters();
+  endtask
+
+  // Lane status seen by polling
+  int lane_peak[N_LANES];
+  bit [N_LANES-1:0] lanes_truncating_seen = '0;
+  bit [N_LANES-1:0] lanes_overflow_seen = '0;
+
+  // Poll every lane's status while the given number of cycles pass
+  task automatic watch_lanes(int cycles);
+    int stop_edge;
+    stop_edge = edge_count + cycles;
+    while (edge_count < stop_edge) begin
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        bit [15:0] status;
+        reg_read(REG_LANE_STATUS + 8'(lane), status);
+        if (int'(status[9:0]) > lane_peak[lane]) lane_peak[lane] = int'(status[9:0]);
+        if (status[13]) lanes_truncating_seen[lane] = 1'b1;
+        if (int'(status[9:0]) > SEGMENT_MAX) fail($sformatf("lane %0d OCCUPANCY %0d is over %0d", lane, status[9:0], SEGMENT_MAX));
+        if (status[14] && !lanes_overflow_seen[lane]) begin
+          lanes_overflow_seen[lane] = 1'b1;
+          fail($sformatf("lane %0d OVERFLOW set: a buffer word was dropped", lane));
+        end
+      end
+    end
+  endtask
+
+  // Noise on the first loads[lane] channels of every lane, the others never above threshold
+  task automatic set_lane_loads(int loads[N_LANES]);
+    bit was_on;
+    was_on = adc_on;
+    if (was_on) adc_stop();
+    for (int c = 0; c < CHANNELS; c++) begin
+      bit [15:0] value;
+      value = ((c % N_CH) < loads[c / N_CH]) ? 16'(pick(random_misc, 0, 8)) : 16'h03FF;
+      if ((model_thr[c] == 10'h3FF) != (value == 16'h03FF)) reg_write(REG_THRESHOLD + 8'(c), value);
+    end
+    if (was_on) adc_start();
+  endtask
+
+  // Heartbeats at the shortest spacing from the given edge on
+  function automatic int heartbeats_from(int edge_number, int count);
+    for (int i = 0; i < count; i++) heartbeat_at(edge_number + i * HB_MIN_CYCLES);
+    return edge_number + count * HB_MIN_CYCLES;
+  endfunction
+
+  // Link stalled under noise with heartbeats at the shortest spacing, so buffers pass
+  // HIGH_WATER and periods merge, then the frames drain
+  task automatic run_truncation();
+    int skewed[N_LANES] = '{8, 1, 3, 8};
+    int heavy[N_LANES] = '{8, 7, 6, 8};
+    int next_heartbeat;
+    ready_mode = READY_HIGH;
+    reset_both();
+    allow_truncation = 1'b1;
+    for (int lane = 0; lane < N_LANES; lane++) lane_peak[lane] = 0;
+
+    // Lanes with very different backlogs, link stalled for four heartbeat periods
+    note("lanes loaded 8, 1, 3 and 8 channels, link stalled");
+    set_lane_loads(skewed);
+    signal_mode = SIGNAL_NOISE;
+    adc_start();
+    next_heartbeat = heartbeats_from(edge_count + 800, 10);
+    ready_mode = READY_LOW;
+    watch_lanes(800 + 4 * HB_MIN_CYCLES + 100);
+    note($sformatf("link released, occupancy peaks %0d %0d %0d %0d", lane_peak[0], lane_peak[1], lane_peak[2], lane_peak[3]));
+    ready_mode = READY_HIGH;
+    signal_mode = SIGNAL_PULSES;
+    pulse_permille = 20;
+    while (edge_count < next_heartbeat + 200) watch_lanes(500);
+    note($sformatf("%0d frames, %0d merged, %0d truncated bunches", frames_checked, merged_frames, truncated_bunches));
+
+    // A merged period's frame may still wait in a buffer, so the sticky bit tells of the merge
+    reg_expect(REG_STATUS, 16'h0002, 16'h0002, " (HB_MERGED after the first stall)");
+    reg_write(REG_STATUS, 16'h0002);
+    reg_expect(REG_STATUS, 16'h0000, 16'h0002, " (HB_MERGED cleared)");
+
+    // Every buffer past HIGH_WATER, lanes still unequal
+    note("lanes loaded 8, 7, 6 and 8 channels, link stalled");
+    set_lane_loads(heavy);
+    signal_mode = SIGNAL_NOISE;
+    for (int lane = 0; lane < N_LANES; lane++) lane_peak[lane] = 0;
+    next_heartbeat = heartbeats_from(edge_count + 200, 12);
+    ready_mode = READY_LOW;
+    watch_lanes(7000);
+    note($sformatf("link released, occupancy peaks %0d %0d %0d %0d, truncating seen on lanes %04b", lane_peak[0],
+                   lane_peak[1], lane_peak[2], lane_peak[3], lanes_truncating_seen));
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (lane_peak[lane] < 480) fail($sformatf("bench: lane %0d reached only %0d words with the link stalled", lane, lane_peak[lane]));
+    end
+    ready_mode = READY_HIGH;
+    while (edge_count < next_heartbeat) watch_lanes(500);
+    close_and_drain(40000);
+    adc_stop();
+    watch_lanes(100);
+
+    // Outcome
+    note($sformatf("%0d frames, %0d merged, %0d truncated bunches, trunc markers on lanes %04b", frames_checked, merged_frames,
+                   truncated_bunches, lanes_truncated));
+    if (merged_frames == 0) fail("bench: no frame carried the merged flag");
+    if (lanes_truncating_seen != '1) fail($sformatf("TRUNCATING seen only on lanes %04b", lanes_truncating_seen));
+    if (lanes_truncated != '1) fail($sformatf("trunc markers only on lanes %04b", lanes_truncated));
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      reg_expect(REG_LANE_STATUS + 8'(lane), 16'h8000, 16'hE3FF, $sformatf(" (lane %0d drained, TRUNCATED set, OVERFLOW clear)", lane));
+    end
+    reg_expect(REG_STATUS, 16'h0002, 16'h0002, " (HB_MERGED)");
+    reg_expect(REG_FRAMER_STATUS, 16'h0001, 16'hFFFF, " (MERGED_SENT)");
+    expect_counters();
+  endtask
+
+  // Register reset asserted at every few ns of a THRESHOLD write, each followed by reads
+  // in the first cycle after the reset
+  task automatic sweep_register_reset();
+    localparam int TARGET = 13;
+    localparam real STEP_NS = 5.0;
+    real pulse_ns[3] = '{6.0, 50.0, 130.0};
+    bit [7:0] neighbours[5] = '{REG_CTRL, REG_THRESHOLD + 8'(TARGET - 1), REG_THRESHOLD + 8'(TARGET + 1),
+                                REG_PEDESTAL + 8'(TARGET - 1), REG_PEDESTAL + 8'(TARGET + 1)};
+    real request_time;
+    real ack_time;
+    int steps;
+    int new_count;
+    bit [15:0] data;
+
+    // Known values around the target
+    reg_write(REG_PEDESTAL + 8'(TARGET), 16'h02A5);
+    reg_write(REG_PEDESTAL + 8'(TARGET - 1), 16'h0133);
+    reg_write(REG_PEDESTAL + 8'(TARGET + 1), 16'h0266);
+    reg_write(REG_THRESHOLD + 8'(TARGET - 1), 16'h0099);
+    reg_write(REG_THRESHOLD + 8'(TARGET + 1), 16'h00CC);
+
+    // Time an uncut write from request to acknowledge
+    fork
+      reg_write(REG_THRESHOLD + 8'(TARGET), 16'h0011);
+      begin
+        @(posedge reg_req);
+        request_time = $realtime;
+        @(posedge reg_ack);
+        ack_time = $realtime;
+      end
+    join
+    steps = int'($floor((ack_time - request_time) / STEP_NS));
+    note($sformatf("register write takes %0.1f ns from reg_req to reg_ack; reset swept over it in %0d steps of %0.1f ns",
+                   ack_time - request_time, steps + 1, STEP_NS));
+
+    new_count = 0;
+    for (int step = 0; step <= steps; step++) begin
+      bit [15:0] old_value;
+      bit [15:0] new_value;
+      old_value = 16'(model_thr[TARGET]);
+      new_value = 16'h0100 + 16'(step);
+
+      // Cut the write
+      @(reg_sampled);
+      #(DRIVE_NS);
+      reg_addr = REG_THRESHOLD + 8'(TARGET);
+      reg_wdata = new_value;
+      reg_we = 1'b1;
+      reg_req = 1'b1;
+      reg_master_active = 1'b1;
+      #(step * STEP_NS);
+      if (reg_ack) note($sformatf("write acknowledged before the cut %0.1f ns in", step * STEP_NS));
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      reg_master_active = 1'b0;
+      reg_addr = 8'(next_random(random_misc));
+      reg_wdata = 16'(next_random(random_misc));
+      reg_we = next_random(random_misc) % 2 == 1;
+      #(pulse_ns[step % 3]);
+      reg_rst_n = 1'b1;
+
+      // First access after the reset, with data that no THRESHOLD holds
+      wait_reg_edges(1);
+      reg_expect(REG_PEDESTAL + 8'(TARGET), 16'h02A5, 16'hFFFF,
+                 $sformatf(" (first access after a reset %0.1f ns into a write)", step * STEP_NS));
+      reg_read(REG_THRESHOLD + 8'(TARGET), data);
+      if (data != old_value && data != new_value) begin
+        fail($sformatf("THRESHOLD[%0d] reads %04h after a write of %04h cut %0.1f ns in, the old value was %04h",
+                       TARGET, data, new_value, step * STEP_NS, old_value));
+      end
+      if (data == new_value) new_count++;
+      model_thr[TARGET] = data[9:0];
+      push_config();
+      foreach (neighbours[i]) begin
+        bit [15:0] expected;
+        expected = (neighbours[i] == REG_CTRL) ? 16'(model_ctrl) :
+                   (neighbours[i] >= REG_THRESHOLD) ? 16'(model_thr[neighbours[i] - REG_THRESHOLD]) :
+                   16'(model_ped[neighbours[i] - REG_PEDESTAL]);
+        reg_expect(neighbours[i], expected, 16'hFFFF, $sformatf(" (neighbour after a reset %0.1f ns into a write)", step * STEP_NS));
+      end
+    end
+    note($sformatf("%0d of %0d cut writes took effect", new_count, steps + 1));
+    if (new_count == 0 || new_count == steps + 1) fail("bench: the sweep did not reach both outcomes of a cut write");
   endtask

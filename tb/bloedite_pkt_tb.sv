@@ -862,6 +862,7 @@ module bloedite_pkt_tb;
       "lane_enable": run_lane_enable();
       "heartbeats": run_heartbeats();
       "edges": run_edges();
+      "truncation": run_truncation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
