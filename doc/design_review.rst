@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. Each finding below has its failing case, its
 severity, the fix now in the specification, and the test or run that shows
-the fix. Findings 1 to 10 are serious. A test or run marked *open* has not
-passed yet and stands in the pending list.
+the fix. Findings 1 to 10 are serious. Findings 16 to 19 come from a second
+pass over the plan, made once the RTL existed, and each was tried on the
+design as it then stood. A test or run marked *open* has not passed yet and
+stands in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +139,45 @@ passed yet and stands in the pending list.
      - The truncation flag travels in every segment descriptor, and both
        reserved bits sit in the framer at the east end.
      - B revision sign-off (*open*)
+   * - 16
+     - A code parameter that carries over from frame to frame leaves a
+       receiver that lost a frame, or started late, with the wrong ``k`` and
+       out of codeword alignment until a reset.
+     - serious
+     - None needed. The running sum is cleared at the start of every
+       heartbeat period, in every lane and in the reference model, so each
+       segment decodes alone.
+     - model test ``test_segments_decode_alone_after_k_rises`` (late, gapped
+       and single-frame decodes; each breaks when the sum is carried), bench
+       decode of every segment alone
+   * - 17
+     - A reserve of one partial word, the end markers and one heartbeat
+       marker is overrun by later heartbeat markers while the link is
+       stalled, and by the words still queued in the codeword FIFO.
+     - serious
+     - None needed. The 32-word reserve covers the full FIFO, the partial
+       word, every end marker and a marker for each closed and the open
+       period, and a merged heartbeat writes nothing.
+     - bench run ``truncation`` (every buffer held past ``HIGH_WATER``
+       through many heartbeats, ``OVERFLOW`` never set, occupancy polled)
+   * - 18
+     - Lanes that decide on their own to merge a heartbeat disagree when a
+       descriptor place frees between their closings, and every later frame
+       pairs different periods under a good CRC.
+     - serious
+     - None needed. Acceptance is decided once at the west end, and the
+       descriptor FIFOs hold one place more than the periods that may wait,
+       so every lane closes the same periods.
+     - bench run ``truncation`` (lanes with unequal backlogs while periods
+       merge), queue-bound assertions in the framer
+   * - 19
+     - A register-port reset that clears the held address and data while
+       the core samples them can write a wrong register, and a request just
+       after the reset can take the old access's acknowledge.
+     - serious
+     - The held address, data and write enable have no reset and load only
+       when a request is taken. The acknowledge synchronizer resets high, so
+       no request is taken until the old handshake has cleared.
+     - bench run ``reg_reset`` (a reset at every 5 ns of a write, each
+       followed by reads), assertion that the held fields stay put while the
+       core can sample them, which fails on the earlier port

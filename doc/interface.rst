@@ -112,7 +112,7 @@ Event                                      Outcome
 =========================================  ============================================================
 ``reg_req`` high during a register reset   ignored; ``reg_ack`` stays 0
 ``reg_req`` high during a core reset       held off; the access is performed once the core is out of reset
-register reset during an access            the access ends; a write may or may not have taken effect; ``reg_ack`` is 0
+register reset during an access            the access ends; a write takes effect whole or not at all, no other register changes; ``reg_ack`` is 0
 core reset during an access                the core's registers clear; if ``reg_req`` is still 1 when the core is out of reset, the access is performed then and acknowledged
 request in the first cycle after a reset   accepted; it waits, if need be, until the last access's handshake has cleared inside the port
 =========================================  ============================================================

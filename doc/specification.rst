@@ -264,7 +264,16 @@ closes exactly one segment for every accepted heartbeat even when the ADC
 stops.
 Otherwise it is merged: the current heartbeat period simply goes on,
 ``STATUS.HB_MERGED`` is set, and the frame that eventually closes the period
-carries the merged flag.
+carries the merged flag. A merged heartbeat never reaches the lanes, so it
+writes nothing into any buffer.
+
+The decision is taken once, at the west end, and every lane gets the same
+tag. A lane never merges on its own. Its descriptor FIFO in the framer holds
+``DESC_DEPTH`` (4) entries, and a descriptor is pushed only for an accepted
+heartbeat and popped before that frame counts as sent, so at most
+``MAX_PENDING`` (3) descriptors wait and every lane always finds room. Lanes
+with different backlogs close a period at different times, but they always
+close the same periods.
 
 An accepted heartbeat whose rising edge is sampled at core clock edge ``n``
 tags the first sample period whose ``adc_valid`` is accepted at edge
@@ -356,6 +365,15 @@ register port holds off every request.
 A register port reset clears the port's handshake and holds ``reg_ack``
 low. The core keeps running, with its configuration. See the interface
 description for the outcome of an access that a reset cuts.
+
+The held request is cleared by the reset, but the held address, write data
+and write enable have no reset. They are loaded only when the port takes a
+request, so a reset that falls while the core samples them cannot change
+them, and a cut write lands whole in its own register or not at all. The
+acknowledge synchronizer resets high, so after a reset the port takes no
+request until the core has dropped any acknowledge of the old access. An old
+access whose return comes after its request fell is withdrawn by the core
+and gets no acknowledge.
 
 Every tap of the core clock drives one clock-gate cell of one kind, with its
 test enable on ``scan_en``: a gated and an always-enabled branch in each lane,
