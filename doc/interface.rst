@@ -137,7 +137,7 @@ Address    Name                Access  Reset     Content
 0x02       ``STATUS``          W1C     0x0000    [0] ``ADC_EARLY``, [1] ``HB_MERGED``
 0x03       ``HB_COUNT``        RO      0x0000    heartbeats seen, modulo 65536
 0x10+L     ``LANE_STATUS[L]``  mixed   0x0000    [9:0] ``OCCUPANCY`` RO, [13] ``TRUNCATING`` RO, [14] ``OVERFLOW`` W1C, [15] ``TRUNCATED`` W1C
-0x20       ``FRAMER_STATUS``   W1C     0x0000    [0] ``MERGED_SENT``, [15] reserved
+0x20       ``FRAMER_STATUS``   W1C     0x0000    [0] ``MERGED_SENT``, [15] reserved (``TRUNC_SENT`` in the B revision)
 0x21       ``FRAME_COUNT``     RO      0x0000    frames completed on the link, modulo 65536
 0x40+c     ``PEDESTAL[c]``     RW      0x0000    [9:0] pedestal of channel ``c``, 0 to 31
 0x60+c     ``THRESHOLD[c]``    RW      0x03FF    [9:0] threshold of channel ``c``, 0 to 31
@@ -148,6 +148,8 @@ Address    Name                Access  Reset     Content
 the lane writes an end marker with trunc 1. ``OVERFLOW`` is set if a word
 was dropped because the buffer was full, which the water marks prevent.
 ``MERGED_SENT`` is set when a frame with the merged flag completes.
+In the B revision, ``TRUNC_SENT`` is set when a frame with flag bit 15
+completes.
 ``FRAME_COUNT`` counts frames whose last word was transferred.
 
 The reset value of ``THRESHOLD`` keeps every channel below threshold until

@@ -321,7 +321,7 @@ heartbeat period ``h``. A frame is a sequence of 16-bit link words:
 Word           Content
 =============  ================================================================
 0              ``HB_NUMBER``, the ``HB_COUNT`` value just after counting the heartbeat that closed the period (1 for the first frame after the core reset)
-1              flags: bit 15 reserved (0), bit 14 merged, bits ``8 + L`` lane L active, bits ``L`` lane L truncated
+1              flags: bit 15 reserved (0; any lane truncated in the B revision), bit 14 merged, bits ``8 + L`` lane L active, bits ``L`` lane L truncated
 2 .. 5         segment length of lane 0 to 3, in 64-bit words (0 to 511)
 6 ..           the segments in lane order, each 64-bit word as four link words, most significant first
 last two       CRC-32, upper half then lower half; ``link_last`` is set on the lower half
@@ -449,12 +449,34 @@ centre. Each group holds two scan flip-flops on a ``core_clk`` leaf and in a
 scan chain, and a few gates with tied inputs. All spares together stay under
 5% of the cell area.
 
-B revision hooks
-----------------
+B revision
+----------
 
-The base revision keeps what the metal-only B revision needs. The coder holds
-each open bunch's sample count beside the running-sum update enable, every
-segment descriptor carries its truncation flag to the framer, and frame flag
-bit 15 and ``FRAMER_STATUS`` bit 15 are reserved and read 0. The running-sum
-update enable and the framer's header and status paths keep at least 1.0 ns
-of setup slack at the slow corner.
+The B revision is a metal-only respin of the base layout. Placement and every
+layer through Contact stay as taped out, and the changes are wired from spare
+cells. It changes two behaviours and nothing else.
+
+Code parameter hold
+  The first two differences after each bunch header, Rice codewords or
+  escapes, are coded with ``k`` from the current ``A`` and leave ``A``
+  unchanged. From the third difference on, ``A`` updates as in the base
+  revision. A bunch reopened at a heartbeat counts again from its new
+  header. In the coder, the running-sum update enable is gated with
+  ``count >= 3``, where the raw sample counts as 1.
+
+Truncated frame
+  Frame flag bit 15 is 1 when any lane of the frame is marked truncated
+  (any of flag bits 0 to 3). ``FRAMER_STATUS`` bit 15 (``TRUNC_SENT``) is set
+  when a frame with flag bit 15 completes, and a write of 1 clears it, as
+  for ``MERGED_SENT``.
+
+The stream does not say which revision sent it, and the first bunch with
+three or more differences already decodes differently, so a receiver must be
+set for the revision of the chip.
+
+The base revision keeps what the change needs. The coder holds each open
+bunch's sample count beside the running-sum update enable, every segment
+descriptor carries its truncation flag to the framer, and frame flag bit 15
+and ``FRAMER_STATUS`` bit 15 are reserved and read 0 in the base revision.
+The running-sum update enable and the framer's header and status paths keep
+at least 1.0 ns of setup slack at the slow corner.
