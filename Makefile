@@ -138,6 +138,19 @@ check-layout:
 equivalence:
 	$(EQUIVALENCE)
 
+# B revision sources: a copy of the frozen tree with the revision's patches applied
+ECO_B_SOURCE = build/eco/b/src
+
+.PHONY: eco-b-source
+eco-b-source:
+	rm -rf $(ECO_B_SOURCE)
+	mkdir -p $(ECO_B_SOURCE)
+	cp -r rtl tb model tests design.json $(ECO_B_SOURCE)/
+	for patch in eco/b_revision/*.patch; do \
+	  echo "eco-b-source: applying $$patch"; \
+	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_B_SOURCE) < $$patch || exit 1; \
+	done
+
 # Reference model self-test and the generated cases
 model-test:
 	python3 model/test_model.py
