@@ -1,0 +1,92 @@
+B revision sources
+==================
+
+The B revision holds each channel's code parameter for the first two
+differences of a bunch and marks frames that carry a truncated bunch, as the
+specification describes in its section "B revision". The frozen tree keeps
+the base revision, so the B revision's RTL, testbench, reference model and
+cases are kept here as patches on it.
+
+Patches
+-------
+
+==============  ===========================================================
+Patch           Change
+==============  ===========================================================
+``rtl.patch``   The coder gates the running-sum update enable with
+                ``count >= 3``. The framer sets flag bit 15 for a frame with
+                a truncated lane, and ``FRAMER_STATUS`` gains ``TRUNC_SENT``.
+``tests.patch`` The frame checker decodes with the held parameter, checks
+                flag bit 15 against flag bits 0 to 3, and follows
+                ``TRUNC_SENT``. The model codes and decodes the same way, and
+                the smoke, edges and lanes cases are regenerated from it.
+==============  ===========================================================
+
+Run ``make eco-b-source`` to build the B tree. It copies ``rtl/``, ``tb/``,
+``model/``, ``tests/`` and ``design.json`` to ``build/eco/b/src`` and applies
+every patch here in name order with ``patch -p1``. A rejected hunk stops the
+target.
+
+``design.json`` here is the sign-off description of the B revision. It is
+the top-level one with its paths moved into ``build/eco/b/src``, so you must
+run ``make eco-b-source`` before the B sign-off. Every bench run also gets
+``+casedir=build/eco/b/src/tests/cases``, because the bench runs from the
+repository root and would otherwise read the base cases.
+
+To change a patch, edit a fresh copy, regenerate the cases there with
+``python3 model/make_cases.py`` from the copy's root, and write the patch
+again with ``diff -ruN`` against the frozen files. Never edit the frozen
+tree for the B revision.
+
+Bench changes
+-------------
+
+The edges run adds one bunch in each lane (channels 3, 12, 21 and 30,
+pedestal 0, threshold 500) with the levels 410, 490, 510, 495, 495 and 495
+after a heartbeat. With the parameter held at ``k = 0`` the first three
+differences are escapes, so the run expects 24 samples and 12 escapes from
+these bunches. A parameter that followed the first difference would send the
+second and third as Rice codewords.
+
+The truncation run ends with the link idle and reads ``FRAMER_STATUS`` as
+0x8001. It then checks that writing 0x0001 keeps ``TRUNC_SENT``, that a write
+of 0 to bit 15 keeps it, and that writing 0x8000 clears it. The saturation
+run clears ``TRUNC_SENT`` on every poll while truncated frames complete, and
+the heartbeats run checks it beside ``MERGED_SENT``.
+
+The bench's own copy of ``TRUNC_SENT`` is set when a frame with a truncated
+lane completes and cleared when a clearing write is acknowledged. When a
+truncated frame completes during a read or a clearing write of
+``FRAMER_STATUS``, the bench accepts either value for that access, because
+the core cycle of an access cannot be seen from the port.
+
+Results
+-------
+
+Each bench was run once per ``plusargs`` entry of ``design.json`` (12 runs)
+in the simulator, four-state, with the kit's cell and SRAM models.
+
+=========================  ========  ==========================================
+Bench                      RTL       Outcome
+=========================  ========  ==========================================
+B (both patches)           B         12 of 12 runs pass
+B (``tests.patch`` only)   base      12 of 12 runs fail
+base                       base      12 of 12 runs pass
+=========================  ========  ==========================================
+
+On the base RTL the B bench fails in every run on decoded samples or link
+words. The truncation, saturation and heartbeats runs also fail on flag bit
+15 and ``TRUNC_SENT``, and the edges run finds 8 samples and 4 escapes in
+place of 24 and 12. In the B tree, ``python3 model/test_model.py`` passes its
+22 tests and ``python3 model/make_cases.py --check`` finds the 13 case files
+equal to the model.
+
+Limits
+------
+
+``TRUNC_SENT`` set by a frame in the same cycle as a clearing write is not
+checked. The bench accepts either outcome there, so a register in which the
+clear wins would pass. No run resets the core after a truncated frame, so the
+clearing of ``TRUNC_SENT`` by the core reset is not checked. The model does
+not truncate, so the cases only carry flag bit 15 at 0, and the bench's
+checks of truncated frames rest on its decoder alone.
