@@ -81,6 +81,14 @@ place of 24 and 12. In the B tree, ``python3 model/test_model.py`` passes its
 22 tests and ``python3 model/make_cases.py --check`` finds the 13 case files
 equal to the model.
 
+The B tree's bench was also built with Verilator (``--binary --timing``,
+C++ at ``-O0``) and run from the repository root with the plusargs of
+``design.json``. All 12 runs pass, in 56 s together at that optimization
+level. Verilator's lint (``--lint-only -Wall``) gives no error and the same
+warnings as for the base bench. The B bench simulates about 2% more time
+than the base bench (5134 us against 5021 us over the 12 runs), mostly in
+the edges run. The build that sign-off makes was not timed.
+
 Limits
 ------
 
