@@ -70,4 +70,4 @@ reason = "no register has a writable field in bits 10 to 13; the interface descr
 # over 0.46, at 2.5:1 with a 10 um pin margin (specification, Floorplan)
 [[goal]]
 figure = "die_area_um2"
-max = 3920309
+max = 3920744

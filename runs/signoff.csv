@@ -1,0 +1,18 @@
+name,figure,value
+bloedite_pkt,bench_link_mbps,1920.08
+bloedite_pkt,bench_samples_msps,320.013
+bloedite_pkt,bench_workload_end_ns,112341
+bloedite_pkt,bench_workload_start_ns,42344.1
+bloedite_pkt,cell_area_um2,1.37481e+06
+bloedite_pkt,core_area_um2,3.81877e+06
+bloedite_pkt,die_area_um2,3.91833e+06
+bloedite_pkt,excepted_endpoints,25596
+bloedite_pkt,exceptions,14
+bloedite_pkt,hold_slack_ns,0.065115
+bloedite_pkt,max_delays_ns,98.333
+bloedite_pkt,period_ns,8.333
+bloedite_pkt,power_mw,109.018
+bloedite_pkt,setup_slack_ns,0.856057
+bloedite_pkt,synth_cells,53609
+bloedite_pkt,timed_endpoints,78267
+bloedite_pkt,wire_length_um,3.89026e+06
