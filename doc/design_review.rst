@@ -7,7 +7,11 @@ changes, and the budgets. Each finding below has its failing case, its
 severity, the fix now in the specification, and the test or run that shows
 the fix. Findings 1 to 10 are serious. Findings 16 to 19 come from a second
 pass over the plan, made once the RTL existed, and each was tried on the
-design as it then stood. A test or run marked *open* has not passed yet and
+design as it then stood. Findings 20 to 24 come from a review of the
+enlarged outline (a 3109.0 x 1232.3 um core in place of about 2.45 x 0.98
+mm), worked from the requirements and the specification alone with hand
+figures and a timing model of buffer chains, and checked against the routed
+layout of final 11. A test or run marked *open* has not passed yet and
 stands in the pending list.
 
 .. list-table::
@@ -181,3 +185,41 @@ stands in the pending list.
      - bench run ``reg_reset`` (a reset at every 5 ns of a write, each
        followed by reads), assertion that the held fields stay put while the
        core can sample them, which fails on the earlier port
+   * - 20
+     - The floorplan text still gave the outline of the synthesized area over
+       0.46, and its slice and end widths summed to 29.8 um less than the
+       core.
+     - minor
+     - The specification now gives the start-of-placement area, the core and
+       die that it yields, and the slice and end widths that the floorplan
+       script derives.
+     - layout check of final 11 (outline, starting utilization)
+   * - 21
+     - Slices widened to fill the core would move the straps against each
+       SRAM pair, by 22 um at lane 3, and lose the short ``VDD!`` pins.
+     - minor
+     - None needed. The slice width is rounded to ten strap pitches, so the
+       strap pattern repeats exactly in every slice.
+     - ``grid`` and ``lvs`` of final 11
+   * - 22
+     - On a 3.1 mm trunk and a 1.23 mm climb the clock model reached 2.72 ns
+       of insertion, over the 2.7 ns limit, with 0.10 ns left for ADC hold.
+     - serious
+     - None needed, since the case does not arise. The trunk runs on Metal4
+       and Metal5 at double width and spacing, which the model had not
+       assumed.
+     - clock script of final 11: 2.047 ns insertion, 0.238 ns skew;
+       ``slack`` holds ADC hold at both corners
+   * - 23
+     - Delay chains that pad the west taps match the trunk at the slow corner
+       only, leaving up to 0.27 ns between taps at the fast corner.
+     - minor
+     - None in the tree. Hold repair at the fast corner covers the crossing
+       paths between slices.
+     - ``slack`` hold at the fast corner in both modes, final 11
+   * - 24
+     - The power grid section gave no strap width, and one reading of it
+       (minimum-width straps fed from one end) reaches the 32 mV limit.
+     - minor
+     - The specification now gives the 2.2 um straps at 75.04 um pitch.
+     - ``ir`` of final 11

@@ -388,20 +388,24 @@ included, fill excluded) over the core area less the SRAMs, and it is 46%.
 The core area is the SRAM area plus the cell area over 0.46, and the die adds
 about 10 um on each side for pins.
 
-The cell area sets the outline. Synthesis gives about 53,000 cells with
-about 0.97 mm2 of area at four lanes, far above the 30,000 cells and 0.55
+The cell area sets the outline. Synthesis gives about 53,600 cells with
+about 0.96 mm2 of area at four lanes, far above the 30,000 cells and 0.55
 mm2 that were first estimated, because each lane's per-channel state, its
-codeword FIFO and their slot multiplexers are held in flip-flops. The core
-is therefore the SRAM area (1.205 mm2) plus about 2.1 mm2 of cell area over
-0.46, about 3.08 x 1.22 mm at 2.5:1, and the die is 3121.8 x 1248.5 um.
-The floorplan script derives these figures from the netlist on every run.
+codeword FIFO and their slot multiplexers are held in flip-flops. Scan
+flip-flops and spares bring the cell area at the start of placement to about
+1.21 mm2. The core is therefore the SRAM area (1.205 mm2) plus 1.21 mm2 over
+0.46, 3109.0 x 1232.3 um, and the die is 3129.0 x 1252.3 um (3.92 mm2). The
+floorplan script derives these figures from the netlist on every run, with
+the spares estimated before they are placed.
 
 The lanes are vertical slices, lane 0 at the west. In each slice the two
 SRAMs stand rotated at the north edge of the core, their pin edges facing
-each other across a channel of about 100 um (219.77 + 101.6 + 219.77 =
-541.1 um). The slices are about 743 um wide, so each holds about 200 um of
-standard-cell columns beside its SRAM pair, and the ends are about 50 um
-(west) and 56 um (east). The channel holds the read-capture flip-flops, the write-data drivers
+each other across a channel of about 103 um. Each end gets the width that
+its share of the flip-flops needs at the target utilization, at least 50 um
+(50.0 um west and 56.6 um east), and the four slices share the rest. The
+slice width is then rounded to a whole number of strap pitches, which gives
+750.4 um, so each slice holds about 208 um of standard-cell columns beside
+its SRAM pair. The channel holds the read-capture flip-flops, the write-data drivers
 and their hold-delay cells. Capture, bunch finder, coder and packer fill the
 south strip of the slice, with the packer under the mouth of the channel. The
 framer and link logic fill the east end. The register port, heartbeat logic
@@ -422,12 +426,16 @@ Clock structure
 ---------------
 
 ``core_clk`` enters at the southwest corner. A root buffer drives a trunk
-that runs east along the south strip, buffered about every 500 um, with a
-tap for each lane's two branches, for the framer and for the west end. The
+that runs east along the south strip on Metal4 and Metal5 with double width
+and spacing, buffered about every 500 um, with a tap for each lane's two
+branches, for the framer and for the west end. The
 taps are padded to arrive within about 100 ps of each other. The budget is
 2.2 ns of insertion delay (root 0.2, trunk 1.0, gate 0.35, leaves 0.65)
 against the 2.7 ns limit, and 0.35 ns of skew (taps 0.1, gates 0.05, leaves
 0.2) over every sink, SRAM clock pins included, against 0.6 ns.
+The budget was set for a 2.45 mm core. On the 3.1 mm core the routed tree
+measures 2.05 ns of insertion and 0.24 ns of skew at the slow corner (see the
+runs table), so the longer trunk stays within the limits.
 
 Power grid
 ----------
@@ -436,8 +444,9 @@ Metal1 rails follow the rows. TopMetal1 straps run north-south over the whole
 core at about 75 um pitch and are the block's supply pins. The rotated SRAMs'
 supply pins on Metal4 run east-west, parallel to any Metal5 stripe, so the
 straps reach every pin shape through stacked vias instead. The strap pitch
-(74.33 um) repeats in every slice, and the channel width places a VDD strap
-on the short ``VDD!`` pins at both pin edges. The static drop limit is 3% of
+(75.04 um, ten in each slice) repeats in every slice, and the channel width
+places a VDD strap on the short ``VDD!`` pins at both pin edges. The straps
+are 2.2 um wide. The static drop limit is 3% of
 1.08 V, 32 mV on each of VDD and VSS, all of it at this level.
 
 Spares
@@ -480,3 +489,16 @@ descriptor carries its truncation flag to the framer, and frame flag bit 15
 and ``FRAMER_STATUS`` bit 15 are reserved and read 0 in the base revision.
 The running-sum update enable and the framer's header and status paths keep
 at least 1.0 ns of setup slack at the slow corner.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``450407d``. From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit
+message, and the B revision changes the RTL only through its patch.
+
+The outline is frozen with it. The SRAM area (1,205,201 um2) plus the
+start-of-placement cell area of final 11 (1,209,009 um2) over 0.46 gives a
+core of 3,833,481 um2, and at 2.5:1 with the 10 um pin margin a die of
+3130.8 x 1252.3 um, 3,920,744 um2. The sign-off configuration holds
+``die_area_um2`` to this figure as a goal.
