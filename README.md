@@ -9,72 +9,68 @@ sends heartbeat-aligned frames, each closed by a CRC-32, over a 16-bit
 valid/ready link at 120 MHz. Configuration sits behind a four-phase register
 port on its own 20 MHz clock.
 
-![Routed layout, final 7](doc/images/layout_routed.png)
+![Routed layout, final 11](doc/images/layout_routed.png)
 
-**The design is not signed off.** It reaches GDS, and the first whole run
-of the sign-off command (on layout final 4) ended in SIGNOFF FAIL with 26
-checks passed and four failed: structure, crossings, electrical and record.
-The open items are listed below and in `signoff/pending`.
-The RTL is not frozen yet. The figures come from the runs named in the
-table, whose records are in `runs/`; the layout runs used the RTL of commit
-`5739fab`.
+**Status.** The base revision is signed off: `make signoff` from an empty
+build folder (final 11, commit `3c0e728`) ended with `SIGNOFF PASS
+bloedite_pkt: 29 passed`, and the project's layout, clock, scan and reset
+checks passed on the same layout. The RTL is frozen at commit `450407d`,
+which adds only an assertion to the RTL of final 11. The B revision is not
+signed off. The figures below come from final 11 unless the run column says
+otherwise, and the records are in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns, slow corner, 5% derates, 250 ps | +0.773 ns worst slack | final-4, sign-off |
-| Hold, slow and fast | 50 ps uncertainty | +0.070 ns worst slack (shift, fast) | final-4, sign-off |
-| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed | final-4, sign-off |
-| Scan shift | 40 ns on both clocks | +6.819 ns setup, +0.070 ns hold | final-4, sign-off |
-| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | in the constraints; `sdc` passes | final-4, sign-off |
-| Insertion delay | at most 2.7 ns | 2.018 ns | final-4, clock script |
-| Skew | at most 0.6 ns | 0.243 ns over 13,249 sinks and 16 SRAM pins | final-4, clock script |
-| Outline | 2.5:1, 46% starting utilization | 3121.8 x 1248.5 um die, 46.48% | final-4, layout check |
-| Layers | Metal1 to TopMetal1 | nothing on TopMetal2; `routing` passes | final-4, sign-off |
-| Static IR drop | 3% per rail | `ir` passes | final-4, sign-off |
-| Spares | under 5% of cell area, every cell within 75 um | 4.24%, 0 cells beyond | final-4, layout check |
+| Core clock, setup | 8.333 ns, slow corner, 5% derates, 250 ps | +0.856 ns worst slack | final-11, sign-off |
+| Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack (fast) | final-11, sign-off |
+| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed | final-11, sign-off |
+| Scan shift | 40 ns on both clocks | +7.165 ns setup, +0.065 ns hold | final-11, sign-off |
+| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | in the constraints; `sdc` passes, port registers within 0.081 ns of their mean | final-11, sign-off |
+| Insertion delay | at most 2.7 ns | 2.047 ns | final-11, clock script |
+| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them | final-11, clock script |
+| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% | final-11, layout check |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | final-11, sign-off |
+| Static IR drop | 3% per rail | 0.17% VDD, 0.26% VSS | final-11, sign-off |
+| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond | final-11, layout check |
 | Samples | at least 320 MS/s | 320.01 MS/s | testbench, workload run |
 | Link | at least 1900 Mb/s | 1920.1 Mb/s | testbench, saturation run |
-| Cells | about 30,000 (estimate) | about 53,600 after synthesis | runs/lane_count.rst |
-| Placed timing of the trial netlist | WNS no worse than -0.42 ns | +0.711 ns worst slack, met | placement of commit `abdd100` |
+| Cells | about 30,000 (estimate) | 53,609 after synthesis | final-11, sign-off |
+| Die area at RTL freeze | SRAMs plus start area over 0.46, 2.5:1, pin margin | 3,920,744 um2 (goal); drawn 3,918,334 um2 | final-11 |
 
 ## What is closed and what is open
 
 Closed:
 
-* The self-checking testbench passes all eleven runs, and coverage and
-  mutants pass their bars.
-* The placed trial netlist meets the 5% timing bar, its placed netlist is
-  proved equal to the RTL, and the early sign-off of the constraints passes.
-* The layout reaches GDS with no router violation. In the first whole
-  sign-off, timing in both modes at every corner, clocks, equivalence,
-  power, IR drop, routing, antennas, DRC with the kit's main and extra
-  rules, LVS and gate simulation passed.
+* The base revision's whole sign-off: timing in both modes at the slow,
+  typical and fast corners, clocks, electrical rules, equivalence, gate
+  simulation, crossings, power, IR drop, placement, routing, antennas, DRC
+  with the kit's main and extra rules, and LVS (final 11).
+* The project's checks on the final layout: outline and starting
+  utilization, pin sides, SRAM placement and keep-outs, scan chains and
+  spares (`make check-layout`), insertion delay and skew (`make
+  check-clock`), a shift through every chain (`make check-scan`), and the
+  four-state reset simulation (`make check-reset`).
+* The testbench passes its twelve runs, and coverage (99.8% of lines, 99.1%
+  of branches) and mutants pass their bars. CI runs the bench, coverage and
+  mutants, the flow through placement with its checks, equivalence and the
+  early sign-off.
 
 Open:
 
-* `electrical`: one scan output had no port buffer in final 4. The flow now
-  buffers every output port. On the rebuilt layout (final 7) the checks
-  slack, electrical and clocks pass when run alone, with worst setup slack
-  +0.487 ns and hold +0.070 ns, but no whole run has been made on it, and its
-  DRC and LVS are not run.
-* `crossings` and `structure` failed in final 4 for want of entries in the
-  sign-off configuration. The entries now exist, and both checks pass on the
-  routed netlist when run alone.
-* Global routing ended with two or three tracks of overflow at the
-  south-east corner of lane 3's SRAMs in finals 3 to 7, although detailed
-  routing was clean. Partial placement blockages at the corridor mouths
-  ended it in a four-thread trial (runs/route_mouths.rst), which no whole
-  run has repeated yet.
-* `record`: the sign-off runs table `runs/signoff.csv` is not written yet.
-* Five mutant survivors, in the register port, the buffer reader, the
-  capture and the framer, still need better tests, although the mutants
-  check passes its bars.
-* The cell count is far above the estimate, and the die is larger than the
-  plan's. The plan review of that change is open.
-* Not yet written: the scan shift simulation, the four-state reset
-  simulation, RTL freeze, and the B revision.
+* Three mutants survive the bench of the frozen RTL. Each is argued to be
+  equivalent under the specified clocks and resets, but none is proved
+  (`signoff/pending`).
+* The B revision: its RTL and bench patches are in `eco/b_revision/`, and
+  the patched bench passes on the patched RTL and fails on the base. The
+  metal-only ECO on the routed database, its sign-off and the layer
+  comparison against the base GDS are not finished.
+* Final 11 ran the bench of its own commit, with eleven runs. The truncation
+  run, the register-reset sweep and the held-field assertion ran in the
+  function check of the later commits, not yet in a whole run.
+* DRC does not check density, and DRC and LVS treat the SRAMs as black
+  boxes.
 
 ## Repository
 
@@ -90,6 +86,7 @@ Open:
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table (`runs.csv`) and a record of each deciding run |
 | `doc/` | specification, interface description, design review |
+| `eco/` | the B revision's RTL and bench patches |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building
