@@ -138,6 +138,30 @@ check-layout:
 equivalence:
 	$(EQUIVALENCE)
 
+# B revision layout: the spares of the base layout rewired in metal, then
+# the flow's final report and GDS steps as a layout variant of its own
+B_RESULTS = $(BUILD)/results/ihp-sg13g2/bloedite_pkt/b
+ECO_B_LAYOUT = build/eco/b/layout
+ROUTING_LAYERS = $(foreach bound,MIN MAX,$(bound)_ROUTING_LAYER=$(shell sed -n 's/^export $(bound)_ROUTING_LAYER = //p' flow/config.mk))
+
+.PHONY: eco-b-layout eco-b-compare
+eco-b-layout:
+	@test -f $(RESULTS)/6_final.odb || { echo "eco-b-layout: no base layout, run make final first"; exit 1; }
+	rm -rf $(B_RESULTS) $(ECO_B_LAYOUT)
+	mkdir -p $(B_RESULTS) $(ECO_B_LAYOUT)
+	ECO_BASE_DB=$(RESULTS)/6_final.odb ECO_OUT_DB=$(B_RESULTS)/6_1_fill.odb \
+	  ECO_REPORT=$(ECO_B_LAYOUT)/spares.rpt ECO_DRC_REPORT=$(ECO_B_LAYOUT)/route_drc.rpt $(ROUTING_LAYERS) \
+	  $(LAYOUT_SCRIPT) eco/b_revision/layout.tcl 2>&1 | tee $(ECO_B_LAYOUT)/layout.log; exit $${PIPESTATUS[0]}
+	cp $(RESULTS)/6_1_fill.sdc $(B_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(B_RESULTS)/6_final.sdc
+	$(FLOW) FLOW_VARIANT=b NUM_CORES=$(SYNTH_THREADS) do-6_report do-gds
+	ls -l $(B_RESULTS)/6_final.*
+
+# Layer comparison of the B GDS with the base GDS through Contact
+PYTHON_EXE ?= python3
+eco-b-compare:
+	$(PYTHON_EXE) scripts/layer_compare.py --base $(RESULTS)/6_final.gds --revised $(B_RESULTS)/6_final.gds
+
 # Reference model self-test and the generated cases
 model-test:
 	python3 model/test_model.py

@@ -1,0 +1,486 @@
+# B revision spare rewiring
+
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+
+read_db $::env(ECO_BASE_DB)
+set block [ord::get_db_block]
+set report [open $::env(ECO_REPORT) w]
+
+proc say {text} {
+  puts "eco: $text"
+  puts $::report $text
+}
+
+# Spare cells by group, with the free gates and the two tie nets
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group kind]} continue
+  dict set spare_groups $group $kind $inst
+}
+set free {}
+dict for {group cells} $spare_groups {
+  dict for {kind inst} $cells {
+    if {![string match tie* $kind]} { lappend free $inst }
+  }
+}
+say "[dict size $spare_groups] spare groups, [llength $free] spare gates and flip-flops"
+
+# Every change must land within this distance of the logic it joins
+set reach [dbu 150.0]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
+# Centre of the drivers of a list of nets
+proc midpoint {nets} {
+  set sx 0
+  set sy 0
+  foreach net $nets {
+    lassign [centre [driver_of $net]] x y
+    incr sx $x
+    incr sy $y
+  }
+  list [expr {$sx / [llength $nets]}] [expr {$sy / [llength $nets]}]
+}
+
+proc group_of {inst} {
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  return $group
+}
+
+# Take the nearest free spare of a kind, as long as it is within reach
+proc take {kind point {accept {}}} {
+  global free reach
+  lassign $point x y
+  set best ""
+  set best_distance inf
+  foreach inst $free {
+    if {![regexp "^spare_\\d+_${kind}\$" [$inst getName]]} continue
+    if {[llength $accept] && ![{*}$accept $inst]} continue
+    lassign [centre $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $reach} {
+    error [format "no free spare %s within %.0f um of (%.1f, %.1f)" $kind [um $reach] [um $x] [um $y]]
+  }
+  set free [lsearch -all -inline -not -exact $free $best]
+  return $best
+}
+
+# Reconnect one pin and remember both nets for rerouting
+set touched {}
+proc hook {inst pin net} {
+  global touched
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend touched $net
+  $inst setDoNotTouch $kept
+}
+
+# Give a spare's output a net of its own
+set serial 0
+proc output_net {inst} {
+  global block serial
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block eco_b_[incr serial]]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect $net
+      $inst setDoNotTouch $kept
+      lappend ::touched $net
+    }
+    return $net
+  }
+  error "[$inst getName] has no output"
+}
+
+proc tie {inst level} {
+  global block
+  set net [$block findNet spare_[group_of $inst]_$level]
+  if {$net eq "NULL"} { error "no tie net spare_[group_of $inst]_$level" }
+  return $net
+}
+
+# A signal is {net polarity}, where polarity 0 means that the net carries
+# its complement. Two-input OR and AND are mapped onto whichever spare gate
+# is nearest and takes the inputs in the polarity they come in; a mux takes
+# any polarity, and an inverter is added only when neither fits.
+set used {}
+proc place_gate {kind point inputs label} {
+  global used
+  set inst [take $kind $point]
+  foreach {pin net} $inputs { hook $inst $pin $net }
+  set out [output_net $inst]
+  lappend used [list $label $inst $out]
+  return $out
+}
+
+proc gate_or {a b point {want ""}} {
+  lassign $a net_a pol_a
+  lassign $b net_b pol_b
+  set options {}
+  if {$pol_a && $pol_b} {
+    lappend options or2_1 1 nor2_1 0
+  } elseif {!$pol_a && !$pol_b} {
+    lappend options nand2_1 1 and2_1 0
+  }
+  lappend options mux2_1 $pol_b
+  foreach {kind pol} $options {
+    if {$want ne "" && $pol != $want} continue
+    if {[catch {take $kind $point} inst]} continue
+    lappend ::free $inst
+    if {$kind eq "mux2_1"} {
+      set constant [tie $inst [expr {$pol_b ? "high" : "low"}]]
+      if {$pol_a} {
+        set inputs [list S $net_a A0 $net_b A1 $constant]
+      } else {
+        set inputs [list S $net_a A0 $constant A1 $net_b]
+      }
+    } else {
+      set inputs [list A $net_a B $net_b]
+    }
+    return [list [place_gate $kind $point $inputs "$kind"] $pol]
+  }
+  # Turn the first input round and try again
+  set flipped [place_gate inv_1 $point [list A $net_a] inv_1]
+  return [gate_or [list $flipped [expr {!$pol_a}]] $b $point $want]
+}
+
+proc flip {signal} {
+  lassign $signal net pol
+  list $net [expr {!$pol}]
+}
+
+proc gate_and {a b point {want ""}} {
+  if {$want ne ""} { set want [expr {!$want}] }
+  flip [gate_or [flip $a] [flip $b] $point $want]
+}
+
+proc signal_point {signals} {
+  midpoint [lmap signal $signals { lindex $signal 0 }]
+}
+
+# Reduce a list of signals pairwise with OR, keeping the tree shallow
+proc or_tree {signals {want ""}} {
+  while {[llength $signals] > 1} {
+    set next {}
+    foreach {a b} $signals {
+      if {$b eq ""} {
+        lappend next $a
+        continue
+      }
+      set last [expr {[llength $signals] == 2}]
+      lappend next [gate_or $a $b [signal_point [list $a $b]] [expr {$last ? $want : ""}]]
+    }
+    set signals $next
+  }
+  return [lindex $signals 0]
+}
+
+proc cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "no cell $name in the base layout" }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "[$inst getName]/$pin is unconnected" }
+  return $net
+}
+
+# Trace the current slot's bunch count from the bunch_count flip-flops. The
+# count of slot s, bit b, is flip-flop bunch_count[13 s + b]. The slot
+# multiplexer's output is the first net that all eight slots of a bit reach,
+# and whose fan-in holds nothing else but the slot select (u_finder.out_slot).
+proc inverting {master} {
+  if {[regexp {^sg13g2_(inv|nand|nor|a\d+oi|o\d+ai)} $master]} { return 1 }
+  if {[regexp {^sg13g2_(buf|and|or|a\d+o|o\d+a)} $master]} { return 0 }
+  error "cannot tell the polarity through $master"
+}
+
+proc fan_in_flops {net limit} {
+  set seen {}
+  set flops {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set stack [lassign $stack current]
+    if {[dict exists $seen [$current getId]]} continue
+    dict set seen [$current getId] 1
+    if {[catch {driver_of $current} inst]} { return {} }
+    if {[[$inst getMaster] isSequential]} {
+      lappend flops [string map {\\ {}} [$inst getName]]
+      continue
+    }
+    if {[dict size $seen] > $limit} { return {} }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend stack [$iterm getNet] }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+proc count_bit {lane bit} {
+  set prefix "g_lane\[$lane\].u_lane"
+  set sources {}
+  set allowed {}
+  for {set slot 0} {$slot < 8} {incr slot} {
+    set flop [cell "$prefix.u_coder.bunch_count\[[expr {13 * $slot + $bit}]\]\$_DFFE_PP0P_"]
+    lappend sources [pin_net $flop Q]
+    lappend allowed [string map {\\ {}} [$flop getName]]
+  }
+  for {set i 0} {$i < 3} {incr i} {
+    lappend allowed [string map {\\ {}} [[cell "$prefix.u_finder.out_slot\[$i\]\$_DFF_PP0_"] getName]]
+  }
+
+  # Walk forward a slot at a time, keeping each net's polarity from its flip-flop
+  set reached {}
+  set parity {}
+  foreach source $sources {
+    set front [list $source 0]
+    for {set depth 0} {$depth < 6} {incr depth} {
+      set next {}
+      foreach {net pol} $front {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isSequential]} continue
+          foreach out [$inst getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            set onward [$out getNet]
+            set id [$onward getId]
+            if {[catch {inverting [$master getName]} turn]} { set turn x }
+            set onward_pol [expr {$turn eq "x" || $pol eq "x" ? "x" : $pol ^ $turn}]
+            if {![dict exists $reached $id $source]} {
+              dict set reached $id $source $depth
+              dict set parity $id $source $onward_pol
+              lappend next $onward $onward_pol
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+
+  # Take the shallowest net that every slot reaches and that selects only
+  set best ""
+  set best_depth inf
+  dict for {id hits} $reached {
+    if {[dict size $hits] != 8} continue
+    set depth [tcl::mathfunc::max {*}[dict values $hits]]
+    if {$depth >= $best_depth} continue
+    set net [odb::dbNet_getNet $::block $id]
+    set flops [fan_in_flops $net 200]
+    if {[lsort $flops] ne [lsort $allowed]} continue
+    set pols [lsort -unique [dict values [dict get $parity $id]]]
+    if {[llength $pols] != 1 || $pols eq "x"} continue
+    set best [list $net [expr {!$pols}]]
+    set best_depth $depth
+  }
+  if {$best eq ""} { error "lane $lane: no net carries bit $bit of the current slot's count" }
+  return $best
+}
+
+# Open an incremental global route on the layers of the base run
+source [file join [file dirname [info script]] .. .. flow route_layers.tcl]
+global_route -start_incremental
+
+# Change 1: hold the running sum for the first two differences of a bunch
+
+for {set lane 0} {$lane < 4} {incr lane} {
+  set flop [cell "g_lane\[$lane\].u_lane.u_coder.mean_update\$_DFF_PP0_"]
+  set proceed [list [pin_net $flop D] 1]
+  set count {}
+  for {set bit 0} {$bit < 13} {incr bit} { lappend count [count_bit $lane $bit] }
+  say "lane $lane: count bits [join [lmap signal $count { format %s%s [expr {[lindex $signal 1] ? {} : {~}}] [[lindex $signal 0] getName] }]], proceed [[lindex $proceed 0] getName]"
+
+  # count >= 3: any of bits 2 to 12, or bits 1 and 0 together
+  set low_pair [gate_and [lindex $count 0] [lindex $count 1] [signal_point [lrange $count 0 1]]]
+  set three [or_tree [concat [lrange $count 2 end] [list $low_pair]]]
+  set update [gate_and $proceed $three [centre $flop] 1]
+  hook $flop D [lindex $update 0]
+  say "lane $lane: mean_update D now [[lindex $update 0] getName]"
+}
+set lane_gates [llength $used]
+
+# Change 2: truncated-frame flag, its header bit and its sticky status bit
+
+# A spare flip-flop must sit on a leaf of one of the given clock gates
+proc on_clock {gates inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
+    set driver [driver_of $net]
+    if {[string map {\\ {}} [$driver getName]] in $gates} { return 1 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Nets of the base netlist that synthesis named by number: the flags-word
+# select (state HEADER and header_index 1), the complement of word_data[15],
+# the load enable of done_merged and the FRAMER_STATUS address decode. They
+# were matched against the RTL by their function, and the equivalence check
+# of the B netlist proves the choice. Each is checked against its driver.
+proc named_net {name master} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "no net $name in the base layout" }
+  set driver [[driver_of $net] getMaster]
+  if {[$driver getName] ne $master} { error "net $name is driven by [$driver getName], not $master" }
+  return $net
+}
+
+# Any lane truncated in the outgoing slot: OR over lanes per slot, then
+# select the slot with out_ptr[1:0]
+set slot_select {}
+for {set i 0} {$i < 2} {incr i} {
+  lappend slot_select [pin_net [cell "u_framer.out_ptr\[$i\]\$_DFFE_PP0P_"] Q]
+}
+set per_slot {}
+for {set slot 0} {$slot < 4} {incr slot} {
+  set lanes {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    lappend lanes [list [pin_net [cell "u_framer.seg_trunc\[$lane\]\[$slot\]\$_DFFE_PP0P_"] Q] 1]
+  }
+  lappend per_slot [or_tree $lanes 1]
+}
+set point [signal_point $per_slot]
+set low [place_gate mux2_1 $point [list S [lindex $slot_select 0] A0 [lindex $per_slot 0 0] A1 [lindex $per_slot 1 0]] mux2_1]
+set high [place_gate mux2_1 $point [list S [lindex $slot_select 0] A0 [lindex $per_slot 2 0] A1 [lindex $per_slot 3 0]] mux2_1]
+set truncated [place_gate mux2_1 $point [list S [lindex $slot_select 1] A0 $low A1 $high] mux2_1]
+say "framer: frame truncated on [$truncated getName]"
+
+# Header flag bit 15. The base layout has no net for word_data[15] itself,
+# only its complement (the flags word drives it to 0), which feeds both the
+# link register path and the CRC.
+set flags_select [list [named_net _001201_ sg13g2_and2_1] 1]
+set word_complement [named_net _011796_ sg13g2_and4_2]
+set word_loads {}
+foreach iterm [$word_complement getITerms] {
+  if {[$iterm isInputSignal]} { lappend word_loads $iterm }
+}
+lassign [centre [driver_of $word_complement]] wx wy
+set flag [gate_and $flags_select [list $truncated 1] [list $wx $wy]]
+set word [gate_or [list $word_complement 0] $flag [list $wx $wy] 0]
+foreach iterm $word_loads {
+  hook [$iterm getInst] [[$iterm getMTerm] getName] [lindex $word 0]
+}
+say "framer: word_data\[15\] complement moves from [$word_complement getName] to [[lindex $word 0] getName] ([llength $word_loads] loads)"
+
+# done_truncated beside done_merged, loaded at the same enable
+set merged [cell {u_framer.done_merged$_DFFE_PP0P_}]
+set framer_clock [list on_clock u_framer.u_cg.u_cell]
+set done [take {flop\d} [centre $merged] $framer_clock]
+set done_q [pin_net $done Q]
+set enable [named_net _022167_ sg13g2_inv_1]
+set done_d [place_gate mux2_1 [centre $merged] [list S $enable A0 $done_q A1 $truncated] mux2_1]
+hook $done D $done_d
+hook $done RESET_B [pin_net $merged RESET_B]
+lappend used [list flop $done $done_q]
+say "framer: done_truncated is [$done getName] on [[[$done findITerm CLK] getNet] getName]"
+
+# truncated_sent beside merged_sent: set by a sent truncated frame, cleared
+# by writing 1 to FRAMER_STATUS bit 15, with the set winning
+set status [cell {u_framer.u_regs.merged_sent$_DFFE_PP0P_}]
+set sent [take {flop\d} [centre $status] $framer_clock]
+set sent_q [pin_net $sent Q]
+proc regbus_bit {bit {lane 3}} { list [pin_net [cell "g_lane\[$lane\].u_lane.u_regs.regbus_out\[$bit\]\$_DFF_PP0_"] Q] 1 }
+
+# Synthesis left out the last lane's register for write data bit 15
+# (regbus_out[31]), since the base framer reads only bit 0. A spare
+# flip-flop takes its place, fed from the lane before. Its clock gate, the
+# lane's always-enabled one or the framer's, makes no difference to the
+# function, because both gates are always enabled outside scan.
+set neighbour [cell {g_lane[2].u_lane.u_regs.regbus_out[31]$_DFF_PP0_}]
+set stage_point [midpoint [list [pin_net $neighbour Q] [pin_net [cell {g_lane[3].u_lane.u_regs.regbus_out[16]$_DFF_PP0_}] Q]]]
+set stage [take {flop\d} $stage_point [list on_clock {g_lane[3].u_lane.u_cg_free.u_cell u_framer.u_cg.u_cell}]]
+hook $stage D [pin_net $neighbour Q]
+hook $stage RESET_B [pin_net [cell {g_lane[3].u_lane.u_regs.regbus_out[16]$_DFF_PP0_}] RESET_B]
+set write_bit15 [list [pin_net $stage Q] 1]
+lappend used [list flop $stage [pin_net $stage Q]]
+say "framer: write data bit 15 stage is [$stage getName] on [[[$stage findITerm CLK] getNet] getName]"
+set status_hit [list [named_net _010625_ sg13g2_nor2_1] 1]
+set frame_sent [list [pin_net [cell {u_framer.u_link.frame_sent$_DFF_PP0_}] Q] 1]
+set point [centre $status]
+set access [gate_and [regbus_bit 41] [regbus_bit 40] $point]
+set bit15 [gate_and $status_hit $write_bit15 $point]
+set clear [gate_and $access $bit15 $point]
+set hold [gate_and [list $sent_q 1] [flip $clear] $point]
+set set_bit [gate_and $frame_sent [list $done_q 1] $point]
+set next [gate_or $set_bit $hold $point 1]
+hook $sent D [lindex $next 0]
+hook $sent RESET_B [pin_net $status RESET_B]
+lappend used [list flop $sent $sent_q]
+say "framer: truncated_sent is [$sent getName] on [[[$sent findITerm CLK] getNet] getName]"
+
+# FRAMER_STATUS bit 15 on the read path
+set read [cell {u_framer.u_regs.regreturn_out[15]$_DFF_PP0_}]
+set read_old [list [pin_net $read D] 1]
+set shown [gate_and $status_hit [list $sent_q 1] [centre $read]]
+set read_new [gate_or $read_old $shown [centre $read] 1]
+hook $read D [lindex $read_new 0]
+
+# List the spares used, with their groups and distances
+say "spares used:"
+foreach entry $used {
+  lassign $entry label inst net
+  lassign [centre $inst] x y
+  say [format "  %-16s %-8s group %-4s at (%7.1f, %6.1f) drives %s" [$inst getName] $label [group_of $inst] [um $x] [um $y] [$net getName]]
+}
+say "[expr {[llength $used] - 3}] gates and 3 flip-flops, $lane_gates of the gates for change 1"
+
+# Expected wire length of each touched net, by half perimeter
+set touched [lsort -unique $touched]
+set total 0.0
+foreach net $touched {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  set length [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set total [expr {$total + $length}]
+  say [format "  net %-28s %3d pins, %7.1f um half perimeter" [$net getName] [llength $xs] $length]
+}
+say [format "%d touched nets, %.0f um half perimeter in all" [llength $touched] $total]
+
+# Reroute the touched nets only
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+
+write_db $::env(ECO_OUT_DB)
+close $report
+puts "eco: wrote $::env(ECO_OUT_DB)"
