@@ -57,9 +57,9 @@ proc group_of {inst} {
   return $group
 }
 
-# Take the nearest free spare of a kind, as long as it is within reach
-proc take {kind point {accept {}}} {
-  global free reach
+# Nearest free spare of a kind, and its distance
+proc nearest {kind point {accept {}}} {
+  global free
   lassign $point x y
   set best ""
   set best_distance inf
@@ -73,7 +73,15 @@ proc take {kind point {accept {}}} {
       set best_distance $distance
     }
   }
-  if {$best eq "" || $best_distance > $reach} {
+  list $best $best_distance
+}
+
+# Take the nearest free spare of a kind, as long as it is within reach
+proc take {kind point {accept {}}} {
+  global free reach
+  lassign [nearest $kind $point $accept] best distance
+  if {$best eq "" || $distance > $reach} {
+    lassign $point x y
     error [format "no free spare %s within %.0f um of (%.1f, %.1f)" $kind [um $reach] [um $x] [um $y]]
   }
   set free [lsearch -all -inline -not -exact $free $best]
@@ -139,19 +147,32 @@ proc place_gate {kind point inputs label} {
 }
 
 proc gate_or {a b point {want ""}} {
-  lassign $a net_a pol_a
-  lassign $b net_b pol_b
+  lassign [roomy $a $point] net_a pol_a
+  lassign [roomy $b $point] net_b pol_b
   set options {}
   if {$pol_a && $pol_b} {
     lappend options or2_1 1 nor2_1 0
   } elseif {!$pol_a && !$pol_b} {
     lappend options nand2_1 1 and2_1 0
   }
-  lappend options mux2_1 $pol_b
-  foreach {kind pol} $options {
-    if {$want ne "" && $pol != $want} continue
-    if {[catch {take $kind $point} inst]} continue
-    lappend ::free $inst
+  # Muxes are kept for the selects that need them, so a plain gate in
+  # reach comes first
+  set choice ""
+  foreach round [list $options [list mux2_1 $pol_b]] {
+    set choice_distance [expr {$::reach + 1}]
+    foreach {kind pol} $round {
+      if {$want ne "" && $pol != $want} continue
+      lassign [nearest $kind $point] inst distance
+      if {$inst ne "" && $distance < $choice_distance} {
+        set choice [list $kind $pol]
+        set choice_distance $distance
+      }
+    }
+    if {$choice ne ""} break
+  }
+  if {$choice ne ""} {
+    lassign $choice kind pol
+    set inst [lindex [nearest $kind $point] 0]
     if {$kind eq "mux2_1"} {
       set constant [tie $inst [expr {$pol_b ? "high" : "low"}]]
       if {$pol_a} {
@@ -210,6 +231,113 @@ proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} { error "[$inst getName]/$pin is unconnected" }
   return $net
+}
+
+# The cell library's default_max_fanout
+set fanout_limit 8
+
+proc fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# Copies of a signal through buffers and inverters, each as {net polarity}
+# relative to the given net
+proc copies {net} {
+  set pol 1
+  for {set hops 0} {$hops < 20} {incr hops} {
+    if {[catch {driver_of $net} driver]} break
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master -> kind]} break
+    set net [[$driver findITerm A] getNet]
+    if {$kind eq "inv"} { set pol [expr {!$pol}] }
+  }
+  set found [list [list $net $pol]]
+  set front [list $net $pol]
+  while {[llength $front]} {
+    set next {}
+    foreach {current current_pol} $front {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} continue
+        set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {$out eq "NULL"} continue
+        set out_pol [expr {$kind eq "inv" ? !$current_pol : $current_pol}]
+        lappend found [list $out $out_pol]
+        lappend next $out $out_pol
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# The signal's own net if it can take one more load, or else the nearest
+# copy that can, of the same polarity where one exists. A signal is
+# {net polarity}; with only_same set, copies of the other polarity are left out.
+proc roomy {signal point {only_same 0}} {
+  global fanout_limit
+  lassign $signal net pol
+  if {[fanout $net] < $fanout_limit} { return $signal }
+  lassign $point x y
+  set best ""
+  set best_distance inf
+  foreach copy [copies $net] {
+    lassign $copy candidate relative
+    if {$only_same && !$relative} continue
+    if {[fanout $candidate] >= $fanout_limit} continue
+    if {[catch {driver_of $candidate} driver]} continue
+    lassign [centre $driver] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {!$relative} { set distance [expr {$distance + [dbu 1000.0]}] }
+    if {$distance < $best_distance} {
+      set best [list $candidate [expr {$relative ? $pol : !$pol}]]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { return [list [make_room $net $point] $pol] }
+  return $best
+}
+
+# A load that only the scan shift reads: a scan data pin, or a hold buffer
+# in front of scan data pins alone
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+  set inst [$iterm getInst]
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal]} continue
+    foreach load [[$out getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} { return 0 }
+    }
+    return 1
+  }
+  return 0
+}
+
+# Give a full net room for one more load. A spare OR gate with one input
+# tied low buffers the net, and a load that only the scan shift reads moves
+# behind it, so no functional path gets slower. The buffer serves the new
+# load too.
+proc make_room {net point} {
+  set moved ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [scan_only $iterm]} { set moved $iterm; break }
+  }
+  if {$moved eq ""} { error "[$net getName] is at the fanout limit and has no scan-only load to move" }
+  lassign [nearest or2_1 $point] or_gate or_distance
+  lassign [nearest and2_1 $point] and_gate and_distance
+  set kind [expr {$or_distance <= $and_distance ? "or2_1" : "and2_1"}]
+  set copy [place_gate $kind $point [list A $net] buffer]
+  set gate [lindex $::used end 1]
+  hook $gate B [tie $gate [expr {$kind eq "or2_1" ? "low" : "high"}]]
+  hook [$moved getInst] [[$moved getMTerm] getName] $copy
+  say "[$net getName] is at the fanout limit: [[$moved getInst] getName] moves behind [$gate getName]"
+  return $copy
 }
 
 # Trace the current slot's bunch count from the bunch_count flip-flops. The
@@ -370,10 +498,16 @@ for {set slot 0} {$slot < 4} {incr slot} {
   }
   lappend per_slot [or_tree $lanes 1]
 }
+# A select that comes as its complement swaps the mux's data inputs
+proc select_mux {select zero one point} {
+  lassign [roomy [list $select 1] $point] net pol
+  if {!$pol} { lassign [list $one $zero] zero one }
+  place_gate mux2_1 $point [list S $net A0 $zero A1 $one] mux2_1
+}
 set point [signal_point $per_slot]
-set low [place_gate mux2_1 $point [list S [lindex $slot_select 0] A0 [lindex $per_slot 0 0] A1 [lindex $per_slot 1 0]] mux2_1]
-set high [place_gate mux2_1 $point [list S [lindex $slot_select 0] A0 [lindex $per_slot 2 0] A1 [lindex $per_slot 3 0]] mux2_1]
-set truncated [place_gate mux2_1 $point [list S [lindex $slot_select 1] A0 $low A1 $high] mux2_1]
+set low [select_mux [lindex $slot_select 0] [lindex $per_slot 0 0] [lindex $per_slot 1 0] $point]
+set high [select_mux [lindex $slot_select 0] [lindex $per_slot 2 0] [lindex $per_slot 3 0] $point]
+set truncated [select_mux [lindex $slot_select 1] $low $high $point]
 say "framer: frame truncated on [$truncated getName]"
 
 # Header flag bit 15. The base layout has no net for word_data[15] itself,
@@ -399,9 +533,9 @@ set framer_clock [list on_clock u_framer.u_cg.u_cell]
 set done [take {flop\d} [centre $merged] $framer_clock]
 set done_q [pin_net $done Q]
 set enable [named_net _022167_ sg13g2_inv_1]
-set done_d [place_gate mux2_1 [centre $merged] [list S $enable A0 $done_q A1 $truncated] mux2_1]
+set done_d [select_mux $enable $done_q $truncated [centre $merged]]
 hook $done D $done_d
-hook $done RESET_B [pin_net $merged RESET_B]
+hook $done RESET_B [lindex [roomy [list [pin_net $merged RESET_B] 1] [centre $done] 1] 0]
 lappend used [list flop $done $done_q]
 say "framer: done_truncated is [$done getName] on [[[$done findITerm CLK] getNet] getName]"
 
@@ -420,8 +554,8 @@ proc regbus_bit {bit {lane 3}} { list [pin_net [cell "g_lane\[$lane\].u_lane.u_r
 set neighbour [cell {g_lane[2].u_lane.u_regs.regbus_out[31]$_DFF_PP0_}]
 set stage_point [midpoint [list [pin_net $neighbour Q] [pin_net [cell {g_lane[3].u_lane.u_regs.regbus_out[16]$_DFF_PP0_}] Q]]]
 set stage [take {flop\d} $stage_point [list on_clock {g_lane[3].u_lane.u_cg_free.u_cell u_framer.u_cg.u_cell}]]
-hook $stage D [pin_net $neighbour Q]
-hook $stage RESET_B [pin_net [cell {g_lane[3].u_lane.u_regs.regbus_out[16]$_DFF_PP0_}] RESET_B]
+hook $stage D [lindex [roomy [list [pin_net $neighbour Q] 1] [centre $stage] 1] 0]
+hook $stage RESET_B [lindex [roomy [list [pin_net [cell {g_lane[3].u_lane.u_regs.regbus_out[16]$_DFF_PP0_}] RESET_B] 1] [centre $stage] 1] 0]
 set write_bit15 [list [pin_net $stage Q] 1]
 lappend used [list flop $stage [pin_net $stage Q]]
 say "framer: write data bit 15 stage is [$stage getName] on [[[$stage findITerm CLK] getNet] getName]"
@@ -435,7 +569,7 @@ set hold [gate_and [list $sent_q 1] [flip $clear] $point]
 set set_bit [gate_and $frame_sent [list $done_q 1] $point]
 set next [gate_or $set_bit $hold $point 1]
 hook $sent D [lindex $next 0]
-hook $sent RESET_B [pin_net $status RESET_B]
+hook $sent RESET_B [lindex [roomy [list [pin_net $status RESET_B] 1] [centre $sent] 1] 0]
 lappend used [list flop $sent $sent_q]
 say "framer: truncated_sent is [$sent getName] on [[[$sent findITerm CLK] getNet] getName]"
 
@@ -472,6 +606,15 @@ foreach net $touched {
   say [format "  net %-28s %3d pins, %7.1f um half perimeter" [$net getName] [llength $xs] $length]
 }
 say [format "%d touched nets, %.0f um half perimeter in all" [llength $touched] $total]
+
+# Hold every touched net to the fanout limit
+set crowded {}
+foreach net $touched {
+  set name [$net getName]
+  if {[regexp {^spare_\d+_(low|high)$} $name]} continue
+  if {[fanout $net] > $fanout_limit} { lappend crowded "$name ([fanout $net])" }
+}
+if {[llength $crowded]} { error "nets over the fanout limit of $fanout_limit: [join $crowded {, }]" }
 
 # Reroute the touched nets only
 foreach net $touched {
