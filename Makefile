@@ -157,6 +157,16 @@ eco-b-layout:
 	$(FLOW) FLOW_VARIANT=b NUM_CORES=$(SYNTH_THREADS) do-6_report do-gds
 	ls -l $(B_RESULTS)/6_final.*
 
+# Synthesis of the B revision's RTL, the reference netlist of its sign-off.
+# It reads the B sources that make eco-b-source writes.
+ECO_B_SYNTH = build/eco/b/synth
+B_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/b_revision/design.json"))["files"]))')
+
+.PHONY: eco-b-synth
+eco-b-synth:
+	mkdir -p $(ECO_B_SYNTH)
+	$(SYNTHESIZE) $(ECO_B_SYNTH) $(N_LANES) $(B_RTL) 2>&1 | tee build/eco/b/synth.log; exit $${PIPESTATUS[0]}
+
 # Layer comparison of the B GDS with the base GDS through Contact
 PYTHON_EXE ?= python3
 eco-b-compare:

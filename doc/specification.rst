@@ -480,3 +480,76 @@ descriptor carries its truncation flag to the framer, and frame flag bit 15
 and ``FRAMER_STATUS`` bit 15 are reserved and read 0 in the base revision.
 The running-sum update enable and the framer's header and status paths keep
 at least 1.0 ns of setup slack at the slow corner.
+
+Spare rewiring
+~~~~~~~~~~~~~~
+
+``make eco-b-layout`` builds the B layout from the base layout's
+``6_final.odb`` in the same build. The script ``eco/b_revision/layout.tcl``
+only reconnects pins. It gives each spare gate its inputs and a new output
+net, frees the spares' inputs from their tie cells, destroys the wires of
+every net whose pins changed and routes those nets again incrementally. The
+flow's final report and GDS steps then run on the result as layout variant
+``b``. No cell is added, removed or moved.
+
+In each lane the script traces the current slot's bunch count from the
+``bunch_count`` flip-flops. Every bit of ``count_now`` exists as the output
+of the slot multiplexer, the first net that all eight slots of the bit
+reach and whose fan-in holds only those flip-flops and
+``u_finder.out_slot``. Two bits of lane 1 come as their complement. The
+gate is built as follows:
+
+- ``count >= 3`` is the OR of bits 2 to 12 and of bits 1 and 0 together.
+- The new D input of ``mean_update`` is the old one (``proceed``) AND
+  ``count >= 3``.
+
+The framer's part is built from these pieces:
+
+- ``frame_truncated`` is the OR of the four lanes' ``seg_trunc`` bits in
+  each descriptor slot, selected by ``out_ptr[1:0]`` in three muxes.
+- Header flag bit 15. The base netlist has no net for ``word_data[15]``
+  itself, only its complement, which feeds both the link register path and
+  the CRC. That net is ANDed with the complement of the flags-word select
+  AND ``frame_truncated``, and its two loads move to the result.
+- ``done_truncated`` is a spare flip-flop loaded at ``done_merged``'s
+  enable.
+- ``truncated_sent`` is a spare flip-flop set by ``frame_sent`` AND
+  ``done_truncated`` and cleared by a write of 1 to bit 15 of
+  ``FRAMER_STATUS``. Its read path ORs it into the returned bit 15 on a
+  ``FRAMER_STATUS`` read.
+- Write data bit 15 reaches the framer through a third spare flip-flop.
+  Synthesis left out the last lane's register for that bit
+  (``regbus_out[31]`` of lane 3), because the base framer reads only bit 0,
+  so the base revision did not keep all that the change needs. The spare
+  takes the lane before's register as its input.
+
+The framer's spare flip-flops stand on leaves of the framer's clock gate.
+A new load never takes a net past the library's fanout limit of 8. The
+script takes a buffered copy with room instead, or buffers the net with a
+spare OR gate whose other input is tied low, which then takes over a load
+that only the scan shift reads. ``out_ptr[1]`` needed this.
+
+The table gives the spares that run eco-b-1 used. A group is within 150 um
+(Manhattan) of the logic that it joins. Wire lengths are the new nets'
+half perimeters before routing and their routed lengths.
+
+=========  =====  ==========  =======================  ============  ============
+Part       Gates  Flip-flops  Spare groups             Half          Routed
+                                                       perimeter
+=========  =====  ==========  =======================  ============  ============
+Lane 0     14     0           1, 2, 13, 14, 18         1187 um       1204 um
+Lane 1     14     0           78, 79, 83, 84, 95, 96   1389 um       1410 um
+Lane 2     14     0           154, 159, 160, 171, 172  1101 um       1123 um
+Lane 3     14     0           216, 217, 228, 229       1150 um       1188 um
+Framer     29     3           99, 109, 114, 115, 118,  3933 um       4021 um
+                              125, 126, 130, 131, 272,
+                              275, 299
+=========  =====  ==========  =======================  ============  ============
+
+Each lane takes 14 gates, within the estimate of about 20. The framer
+takes 29 gates and three flip-flops against the estimate of about 10 gates
+and two flip-flops. No net in the base layout holds ``frame_truncated``
+outside the flags word, where the flag bits are already gated into the
+link word, so the framer builds the flag again from the ``seg_trunc``
+flip-flops (15 gates). It also needs the third flip-flop and the buffer
+named above.
