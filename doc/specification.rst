@@ -523,6 +523,13 @@ The framer's part is built from these pieces:
   so the base revision did not keep all that the change needs. The spare
   takes the lane before's register as its input.
 
+Four nets of the framer are named in the script by the numbers that
+synthesis gave them: the flags-word select, the complement of
+``word_data[15]``, ``done_merged``'s enable and the ``FRAMER_STATUS``
+address decode. They were matched against the RTL by their function. The
+script checks the driving cell of each and stops if one differs, which
+will happen if the base layout is rebuilt with other names.
+
 The framer's spare flip-flops stand on leaves of the framer's clock gate.
 A new load never takes a net past the library's fanout limit of 8. The
 script takes a buffered copy with room instead, or buffers the net with a

@@ -112,6 +112,9 @@ verdict SIGNOFF PASS counts as signed off.
 | `make views` | writes the hand-off views into `build/views/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for each corner, the SDC of each mode and an abstract LEF |
 | `make signoff` | builds to GDS, then runs the sign-off command and the project's checks on the final layout (clock, layout, scan, reset), every one even after a failure; `RECORD=1` records the run |
 | `signoff run signoff/bloedite_pkt.toml` | the whole sign-off |
+| `make eco-b-layout` | the B revision: rewires the spares of the base layout's `6_final.odb` in metal and writes the B layout to GDS as layout variant `b` |
+| `make eco-b-synth` | synthesizes the B revision's RTL, the reference netlist of `signoff/bloedite_pkt_b.toml` |
+| `make eco-b-compare` | compares the B GDS with the base GDS on every layer through Contact |
 
 Each corner's SPEF and Liberty model come from a session that loads only
 that corner, and the model is written from the functional constraints
