@@ -11,7 +11,7 @@ proc say {text} {
   puts $::report $text
 }
 
-# Spare cells by group, with the free gates and the two tie nets
+# Spare cells by group, and the free ones
 set spare_groups {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group kind]} continue
@@ -25,7 +25,8 @@ dict for {group cells} $spare_groups {
 }
 say "[dict size $spare_groups] spare groups, [llength $free] spare gates and flip-flops"
 
-# Every change must land within this distance of the logic it joins
+# Take spares within 150 um (Manhattan) of the logic they join, twice the
+# distance at which the floorplan places a group beside every cell
 set reach [dbu 150.0]
 
 proc centre {inst} {
