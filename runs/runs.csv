@@ -15,4 +15,4 @@ final-7,GDS (make final at 8 threads; DEF equal to final 6),0.487 (sign-off func
 trial-8,detailed route (reference for the mouth blockages; 4 threads),-0.235 (func slow; routed DEF with placement estimates),-1.582 (same),0.223 (func slow),3 tracks (Metal2 1; Metal4 2; 1 after repair),0 (router),die 3897517; cells and macros 2552645,route_mouths.rst
 trial-9,detailed route (mouth blockages; 4 threads; taken),0.701 (func slow; routed DEF with placement estimates),0.000 (same),0.199 (func slow),0,0 (router),die 3897517; cells and macros 2590192,route_mouths.rst
 final-10,GDS (mouth blockages and freed scan inputs on the outline with the spare round; 4 threads),0.568 (func slow; routed DEF with placement estimates; layout SDC 0.246),0.000 (same),0.182 (func slow),0,0 (router),die 3918352; cells and macros 2580008,route_mouths.rst
-eco-b-1,GDS (B revision: 85 spare gates and 3 spare flip-flops rewired on final 10; 215 nets rerouted incrementally; 4 threads),0.856 (sign-off func slow),0.000 (sign-off; slack passes),0.065 (sign-off),not judged (incremental route of the touched nets),0 (router),die 3918334; no cell added or moved,eco_b_1.rst
+eco-b-1,GDS (B revision: 85 spare gates and 3 spare flip-flops rewired on final 10; 215 nets rerouted incrementally; 4 threads),0.856 (sign-off func slow),0.000 (sign-off; slack passes),0.065 (sign-off),not judged (incremental route of the touched nets),0 (router),die and cells as final 10 (frozen passes; no cell added or moved),eco_b_1.rst
