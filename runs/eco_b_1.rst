@@ -104,6 +104,14 @@ threads, on the B layout and a fresh synthesis of the patched RTL
   PASS  routing      6 of 6 items passed, 753 s
   figures: ... period_ns=8.333 setup_slack_ns=0.85606 hold_slack_ns=0.065076
 
+A second run took the checks of the GDS and the routed wires:
+
+::
+
+  PASS  antenna      1 of 1 items passed, 115 s
+  PASS  lvs          10 of 10 items passed, 1961 s
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+
 ``frozen`` found no cell added, removed, resized or moved and the layers
 below metal unchanged, with 225 nets rerouted. ``equiv`` proved all 12,720
 registers and 35 outputs against the B synthesis, with their clocks and
