@@ -112,6 +112,11 @@ A second run took the checks of the GDS and the routed wires:
   PASS  lvs          10 of 10 items passed, 1961 s
           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
 
+The same run's ``drc`` had not ended about an hour after it started, with
+the base revision's sign-off running its own deck beside it on the same
+machine, so the B layout has no DRC verdict yet. Its result will stand in
+that run's report.
+
 ``frozen`` found no cell added, removed, resized or moved and the layers
 below metal unchanged, with 225 nets rerouted. ``equiv`` proved all 12,720
 registers and 35 outputs against the B synthesis, with their clocks and
@@ -122,8 +127,8 @@ come only from a run with the bench.
 Not run
 -------
 
-The B bench, coverage, mutants, gate simulation, power, IR drop, and the
-crossings, structure and constraint checks were not run on the B revision,
-nor was a whole B sign-off. The B bench and its design description come
+DRC has no verdict yet (above). The B bench, coverage, mutants, gate
+simulation, power, IR drop, and the crossings, structure and constraint
+checks were not run on the B revision, nor was a whole B sign-off. The B bench and its design description come
 from the B sources that ``make eco-b-source`` writes, and this run used a
 stand-in copy of them.
