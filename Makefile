@@ -227,10 +227,22 @@ views: final
 # own checks on the final layout. Every step runs even when an earlier one
 # fails, and the target fails when any did. RECORD=1 records the run.
 SIGNOFF_OUT = build/signoff/bloedite_pkt
-SIGNOFF_STEPS = final signoff-run check-layout check-clock check-scan check-reset
+SIGNOFF_B_OUT = build/signoff/bloedite_pkt_b
+SIGNOFF_STEPS = final signoff-run check-layout check-clock check-scan check-reset \
+  eco-b-source eco-b-synth eco-b-layout eco-b-compare signoff-run-b check-scan-b check-reset-b
 
 signoff-run:
 	signoff run signoff/bloedite_pkt.toml --out $(SIGNOFF_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
+
+signoff-run-b:
+	signoff run signoff/bloedite_pkt_b.toml --out $(SIGNOFF_B_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
+
+# Scan shift and reset simulations on the B netlist
+check-scan-b:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(B_RESULTS)/6_final.v
+
+check-reset-b:
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(B_RESULTS)/6_final.v
 
 signoff:
 	@failed=""; \
@@ -241,4 +253,4 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-run-b check-scan-b check-reset-b

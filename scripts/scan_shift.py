@@ -17,6 +17,15 @@ from netlist import BUFFER, CELL_MODELS, INVERTER  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 AND_GATE = re.compile(r"^sg13g2_and2_")
+TIE_CELL = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
+
+# Two-input gates that pass one input when the other holds the given value, and whether they invert
+PASSING_GATE = [
+    (re.compile(r"^sg13g2_and2_"), 1, 0),
+    (re.compile(r"^sg13g2_or2_"), 0, 0),
+    (re.compile(r"^sg13g2_nand2_"), 1, 1),
+    (re.compile(r"^sg13g2_nor2_"), 0, 1),
+]
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)_")
 RESULT = re.compile(r"^CHAIN (\d+) length (\d+) compared (\d+) mismatches (\d+) unknown (\d+)$")
 
@@ -60,11 +69,35 @@ class Tracer:
             elif INVERTER.match(instance.cell):
                 net = instance.pins["A"]
                 parity ^= 1
+            elif self.tied_input(instance) is not None:
+                net, inverts = self.tied_input(instance)
+                parity ^= inverts
             elif AND_GATE.match(instance.cell):
                 net = self.through_enable_gate(instance)
             else:
                 raise TraceError(f"reaches {name} ({instance.cell})")
         raise TraceError(f"passes more than {limit} cells")
+
+    def constant(self, net):
+        """Value of a net tied to a constant, or None"""
+        if isinstance(net, str) and "'" in net:
+            digits = net.split("'")[1][1:].replace("_", "")
+            return int(digits, 2) if set(digits) <= {"0", "1"} else None
+        driver = self.drivers.get(net)
+        if driver is None or driver[0] != "cell":
+            return None
+        return TIE_CELL.get(self.design.instances[driver[1]].cell)
+
+    def tied_input(self, instance):
+        """Input that a two-input gate passes because the other is tied, with its inversion"""
+        for pattern, passing, inverts in PASSING_GATE:
+            if pattern.match(instance.cell):
+                values = {pin: self.constant(instance.pins.get(pin)) for pin in ("A", "B")}
+                free = [pin for pin in ("A", "B") if values[pin] is None]
+                if len(free) == 1 and values[{"A": "B", "B": "A"}[free[0]]] == passing:
+                    return instance.pins[free[0]], inverts
+                return None
+        return None
 
     def through_enable_gate(self, instance):
         """Data input of an AND gate whose other input is scan_en"""

@@ -107,8 +107,9 @@ verdict SIGNOFF PASS counts as signed off.
 | `make early` | early sign-off of the constraints on the placed design |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make views` | writes the hand-off views into `build/views/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for each corner, the SDC of each mode and an abstract LEF |
-| `make signoff` | builds to GDS, then runs the sign-off command and the project's checks on the final layout (clock, layout, scan, reset), every one even after a failure; `RECORD=1` records the run |
+| `make signoff` | builds to GDS, then runs the sign-off command and the project's checks on the final layout (clock, layout, scan, reset); then builds the B revision (sources, synthesis, ECO layout), compares its layers with the base and runs its sign-off and scan and reset checks; every step runs even after a failure; `RECORD=1` records the runs |
 | `signoff run signoff/bloedite_pkt.toml` | the whole sign-off |
+| `make eco-b-source` | copies the frozen tree to `build/eco/b/src` and applies the B revision's patches |
 | `make eco-b-layout` | the B revision: rewires the spares of the base layout's `6_final.odb` in metal and writes the B layout to GDS as layout variant `b` |
 | `make eco-b-synth` | synthesizes the B revision's RTL, the reference netlist of `signoff/bloedite_pkt_b.toml` |
 | `make eco-b-compare` | compares the B GDS with the base GDS on every layer through Contact |
