@@ -248,6 +248,27 @@
       wait_frames(frames_checked + 2, 20000);
     end
 
+    // Core reset pulses that end before the next clock edge, while a heartbeat
+    // tag crosses the lanes; the reset synchronizer still holds the core for two edges
+    for (int delay = 1; delay <= 25; delay += 3) begin
+      int seen;
+      int edge_number;
+      seen = hb_edge.size();
+      edge_number = adc_next_edge + 7;
+      while (edge_number < edge_count + HB_MIN_CYCLES + 20) edge_number += SLOTS;
+      heartbeat_at(edge_number);
+      while (hb_edge.size() == seen) wait_cycles(1);
+      wait_cycles(delay);
+      note($sformatf("core reset pulse of 2 ns %0d cycles after heartbeat %0d", delay, hb_edge.size()));
+      assert_core_reset();
+      #(2.0);
+      core_rst_n = 1'b1;
+      restart_traffic();
+      heartbeat_in(800);
+      heartbeat_in(1700);
+      wait_frames(frames_checked + 2, 20000);
+    end
+
     // Core resets at other points of a frame, some with the link stalled first
     for (int word = 7; word < 60; word += 9) begin
       int give_up;
