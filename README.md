@@ -9,15 +9,16 @@ sends heartbeat-aligned frames, each closed by a CRC-32, over a 16-bit
 valid/ready link at 120 MHz. Configuration sits behind a four-phase register
 port on its own 20 MHz clock.
 
-![Routed layout, final 11](doc/images/layout_routed.png)
+![Routed layout, final 12](doc/images/layout_routed.png)
 
-**Status.** The base revision is signed off: `make signoff` from an empty
-build folder (final 11, commit `3c0e728`) ended with `SIGNOFF PASS
-bloedite_pkt: 29 passed`, and the project's layout, clock, scan and reset
-checks passed on the same layout. The RTL is frozen at commit `450407d`,
-which adds only an assertion to the RTL of final 11. The B revision is not
-signed off. The figures below come from final 11 unless the run column says
-otherwise, and the records are in `runs/`.
+**Status.** The base revision is signed off. `make signoff` from an empty
+build folder on commit `cd6a30a`, the first with the frozen RTL (final 12),
+ended with `SIGNOFF PASS bloedite_pkt: 29 passed`, and the project's layout,
+clock, scan and reset checks passed on the same layout. Its DEF and netlist
+are byte for byte those of final 11. The RTL is frozen at commit `450407d`.
+The B revision is built by a metal-only ECO and is not signed off yet. The
+figures below come from final 11 and final 12, which agree, unless the run
+column says otherwise, and the records are in `runs/`.
 
 ## Targets and results
 
@@ -46,7 +47,7 @@ Closed:
 * The base revision's whole sign-off: timing in both modes at the slow,
   typical and fast corners, clocks, electrical rules, equivalence, gate
   simulation, crossings, power, IR drop, placement, routing, antennas, DRC
-  with the kit's main and extra rules, and LVS (final 11).
+  with the kit's main and extra rules, and LVS (finals 11 and 12).
 * The project's checks on the final layout: outline and starting
   utilization, pin sides, SRAM placement and keep-outs, scan chains and
   spares (`make check-layout`), insertion delay and skew (`make
@@ -62,13 +63,16 @@ Open:
 * Three mutants survive the bench of the frozen RTL. Each is argued to be
   equivalent under the specified clocks and resets, but none is proved
   (`signoff/pending`).
-* The B revision: its RTL and bench patches are in `eco/b_revision/`, and
-  the patched bench passes on the patched RTL and fails on the base. The
-  metal-only ECO on the routed database, its sign-off and the layer
-  comparison against the base GDS are not finished.
-* Final 11 ran the bench of its own commit, with eleven runs. The truncation
-  run, the register-reset sweep and the held-field assertion ran in the
-  function check of the later commits, not yet in a whole run.
+* The B revision. Its RTL and bench patches are in `eco/b_revision/`, and
+  the patched bench passes on the patched RTL and fails on the base. `make
+  eco-b-layout` rewires 85 spare gates and 3 spare flip-flops of the base
+  layout in metal (run eco-b-1), and the layer comparison finds no
+  difference through Contact. Equivalence, the frozen-layout check,
+  placement, routing, antennas, LVS, slack and electrical rules passed on it
+  one group at a time, but no whole sign-off of the B revision has ended
+  yet, so it is not signed off.
+* The short core reset pulses added to the bench after final 12 ran in the
+  function check only, not yet in a whole base run.
 * DRC does not check density, and DRC and LVS treat the SRAMs as black
   boxes.
 
