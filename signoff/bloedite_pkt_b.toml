@@ -24,7 +24,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +casedir=build/eco/b/src/tests/cases"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
