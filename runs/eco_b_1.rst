@@ -53,11 +53,9 @@ Results
 
 The equivalence check ran the recipe of ``make equivalence`` from a copy in
 the build folder, with the patched RTL and the B netlist written from
-``6_final.odb``. It took 8 minutes:
-
-::
-
-  [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+``6_final.odb``. In 8 minutes it proved the two equal, with a checked
+certificate and exit code 0. The whole B sign-off's ``equiv`` check repeats
+the proof against a fresh synthesis of the B RTL.
 
 ``make eco-b-compare`` found no difference on the 51 layers before Metal1
 in the kit's layer table (Activ, GatPoly, NWell, pSD and Cont hold shapes).
