@@ -11,14 +11,16 @@ port on its own 20 MHz clock.
 
 ![Routed layout, final 12](doc/images/layout_routed.png)
 
-**Status.** The base revision is signed off. `make signoff` from an empty
+**Status.** Both revisions are signed off. `make signoff` from an empty
 build folder on commit `cd6a30a`, the first with the frozen RTL (final 12),
 ended with `SIGNOFF PASS bloedite_pkt: 29 passed`, and the project's layout,
-clock, scan and reset checks passed on the same layout. Its DEF and netlist
-are byte for byte those of final 11. The RTL is frozen at commit `450407d`.
-The B revision is built by a metal-only ECO and is not signed off yet. The
-figures below come from final 11 and final 12, which agree, unless the run
-column says otherwise, and the records are in `runs/`.
+clock, scan and reset checks passed. Its DEF and netlist are byte for byte
+those of final 11. The B revision, a metal-only ECO on that layout, ended
+with `SIGNOFF PASS bloedite_pkt_b: 30 passed` (run B-1), its scan and reset
+simulations passed, and its GDS equals the base GDS on every layer through
+Contact. The RTL is frozen at commit `450407d`. The figures below come from
+final 11 and final 12, which agree, unless the run column says otherwise,
+and the records are in `runs/`.
 
 ## Targets and results
 
@@ -39,6 +41,7 @@ column says otherwise, and the records are in `runs/`.
 | Link | at least 1900 Mb/s | 1920.1 Mb/s | testbench, saturation run |
 | Cells | about 30,000 (estimate) | 53,609 after synthesis | final-11, sign-off |
 | Die area at RTL freeze | SRAMs plus start area over 0.46, 2.5:1, pin margin | 3,920,744 um2 (goal); drawn 3,918,334 um2 | final-11 |
+| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved | B-1 |
 
 ## What is closed and what is open
 
@@ -48,6 +51,9 @@ Closed:
   typical and fast corners, clocks, electrical rules, equivalence, gate
   simulation, crossings, power, IR drop, placement, routing, antennas, DRC
   with the kit's main and extra rules, and LVS (finals 11 and 12).
+* The B revision's whole sign-off (run B-1), with the same limits and a
+  frozen-layout check against the base, and the comparison of its GDS with
+  the base GDS through Contact (`make eco-b-compare`).
 * The project's checks on the final layout: outline and starting
   utilization, pin sides, SRAM placement and keep-outs, scan chains and
   spares (`make check-layout`), insertion delay and skew (`make
@@ -63,16 +69,8 @@ Open:
 * Three mutants survive the bench of the frozen RTL. Each is argued to be
   equivalent under the specified clocks and resets, but none is proved
   (`signoff/pending`).
-* The B revision. Its RTL and bench patches are in `eco/b_revision/`, and
-  the patched bench passes on the patched RTL and fails on the base. `make
-  eco-b-layout` rewires 85 spare gates and 3 spare flip-flops of the base
-  layout in metal (run eco-b-1), and the layer comparison finds no
-  difference through Contact. Equivalence, the frozen-layout check,
-  placement, routing, antennas, LVS, slack and electrical rules passed on it
-  one group at a time, but no whole sign-off of the B revision has ended
-  yet, so it is not signed off.
 * The short core reset pulses added to the bench after final 12 ran in the
-  function check only, not yet in a whole base run.
+  function check and in the B sign-off, not yet in a whole base run.
 * DRC does not check density, and DRC and LVS treat the SRAMs as black
   boxes.
 
