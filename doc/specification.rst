@@ -581,5 +581,6 @@ message, and the B revision changes the RTL only through its patch.
 The outline is frozen with it. The SRAM area (1,205,201 um2) plus the
 start-of-placement cell area of final 11 (1,209,009 um2) over 0.46 gives a
 core of 3,833,481 um2, and at 2.5:1 with the 10 um pin margin a die of
-3130.8 x 1252.3 um, 3,920,744 um2. The sign-off configuration holds
-``die_area_um2`` to this figure as a goal.
+3130.8 x 1252.3 um, 3,920,744 um2. The locked limits hold
+``die_area_um2`` to this figure as a goal, for the base and the B revision
+alike, since B keeps the base outline.

@@ -86,3 +86,9 @@ min = 320
 [[goal]]
 figure = "bench_link_mbps"
 min = 1900
+
+# Outline at RTL freeze: SRAMs plus the start-of-placement cell area over
+# 0.46, at 2.5:1 with a 10 um pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 3920744

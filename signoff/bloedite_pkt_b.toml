@@ -72,12 +72,6 @@ what = "unread_input"
 names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]"]
 reason = "no register has a writable field in bits 10 to 13; the interface description reserves them, and writes to them are ignored"
 
-# Outline at RTL freeze: the SRAM area plus the start-of-placement cell area
-# over 0.46, at 2.5:1 with a 10 um pin margin (specification, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 3920309
-
 # A metal-only change adds, removes and moves no cell
 [[goal]]
 figure = "cells_added"
