@@ -197,29 +197,72 @@ function:
 .PHONY: model-test function ci
 ci: model-test function place check-layout equivalence early
 
-# Hand-off views of the final layout. Each corner's SPEF and Liberty are
-# written in a session of their own with only that corner loaded, since
-# with both loaded the fast model takes the slow clock-to-output delays.
+# Hand-off views of both revisions, each in a folder of its own. Each
+# corner's SPEF and Liberty are written in a session of their own with only
+# that corner loaded, since with several loaded the fast model takes the slow
+# clock-to-output delays.
 VIEWS = build/views
 SLOW_VIEW_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+TYPICAL_VIEW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 FAST_VIEW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+VIEW_FILES = bloedite_pkt.gds bloedite_pkt.def bloedite_pkt.v bloedite_pkt.lef \
+  $(foreach corner,slow typ fast,bloedite_pkt_$(corner).spef bloedite_pkt_$(corner).lib) \
+  bloedite_pkt_func.sdc bloedite_pkt_shift.sdc signoff/report.json
 
-views: final
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/bloedite_pkt.gds
-	cp $(RESULTS)/6_final.def $(VIEWS)/bloedite_pkt.def
-	cp $(RESULTS)/6_final.v $(VIEWS)/bloedite_pkt.v
-	for corner in slow fast; do \
-	  libs="$(SLOW_VIEW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_VIEW_LIBS)"; \
-	  VIEW_DIR=$(VIEWS) VIEW_DB=$(RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+# Stop on a missing input and name the target that builds it.
+# Arguments: files, make target
+define require_views_input
+	@for file in $(1); do \
+	  test -s $$file || { echo "views: $$file is missing, run make $(2) first"; exit 1; }; \
+	done
+endef
+
+# Write one revision's views and copy its last sign-off report folder.
+# Arguments: folder name, flow results, sign-off report folder
+define revision_views
+	mkdir -p $(VIEWS)/$(1)
+	cp $(2)/6_final.gds $(VIEWS)/$(1)/bloedite_pkt.gds
+	cp $(2)/6_final.def $(VIEWS)/$(1)/bloedite_pkt.def
+	cp $(2)/6_final.v $(VIEWS)/$(1)/bloedite_pkt.v
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(SLOW_VIEW_LIBS)";; typ) libs="$(TYPICAL_VIEW_LIBS)";; fast) libs="$(FAST_VIEW_LIBS)";; esac; \
+	  VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(2)/6_final.odb VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
 	    $(LAYOUT_SCRIPT) flow/write_views.tcl || exit 1; \
 	done
 	for mode in func shift; do \
-	  VIEW_DIR=$(VIEWS) VIEW_DB=$(RESULTS)/6_final.odb VIEW_MODE=$$mode VIEW_LIBS="$(SLOW_VIEW_LIBS)" \
+	  VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(2)/6_final.odb VIEW_MODE=$$mode VIEW_LIBS="$(SLOW_VIEW_LIBS)" \
 	    $(LAYOUT_SCRIPT) flow/write_views.tcl || exit 1; \
 	done
-	ls -l $(VIEWS)
+	cp -r $(3) $(VIEWS)/$(1)/signoff
+	@python3 -c 'import json, sys; print("views: $(1) sign-off verdict", json.load(open(sys.argv[1]))["verdict"])' \
+	  $(VIEWS)/$(1)/signoff/report.json
+endef
+
+# List every file of a revision's views with its sha256 and size in bytes
+define views_manifest
+	@for file in $(addprefix $(VIEWS)/$(1)/,$(VIEW_FILES)); do \
+	  test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
+	done
+	cd $(VIEWS)/$(1) && find . -type f ! -name MANIFEST -printf '%P\n' | LC_ALL=C sort | while read -r file; do \
+	  echo "$$(sha256sum < "$$file" | cut -c1-64)  $$(stat -c %s "$$file")  $$file"; \
+	done > MANIFEST
+	@echo "views: $(VIEWS)/$(1)/MANIFEST lists $$(wc -l < $(VIEWS)/$(1)/MANIFEST) files"
+endef
+
+views:
+	$(call require_views_input,$(addprefix $(RESULTS)/6_final.,odb v def gds),final)
+	$(call require_views_input,$(addprefix $(B_RESULTS)/6_final.,odb v def gds),eco-b-layout)
+	$(call require_views_input,$(SIGNOFF_OUT)/report.json,signoff-run)
+	$(call require_views_input,$(SIGNOFF_B_OUT)/report.json,signoff-run-b)
+	rm -rf $(VIEWS)
+	$(call revision_views,base,$(RESULTS),$(SIGNOFF_OUT))
+	$(call revision_views,b,$(B_RESULTS),$(SIGNOFF_B_OUT))
+	python3 scripts/lef_compare.py --base $(VIEWS)/base/bloedite_pkt.lef --revised $(VIEWS)/b/bloedite_pkt.lef
+	$(call views_manifest,base)
+	$(call views_manifest,b)
+	ls -l $(VIEWS)/base $(VIEWS)/b
 
 .PHONY: views
 

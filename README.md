@@ -108,7 +108,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make ci` | what CI runs (`.ci/run`) |
-| `make views` | writes the hand-off views into `build/views/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for each corner, the SDC of each mode and an abstract LEF |
+| `make views` | writes the hand-off views of both revisions into `build/views/base/` and `build/views/b/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for the slow, typical and fast corners, the SDC of each mode, an abstract LEF, the last sign-off report folder and a `MANIFEST`; run it after `make signoff` |
 | `make signoff` | builds to GDS, then runs the sign-off command and the project's checks on the final layout (clock, layout, scan, reset); then builds the B revision (sources, synthesis, ECO layout), compares its layers with the base and runs its sign-off and scan and reset checks; every step runs even after a failure; `RECORD=1` records the runs |
 | `signoff run signoff/bloedite_pkt.toml` | the whole sign-off |
 | `make eco-b-source` | copies the frozen tree to `build/eco/b/src` and applies the B revision's patches |
@@ -116,13 +116,23 @@ verdict SIGNOFF PASS counts as signed off.
 | `make eco-b-synth` | synthesizes the B revision's RTL, the reference netlist of `signoff/bloedite_pkt_b.toml` |
 | `make eco-b-compare` | compares the B GDS with the base GDS on every layer through Contact |
 
+Run `make views` after `make signoff`, which leaves both final layouts and
+both sign-off report folders in `build/`. The target rebuilds none of them.
+When one is missing it stops and names the target that writes it (`make
+final`, `make eco-b-layout`, `make signoff-run` or `make signoff-run-b`).
+
 Each corner's SPEF and Liberty model come from a session that loads only
 that corner, and the model is written from the functional constraints
 without their driving cells, which would add the port driver's delay to
-every arc. The kit's extraction rules hold one model, so the slow and fast
-SPEF are the same extraction. The mode SDC files are written as the timer
-reads them, with each port budget taken from the mean clock arrival of the
-final tree.
+every arc. The kit's extraction rules hold one model, so the three SPEF
+files of a revision are the same extraction. The mode SDC files are written
+as the timer reads them, with each port budget taken from the mean clock
+arrival of the final tree. The B revision changes no pin and no outline, so
+the target compares the two abstracts line by line (`scripts/lef_compare.py`)
+and fails on the first difference. Each revision's `MANIFEST` lists every
+file of its folder with its sha256 and size in bytes. The sign-off verdict
+of a revision stands in `signoff/report.json` of its folder, and the target
+prints it.
 
 Each stage keeps a stamp in the results folder with the sha256 sums of its
 scripts and settings (for synthesis, of the RTL and constraints). A stage is
