@@ -108,11 +108,21 @@ final: route
 
 gds: final
 
-# Insertion delay and skew of core_clk at the slow corner
+# Insertion delay and skew of core_clk, judged at the slow corner and printed
+# at the fast corner too. Both corners run even when the slow one fails.
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_REPORT ?= $(REPORTS)/6_clock.rpt
+CLOCK_SLOW_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+CLOCK_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 check-clock:
-	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CLOCK_REPORT) $(LAYOUT_SCRIPT) scripts/clock_report.tcl
+	@status=0; \
+	for corner in slow fast; do \
+	  libs="$(CLOCK_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(CLOCK_FAST_LIBS)"; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_REPORT=$(basename $(CLOCK_REPORT))_$$corner.rpt \
+	    $(LAYOUT_SCRIPT) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain (SCAN_BREAK=scan-data or scan-enable breaks one in a copy)
 .PHONY: check-scan check-reset

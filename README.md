@@ -104,7 +104,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make place` | floorplan, power grid, scan insertion, global and detailed placement |
 | `make final` | clock tree, routing, fill and GDS |
 | `make check-layout` | holds the layout to the floorplan, spare and scan targets |
-| `make check-clock` | insertion delay and skew of `core_clk` at the slow corner |
+| `make check-clock` | insertion delay and skew of `core_clk` and the clock arrival at the port registers, judged at the slow corner and printed at the fast corner |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make ci` | what CI runs (`.ci/run`) |
