@@ -195,6 +195,13 @@ PYTHON_EXE ?= python3
 eco-b-compare:
 	$(PYTHON_EXE) scripts/layer_compare.py --base $(RESULTS)/6_final.gds --revised $(B_RESULTS)/6_final.gds
 
+# Spares left after the B revision, by region, for a later metal-only change
+.PHONY: spare-count
+SPARE_COUNT_REPORT ?= $(ECO_B_LAYOUT)/spare_count.rpt
+spare-count:
+	python3 scripts/spare_count.py --base $(RESULTS)/6_final.def --revised $(B_RESULTS)/6_final.def \
+	  --report $(ECO_B_LAYOUT)/spares.rpt --output $(SPARE_COUNT_REPORT)
+
 # Reference model self-test and the generated cases
 model-test:
 	python3 model/test_model.py
@@ -239,7 +246,7 @@ views: final
 SIGNOFF_OUT = build/signoff/bloedite_pkt
 SIGNOFF_B_OUT = build/signoff/bloedite_pkt_b
 SIGNOFF_STEPS = final signoff-run check-layout check-clock check-scan check-reset \
-  eco-b-source eco-b-synth eco-b-layout eco-b-compare signoff-run-b check-scan-b check-reset-b
+  eco-b-source eco-b-synth eco-b-layout eco-b-compare spare-count signoff-run-b check-scan-b check-reset-b
 
 signoff-run:
 	signoff run signoff/bloedite_pkt.toml --out $(SIGNOFF_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
