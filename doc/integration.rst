@@ -1,0 +1,302 @@
+Bloedite-PKT integration notes
+==============================
+
+``bloedite_pkt`` is a flat hard block in IHP SG13G2. It holds about 53,600
+standard cells and eight 512x32 two-port SRAMs, runs its core at 120 MHz and
+its register port at 20 MHz, and draws 109 mW on the sustained workload.
+You place it as one macro, feed its TopMetal1 supply straps from your
+TopMetal2 grid, and route to its pins on the south, west and east edges.
+Behaviour at the ports is given in the interface description, and the
+design itself in the specification.
+
+Each figure below names the run that produced it. Final 12 and B-1 are the
+sign-off runs of the base and B revisions. Integ-1 is the measurement of the
+clock at both corners, the abstract, the scan chains and the spares, taken
+on the final layouts rebuilt from commit ``1e8eda1``. Its slow-corner clock
+figures are equal to those of final 12. A release run will replace these
+figures, so each one is given once, in a table with its run.
+
+Outline and pins
+----------------
+
+The block is a 2.5:1 rectangle with its origin at the lower left corner.
+The abstract has no pins on the north edge.
+
+========================  ==========================================  =========
+Item                      Value                                       Run
+========================  ==========================================  =========
+Die                       3128.96 x 1252.28 um, 3,918,334 um2         final 12
+Core (rows and SRAMs)     (10.08, 11.34) to (3118.56, 1239.84) um,    integ-1
+                          3,818,770 um2
+Signal routing            Metal2 to Metal5, Metal1 for pin access     integ-1
+Supply                    Metal1 rails, TopMetal1 straps              integ-1
+========================  ==========================================  =========
+
+Every signal pin is a 0.2 um wide, 0.72 um deep rectangle on the die edge.
+The ADC bus is grouped by lane under the lane that reads it, so each lane's
+80 bits lie within its own 750.4 um slice.
+
+=====  ======  ==============================================  ==========================  =======
+Edge   Layer   Pins, in order                                  Place and pitch             Run
+=====  ======  ==============================================  ==========================  =======
+South  Metal2  ``core_clk``, ``core_rst_n``, ``adc_valid``     x = 13.82, 18.14, 21.98 um  integ-1
+South  Metal2  ``adc_data[0]`` to ``adc_data[319]``,           x = 84.38 to 3037.34 um,    integ-1
+               west to east                                    about 8.9 um in a lane
+West   Metal3  ``scan_en``, ``scan_mode``                      y = 15.44, 19.22 um         integ-1
+West   Metal3  ``scan_in[k]`` and ``scan_out[k]``,             y = 79.7 um for chain 0,    integ-1
+               one pair in each ninth of the height            then every 136.5 um
+West   Metal3  ``hb_strobe``, ``reg_clk``, ``reg_rst_n``,      y = 500.12 to 614.36 um,    integ-1
+               then the register port                          2.54 um
+East   Metal3  ``link_ready``, ``link_valid``, ``link_last``,  y = 587.48 to 663.50 um,    integ-1
+               ``link_data[0]`` to ``link_data[15]``           4.2 um
+=====  ======  ==============================================  ==========================  =======
+
+The abstract LEF is written with ``write_abstract_lef
+-bloat_occupied_layers``. Every layer that the block uses is therefore
+obstructed over the whole outline, and no routing channel through the
+block is left open. In the abstract of integ-1 this covers Metal1, Metal2,
+Metal3, Metal4, Metal5 and TopMetal1. The supply straps are pin shapes
+inside the TopMetal1 obstruction. TopVia2 and TopMetal2 are free over the
+whole block, and you can route your own signals and supply across it on
+TopMetal2.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps. They run
+north-south from the south to the north edge, alternate VDD and VSS, and
+begin with VDD at the west. The SRAMs take their supply from the same
+straps through stacked vias, so the block has no other supply pin.
+
+========================  =================================================  =========
+Item                      Value                                              Run
+========================  =================================================  =========
+Strap width               2.2 um                                             integ-1
+VDD strap centres         58.98 um, then every 75.04 um, 41 straps           integ-1
+VSS strap centres         96.50 um, then every 75.04 um, 41 straps           integ-1
+VDD to VSS spacing        37.52 um, centre to centre                         integ-1
+Strap length              0 to 1252.28 um, the whole die height              integ-1
+========================  =================================================  =========
+
+Run your TopMetal2 grid east-west over the block and drop TopVia2 onto every
+strap it crosses. Connect every strap, because the block's drop below
+assumes that every strap is fed, and inside the block only the Metal1 rails
+join the straps east-west.
+
+The specification limits static IR drop to 3% of 1.08 V, 32.4 mV on each
+rail, for the whole path from your bumps to the cells. Drops at the chip and
+in the block add. The block's own figure was computed with every strap held
+at the supply along its whole length, so the drop along a strap between
+your vias counts to the chip's share.
+
+======================  =================  =================  ===============
+Item                    VDD                VSS                Run
+======================  =================  =================  ===============
+Block drop              2.06 mV            3.11 mV            final 11 and 12
+Left for the chip       30.3 mV            29.3 mV            from the limit
+======================  =================  =================  ===============
+
+The block's drop is at the power of the bench's sustained workload run
+(``+test=workload``), 109.0 mW at the typical corner. The sign-off report
+gives it as 0.17% and 0.26% of the typical corner's 1.2 V.
+
+Clocks
+------
+
+``core_clk`` enters on the south edge at the southwest corner, and
+``reg_clk`` on the west edge, 502.6 um above the south edge. The two are
+asynchronous. Inside the block, ``core_clk`` drives a buffered trunk along
+the south strip and a gated tree in every lane. ``reg_clk`` drives a small tree for the register
+port's 45 flip-flops.
+
+Your clock tree must balance the block's insertion delay, which is the
+delay from the clock pin to the block's registers. The figures are late
+arrivals with 5% derates on the extracted layout.
+
+===============================  ==================  ==================  =========
+``core_clk``                     Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
+===============================  ==================  ==================  =========
+Insertion, latest sink           2.047 ns            0.883 ns            integ-1
+Skew over 13,303 sinks           0.238 ns            0.099 ns            integ-1
+Mean arrival, every sink         1.978 ns            0.859 ns            integ-1
+Port registers (588), mean       1.977 ns            0.859 ns            integ-1
+Port registers, range            1.887 to 2.018 ns   0.813 to 0.876 ns   integ-1
+===============================  ==================  ==================  =========
+
+===============================  ==================  ==================  =========
+``reg_clk``                      Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
+===============================  ==================  ==================  =========
+Port registers (39), mean        0.278 ns            0.132 ns            integ-1
+Port registers, range            0.274 to 0.280 ns   0.130 to 0.134 ns   integ-1
+===============================  ==================  ==================  =========
+
+A port register is a register whose data input is reached from an input
+port, or whose output reaches an output port. The slow-corner figures equal
+those of final 12, where the specification's limits of 2.7 ns insertion and
+0.6 ns skew were applied. ``make check-clock`` prints both corners.
+
+The port budgets in the specification (ADC 3.0 ns, heartbeat 4.5 ns, link
+3.7 ns in and out, register port 20 ns each way) are counted from the
+block's own clock arrival. The constraints take as reference the register
+whose clock arrival is nearest the mean arrival of all registers of that
+clock, at every corner. An input delay of 3.0 ns on ``adc_data`` thus
+means 3.0 ns after the clock edge reaches that register, which is about 2 ns
+after the edge at the ``core_clk`` pin at the slow corner. When you time
+your side of a port, add the block's mean arrival from the tables above to
+your clock arrival at ``core_clk`` or ``reg_clk``. The SDC of each mode in
+the views holds these references resolved at the slow corner.
+
+Resets, register port and link
+------------------------------
+
+Both resets are active low, assert asynchronously, and are released through
+two flip-flops of their own clock. ``core_rst_n`` is timed against
+``core_clk`` and ``reg_rst_n`` against ``reg_clk``, with an input delay of 0
+and the assertion bounded to one period. You can drive either reset alone.
+The interface description gives the release timing of each reset in its
+section "Ports", the effect of a core reset on the link in "Link", and the
+outcome of an access that a reset meets in "Resets and the register port".
+What a reset of one domain alone does is in the specification, section
+"Clocks, resets and modes".
+
+The register port is a four-phase handshake on ``reg_clk``, and the link a
+valid/ready interface on ``core_clk``. Their behaviour is in the interface
+description, sections "Register port" and "Link". Their timing is the port
+budgets above.
+
+Test
+----
+
+Every flip-flop, the spares included, is in one of nine scan chains. The
+chains shift at 25 MHz (40 ns) on both clocks, and the shift mode is timed
+at that rate on every corner.
+
+=======  ===========  ===========  ===========  =========
+Chain    Clock        Length       Pins         Run
+=======  ===========  ===========  ===========  =========
+0        core_clk     1,660        scan_in[0],  integ-1
+                                   scan_out[0]
+1 to 7   core_clk     1,661 each   scan_in[k],  integ-1
+                                   scan_out[k]
+8        reg_clk      45           scan_in[8],  integ-1
+                                   scan_out[8]
+=======  ===========  ===========  ===========  =========
+
+The shift mode of final 12 has 7.165 ns of setup slack and 0.065 ns of
+hold slack, and ``make check-scan`` shifted through all nine chains of its
+netlist. The block's constraints have no capture mode, and no test patterns
+are generated here.
+
+To test the block:
+
+#. Hold ``core_rst_n`` and ``reg_rst_n`` high, and set ``scan_mode`` to 1.
+   Keep ``scan_mode`` at 1 for the whole test.
+#. Set ``scan_en`` to 1 and shift with both clocks. Every clock gate is
+   enabled through its test input while ``scan_en`` is 1, and each
+   ``scan_out`` pin reads 0 while ``scan_en`` is 0.
+#. Set ``scan_en`` to 0 for the capture cycles, then back to 1 to shift
+   the result out.
+#. Before functional use, set ``scan_mode`` and ``scan_en`` to 0 and apply
+   both resets, since the shift leaves every register in an arbitrary
+   state.
+
+In test mode the reset synchronizers are bypassed. ``core_rst_n`` then
+clears every reset flip-flop of the core directly, in assertion and in
+release, and ``reg_rst_n`` does the same for the register port. A reset
+released in test mode is not synchronized to its clock, so your tester must
+meet the recovery and removal times of those flip-flops. The shift mode's
+constraints bound the assertion to one shift period but do not check
+removal. The specification gives the full rule in its section "Clocks,
+resets and modes".
+
+Layout content
+--------------
+
+The block's GDS contains the standard cells, the standard-cell filler
+cells, the routing and the kit's own layout of the SRAM macro, which the
+GDS step merges from the kit's SRAM GDS. It contains no metal or front-end
+density fill. Density is therefore left to your chip-level fill and DRC.
+
+The block's DRC ran the kit's main and extra rules without density, and
+found no violation in final 12 and B-1. DRC and LVS both treat the SRAMs as
+black boxes, so nothing inside an SRAM was checked at this level.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both revisions, one folder
+each, ``build/views/base/`` and ``build/views/b/``. Each folder holds the
+files below, the sign-off report folder of that revision's run
+(``signoff/``), and a ``MANIFEST`` with the sha256 sum and size of every
+file. The target also compares the two abstracts.
+
+===========================  ======================================  ===================================
+View                         Files                                   Valid for
+===========================  ======================================  ===================================
+Layout                       ``bloedite_pkt.gds``                    all corners
+Netlist                      ``bloedite_pkt.v``                      all corners
+Placed and routed design     ``bloedite_pkt.def``                    all corners
+Abstract                     ``bloedite_pkt.lef``                    all corners
+Parasitics                   ``bloedite_pkt_slow.spef``,             one extraction for every corner
+                             ``bloedite_pkt_typ.spef``,
+                             ``bloedite_pkt_fast.spef``
+Timing model                 ``bloedite_pkt_slow.lib``,              the corner in its name, functional
+                             ``bloedite_pkt_typ.lib``,               mode only
+                             ``bloedite_pkt_fast.lib``
+Constraints                  ``bloedite_pkt_func.sdc``,              the mode in its name
+                             ``bloedite_pkt_shift.sdc``
+===========================  ======================================  ===================================
+
+The kit provides one extraction model (``rcx_patterns.rules``, model index
+0). The SPEF of every corner therefore comes from the same extraction, and
+only the cell delays differ between corners.
+
+Each Liberty model is written by ``write_timing_model`` in a session that
+loads that corner's libraries alone, because a session with several
+corners gives the fast model the slow clock-to-output delays. The model is
+written from the functional constraints without their driving cells,
+which would add the delay of an assumed port driver to every arc. It models
+the functional mode only, so time the shift mode with the netlist, SPEF and
+shift SDC.
+
+B revision
+----------
+
+The B revision is a metal-only change of the base layout. Its outline,
+pins and supply straps are those of the base, and its abstract LEF in
+integ-1 is identical to the base one. You can swap its views for the base
+ones without a change at the chip.
+
+The layer comparison of run B-1 found the B GDS equal to the base GDS on
+all 51 layers through Contact. A comparison of every layer through
+TopMetal1 in integ-1 found the change on eight layers, Via1, Metal2, Via2,
+Metal3, Via3, Metal4, Via4 and Metal5. Metal1, TopVia1 and TopMetal1 are
+equal to the base.
+
+For a later metal-only change, the spares that B leaves free are given
+below by region of the floorplan. The west end lies west of lane 0's slice,
+and the east end east of lane 3's. A channel is the gap between a lane's two
+SRAMs, above their foot, and its slice count excludes it. A spare group
+counts where its centre lies. Each group also holds a tie-high and a
+tie-low cell.
+
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =========
+Region          Groups  NAND2  NOR2  AND2  OR2   INV    MUX2  Flip-flops  Used  Run
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =========
+West end        12      12     10    10    10    12     11    24          7     integ-1
+Lane 0 slice    55      54     52    55    54    54     54    110         7     integ-1
+Lane 0 channel  13      13     13    13    13    13     13    26          0     integ-1
+Lane 1 slice    71      66     65    69    65    68     63    141         31    integ-1
+Lane 1 channel  13      13     13    13    13    13     13    26          0     integ-1
+Lane 2 slice    55      51     51    54    51    54     48    108         23    integ-1
+Lane 2 channel  13      13     13    13    13    13     13    26          0     integ-1
+Lane 3 slice    67      64     61    65    62    66     64    134         20    integ-1
+Lane 3 channel  13      13     13    13    13    13     13    26          0     integ-1
+East end        0       0      0     0     0     0      0     0           0     integ-1
+All             312     299    291   305   294   306    292   621         88    integ-1
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =========
+
+B uses 88 spares, 85 gates and 3 flip-flops, which leaves 2,408 free. The
+east end holds no group of its own and is covered by the groups of lane 3's
+slice within the 75 um reach. ``make spare-count`` repeats the count on
+the current layouts.

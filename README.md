@@ -87,7 +87,7 @@ Open:
 | `scripts/` | the project's own layout, clock and picture scripts |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table (`runs.csv`) and a record of each deciding run |
-| `doc/` | specification, interface description, design review |
+| `doc/` | specification, interface description, integration notes, design review |
 | `eco/` | the B revision's RTL and bench patches |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
