@@ -115,6 +115,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make eco-b-layout` | the B revision: rewires the spares of the base layout's `6_final.odb` in metal and writes the B layout to GDS as layout variant `b` |
 | `make eco-b-synth` | synthesizes the B revision's RTL, the reference netlist of `signoff/bloedite_pkt_b.toml` |
 | `make eco-b-compare` | compares the B GDS with the base GDS on every layer through Contact |
+| `make spare-count` | counts the spares that the B revision leaves free, by region of the floorplan |
 
 Each corner's SPEF and Liberty model come from a session that loads only
 that corner, and the model is written from the functional constraints
