@@ -87,7 +87,7 @@ Open:
 | `scripts/` | the project's own layout, clock and picture scripts |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table (`runs.csv`) and a record of each deciding run |
-| `doc/` | specification, interface description, design review |
+| `doc/` | specification, interface description, integration notes, design review |
 | `eco/` | the B revision's RTL and bench patches |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -104,7 +104,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make place` | floorplan, power grid, scan insertion, global and detailed placement |
 | `make final` | clock tree, routing, fill and GDS |
 | `make check-layout` | holds the layout to the floorplan, spare and scan targets |
-| `make check-clock` | insertion delay and skew of `core_clk` at the slow corner |
+| `make check-clock` | insertion delay and skew of `core_clk` and the clock arrival at the port registers, judged at the slow corner and printed at the fast corner |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make ci` | what CI runs (`.ci/run`) |
@@ -115,6 +115,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make eco-b-layout` | the B revision: rewires the spares of the base layout's `6_final.odb` in metal and writes the B layout to GDS as layout variant `b` |
 | `make eco-b-synth` | synthesizes the B revision's RTL, the reference netlist of `signoff/bloedite_pkt_b.toml` |
 | `make eco-b-compare` | compares the B GDS with the base GDS on every layer through Contact |
+| `make spare-count` | counts the spares that the B revision leaves free, by region of the floorplan |
 
 Run `make views` after `make signoff`, which leaves both final layouts and
 both sign-off report folders in `build/`. The target rebuilds none of them.
