@@ -447,7 +447,10 @@ straps reach every pin shape through stacked vias instead. The strap pitch
 (75.04 um, ten in each slice) repeats in every slice, and the channel width
 places a VDD strap on the short ``VDD!`` pins at both pin edges. The straps
 are 2.2 um wide. The static drop limit is 3% of
-1.08 V, 32 mV on each of VDD and VSS, all of it at this level.
+1.08 V, 32 mV on each of VDD and VSS, for the whole path from the chip's
+bumps to the cells. The drops of the chip's grid and of this block add, so
+the block's grid keeps its own share small and leaves the rest to the
+chip. The integration notes give the measured share and what is left.
 
 Spares
 ------
