@@ -172,11 +172,51 @@
     @(core_sampled);
     if (with_adc) begin
       adc_gaps = '{1};
-      adc_next_edge = edge_count + 2;
+      adc_next_edge = edge_count + (scan_mode ? 1 : 2);
       adc_on = 1'b1;
     end
+
+    // Release one edge later in test mode, where the first edge that samples the release is live
+    if (scan_mode) @(core_sampled);
     #(DRIVE_NS);
     core_rst_n = 1'b1;
+  endtask
+
+  // Release the core reset and read a register in the first reg_clk cycle after it
+  task automatic release_and_read(bit with_adc, string what);
+    fork
+      release_core_reset(with_adc);
+      begin
+        wait (core_rst_n);
+        reg_expect(REG_THRESHOLD, 16'h03FF, 16'hFFFF, $sformatf(" (THRESHOLD[0] after %s)", what));
+      end
+    join
+  endtask
+
+  // Core reset pulse that starts and ends between two clock edges
+  task automatic pulse_core_reset();
+    assert_core_reset();
+    #(2.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Switch scan_mode while the core reset is asserted. The reset synchronizer and the
+  // pin both give 0 then, so the switch cannot make a reset edge.
+  task automatic set_scan_mode(bit value);
+    adc_stop();
+    assert_core_reset();
+    wait_cycles(2);
+    scan_mode = value;
+    note($sformatf("scan_mode %0d, scan_en 0", value));
+    wait_cycles(2);
+    release_and_read(1'b1, value ? "entering test mode" : "leaving test mode");
+    wait_cycles(5 * SLOTS);
+    if (acc_edge.size() == 0) fail("bench: no period captured after the core reset");
+    reg_expect(REG_STATUS, 16'h0000, 16'hFFFF, " (STATUS after adc_valid in the last reset cycle)");
+    restart_traffic();
+    heartbeat_in(800);
+    heartbeat_in(1700);
+    wait_frames(frames_checked + 2, 20000);
   endtask
 
   // Channel settings and samples again after a core reset
@@ -190,6 +230,7 @@
   task automatic run_core_reset();
     real reset_start;
     real reset_end;
+    int give_up;
     bit [15:0] data;
     ready_mode = READY_RANDOM;
     ready_percent = 40;
@@ -271,7 +312,6 @@
 
     // Core resets at other points of a frame, some with the link stalled first
     for (int word = 7; word < 60; word += 9) begin
-      int give_up;
       heartbeat_in(800);
       give_up = edge_count + 6000;
       while (!(frame_words.size() >= word && link_valid) && edge_count < give_up) wait_cycles(1);
@@ -343,6 +383,72 @@
       end
     join
     reg_expect(REG_PEDESTAL + 8'd9, 16'h0077, 16'hFFFF, " (PEDESTAL[9] written during the core reset)");
+
+    // Test mode with scan_en at 0, the capture state of scan test
+    set_scan_mode(1'b1);
+
+    // Long core reset in mid-frame
+    heartbeat_in(800);
+    give_up = edge_count + 6000;
+    while (!(frame_words.size() >= 10 && link_valid) && edge_count < give_up) wait_cycles(1);
+    note($sformatf("test mode: core reset after word %0d of a frame", frame_words.size()));
+    assert_core_reset();
+    wait_cycles(6);
+    release_and_read(1'b1, "a core reset in test mode");
+    restart_traffic();
+    heartbeat_in(800);
+    heartbeat_in(1700);
+    wait_frames(frames_checked + 2, 20000);
+
+    // Pulses between two clock edges in each cycle that a heartbeat tag crosses the lanes;
+    // no edge sees the reset, so every flip-flop must clear from the pin alone
+    for (int delay = 0; delay <= 5; delay++) begin
+      int seen;
+      int edge_number;
+      seen = hb_edge.size();
+      edge_number = adc_next_edge + 7;
+      while (edge_number < edge_count + HB_MIN_CYCLES + 20) edge_number += SLOTS;
+      heartbeat_at(edge_number);
+      while (hb_edge.size() == seen) wait_cycles(1);
+      wait_cycles(delay);
+      note($sformatf("test mode: core reset pulse of 2 ns %0d cycles after heartbeat %0d", delay + 1, hb_edge.size()));
+      pulse_core_reset();
+      restart_traffic();
+      heartbeat_in(800);
+      heartbeat_in(1700);
+      wait_frames(frames_checked + 2, 20000);
+    end
+
+    // Pulses at successive words of a frame while the buffers are read out
+    ready_mode = READY_HIGH;
+    for (int word = 2; word <= 13; word++) begin
+      heartbeat_in(800);
+      give_up = edge_count + 6000;
+      while (!(frame_words.size() >= word && link_valid) && edge_count < give_up) wait_cycles(1);
+      note($sformatf("test mode: core reset pulse of 2 ns after word %0d of a frame", frame_words.size()));
+      pulse_core_reset();
+      restart_traffic();
+      heartbeat_in(800);
+      heartbeat_in(1700);
+      wait_frames(frames_checked + 2, 20000);
+    end
+    ready_mode = READY_RANDOM;
+
+    // Core reset while reg_ack is 1; the read is made again after the release
+    adc_stop();
+    fork
+      reg_expect(REG_ID, 16'h1420, 16'hFFFF, " (ID read across a core reset in test mode)");
+      begin
+        wait (reg_ack);
+        note("test mode: core reset while reg_ack is 1");
+        assert_core_reset();
+        wait_cycles(20);
+        release_core_reset(1'b0);
+      end
+    join
+
+    // Back to functional mode
+    set_scan_mode(1'b0);
 
     // Traffic again
     set_channels(30, 15, 40);

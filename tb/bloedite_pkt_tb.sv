@@ -30,7 +30,7 @@ module bloedite_pkt_tb;
   localparam real DRIVE_NS = 1.0;
   localparam int REG_TIMEOUT_EDGES = 64;
   // The core reset reaches reg_clk through a synchronizer, so an acknowledge may still
-  // leave in the first reg_clk edges of a core reset.
+  // leave in the first reg_clk edges of a core reset. Test mode bypasses it.
   localparam int CORE_RESET_ACK_EDGES = 3;
 
   // Link ready patterns
@@ -227,11 +227,12 @@ module bloedite_pkt_tb;
   // Core edge monitor: inputs as the design samples them, outputs before they change
   event core_sampled;
 
-  // The core samples its inputs from the third edge that samples core_rst_n at 1
+  // The core samples its inputs from the third edge that samples core_rst_n at 1, and in
+  // test mode, where the reset synchronizer is bypassed, from the first
   always @(posedge core_clk) begin
     edge_count++;
     core_release_edges = core_rst_n ? core_release_edges + 1 : 0;
-    core_live = core_release_edges >= 3;
+    core_live = core_release_edges >= (scan_mode ? 1 : 3);
     // Outputs are judged once the reset has acted at a first edge
     if (!core_live) begin
       if (link_valid && edge_count > 1) fail("link_valid is 1 during the core reset");
@@ -330,7 +331,7 @@ module bloedite_pkt_tb;
       if (reg_ack && !reg_ack_sampled) begin
         if (!reg_req_sampled) fail("reg_ack rose although the last edge sampled reg_req at 0");
         if (!reg_master_active) fail("reg_ack for an access that was not made");
-        if (core_reset_reg_edges >= CORE_RESET_ACK_EDGES) fail("reg_ack rose during the core reset");
+        if (core_reset_reg_edges >= (scan_mode ? 1 : CORE_RESET_ACK_EDGES)) fail("reg_ack rose during the core reset");
       end
       if (reg_ack && reg_ack_sampled && !reg_req_sampled) fail("reg_ack stayed 1 after an edge that sampled reg_req at 0");
       if (reg_ack && reg_ack_sampled && reg_rdata != reg_rdata_sampled) fail("reg_rdata changed while reg_ack was 1");
@@ -635,6 +636,7 @@ module bloedite_pkt_tb;
     hb_width_queue.delete();
     #(0.1);
     if (link_valid) fail("link_valid did not fall at once when the core reset was asserted");
+    if (scan_mode && reg_ack) fail("reg_ack did not fall at once when the core reset was asserted in test mode");
   endtask
 
   // Heartbeat that the rules oblige to close a period, judged once the link is idle
@@ -822,6 +824,7 @@ module bloedite_pkt_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
+    if (test_name == "core_reset") watchdog_us = 6000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     trace_codewords = $test$plusargs("trace");
     core_high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
