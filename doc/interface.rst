@@ -45,6 +45,16 @@ cycle after the core reset ends. The same holds for ``reg_rst_n`` and
 flip-flops of its own, so it holds off requests until two ``reg_clk`` edges
 have sampled ``core_rst_n`` at 1.
 
+In test mode (``scan_mode`` 1, ``scan_en`` 0) both synchronizers are
+bypassed, and edge ``k`` is itself the first cycle after the core reset
+ends. A core reset pulse that starts and ends between two edges is then a
+complete reset, ``reg_ack`` falls as soon as ``core_rst_n`` falls, and the
+release must meet the flip-flops' recovery and removal times at both
+clocks. Change ``scan_mode`` only while each reset input agrees with its
+synchronizer, that is while the reset is asserted or once two edges of its
+clock have sampled the release. At any other time the switch can make a
+reset edge or cut the hold short.
+
 Input timing is 3.0 ns after the core clock edge for ``adc_data`` and
 ``adc_valid``, 4.5 ns for ``hb_strobe`` and 3.7 ns for ``link_ready``. The link
 outputs are valid 3.7 ns before the next edge. The register port allows 20 ns
@@ -114,6 +124,7 @@ Event                                      Outcome
 ``reg_req`` high during a core reset       held off; the access is performed once the core is out of reset
 register reset during an access            the access ends; a write takes effect whole or not at all, no other register changes; ``reg_ack`` is 0
 core reset during an access                the core's registers clear; if ``reg_req`` is still 1 when the core is out of reset, the access is performed then and acknowledged
+core reset during an access in test mode   as above, and ``reg_ack`` falls at once if it was 1
 request in the first cycle after a reset   accepted; it waits, if need be, until the last access's handshake has cleared inside the port
 =========================================  ============================================================
 

@@ -375,6 +375,25 @@ request until the core has dropped any acknowledge of the old access. An old
 access whose return comes after its request fell is withdrawn by the core
 and gets no acknowledge.
 
+Test mode is ``scan_mode`` at 1 with ``scan_en`` at 0. It is the capture
+state of scan test, in which the tester loads, resets and captures, so it
+is a specified state of the block. The reset synchronizers are bypassed
+there, and ``core_rst_n`` clears every core flip-flop that has a reset
+directly from the pin, in assertion and in release, with no hold by the
+synchronizer. A reset pulse that starts and ends between two ``core_clk``
+edges is a complete core reset in this mode. The register port's own copy
+of the core reset is bypassed as well, so the core reset clears the port's
+handshake at once, ``reg_ack`` included, and a request that is still held
+after the release is performed then. ``reg_rst_n`` acts on the port in the
+same direct way.
+
+After the release the block behaves exactly as after a functional reset,
+with the first ``core_clk`` edge that samples ``core_rst_n`` at 1 as the
+first cycle after the reset. This holds only if the release meets the
+recovery and removal times of the flip-flops in both clock domains, since
+nothing retimes it in this mode, and the tester must keep those times.
+Flip-flops without a reset are not cleared by it.
+
 Every tap of the core clock drives one clock-gate cell of one kind, with its
 test enable on ``scan_en``: a gated and an always-enabled branch in each lane,
 one for the framer, and one for the west end.
