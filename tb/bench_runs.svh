@@ -419,9 +419,11 @@
       wait_frames(frames_checked + 2, 20000);
     end
 
-    // Pulses at successive words of a frame while the buffers are read out
+    // Pulses at successive words of a frame while the buffers are read out. With the link
+    // always ready a buffer word is read every fourth link word once the read-ahead is full,
+    // so eight successive words meet every phase of the reads twice.
     ready_mode = READY_HIGH;
-    for (int word = 2; word <= 13; word++) begin
+    for (int word = 14; word <= 21; word++) begin
       heartbeat_in(800);
       give_up = edge_count + 6000;
       while (!(frame_words.size() >= word && link_valid) && edge_count < give_up) wait_cycles(1);
