@@ -59,18 +59,19 @@ Closed:
   spares (`make check-layout`), insertion delay and skew (`make
   check-clock`), a shift through every chain (`make check-scan`), and the
   four-state reset simulation (`make check-reset`).
-* The testbench passes its twelve runs, and coverage (99.8% of lines, 99.1%
-  of branches) and mutants pass their bars. CI runs the bench, coverage and
+* The testbench passes its twelve runs, and coverage (99.8% of lines, 99.4%
+  of branches) and mutants pass their bars. The core-reset run includes core
+  resets in test mode (`scan_mode` 1, `scan_en` 0), pulses between clock
+  edges among them. CI runs the bench, coverage and
   mutants, the flow through placement with its checks, equivalence and the
   early sign-off.
 
 Open:
 
-* Three mutants survive the bench of the frozen RTL. Each is argued to be
-  equivalent under the specified clocks and resets, but none is proved
-  (`signoff/pending`).
-* The short core reset pulses added to the bench after final 12 ran in the
-  function check and in the B sign-off, not yet in a whole base run.
+* One mutant survives the bench of the frozen RTL. It is argued to be
+  equivalent under the specified clocks, but not proved (`signoff/pending`).
+* The short core reset pulses and the test-mode resets added to the bench
+  after final 12 ran in the function check, not yet in a whole base run.
 * DRC does not check density, and DRC and LVS treat the SRAMs as black
   boxes.
 
