@@ -70,8 +70,9 @@ Open:
 
 * One mutant survives the bench of the frozen RTL. It is argued to be
   equivalent under the specified clocks, but not proved (`signoff/pending`).
-* The short core reset pulses and the test-mode resets added to the bench
-  after final 12 ran in the function check, not yet in a whole base run.
+* The short core reset pulses added to the bench after final 12 ran in the
+  function check and the B sign-off, and the test-mode resets in the
+  function check and the B bench. Neither has run in a whole base run.
 * DRC does not check density, and DRC and LVS treat the SRAMs as black
   boxes.
 
