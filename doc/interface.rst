@@ -169,16 +169,16 @@ you set it.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-==========================================================  ============================================
-Case                                                        Outcome
-==========================================================  ============================================
-``CTRL`` write in the cycle of an accepted heartbeat        the old value applies to the new heartbeat period
-``PEDESTAL`` or ``THRESHOLD`` write while the channel codes  the new value applies from the next slot of that channel after the write
-sticky bit set by hardware in the cycle of a clearing write  the bit stays 1
-``STATUS`` read in the cycle that a bit is set               the read may show either value; the bit stays 1
-heartbeat during truncation                                  accepted by the usual rule; its marker is written
-heartbeat during a lane-enable change                        the value in ``CTRL`` at the accepted heartbeat applies
-``adc_valid`` during the core reset                          ignored
-``adc_valid`` in the first cycle after the core reset        accepted as period 0
-``link_ready`` falling on ``link_last``                      the last word waits, and the frame completes when it is taken
-==========================================================  ============================================
+===========================================================  ============================================
+Case                                                         Outcome
+===========================================================  ============================================
+``CTRL`` write in the cycle of an accepted heartbeat         the old value applies to the new heartbeat period
+``PEDESTAL`` or ``THRESHOLD`` write while the channel codes   the new value applies from the next slot of that channel after the write
+sticky bit set by hardware in the cycle of a clearing write   the bit stays 1
+``STATUS`` read in the cycle that a bit is set                the read may show either value; the bit stays 1
+heartbeat during truncation                                   accepted by the usual rule; its marker is written
+heartbeat during a lane-enable change                         the value in ``CTRL`` at the accepted heartbeat applies
+``adc_valid`` during the core reset                           ignored
+``adc_valid`` in the first cycle after the core reset         accepted as period 0
+``link_ready`` falling on ``link_last``                       the last word waits, and the frame completes when it is taken
+===========================================================  ============================================

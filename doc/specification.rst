@@ -572,18 +572,18 @@ The table gives the spares that run eco-b-1 used. A group is within 150 um
 (Manhattan) of the logic that it joins. Wire lengths are the new nets'
 half perimeters before routing and their routed lengths.
 
-=========  =====  ==========  =======================  ============  ============
-Part       Gates  Flip-flops  Spare groups             Half          Routed
-                                                       perimeter
-=========  =====  ==========  =======================  ============  ============
-Lane 0     14     0           1, 2, 13, 14, 18         1187 um       1204 um
-Lane 1     14     0           78, 79, 83, 84, 95, 96   1389 um       1410 um
-Lane 2     14     0           154, 159, 160, 171, 172  1101 um       1123 um
-Lane 3     14     0           216, 217, 228, 229       1150 um       1188 um
-Framer     29     3           99, 109, 114, 115, 118,  3933 um       4021 um
+=========  =====  ==========  ========================  ============  ============
+Part       Gates  Flip-flops  Spare groups              Half          Routed
+                                                        perimeter
+=========  =====  ==========  ========================  ============  ============
+Lane 0     14     0           1, 2, 13, 14, 18          1187 um       1204 um
+Lane 1     14     0           78, 79, 83, 84, 95, 96    1389 um       1410 um
+Lane 2     14     0           154, 159, 160, 171, 172   1101 um       1123 um
+Lane 3     14     0           216, 217, 228, 229        1150 um       1188 um
+Framer     29     3           99, 109, 114, 115, 118,   3933 um       4021 um
                               125, 126, 130, 131, 272,
                               275, 299
-=========  =====  ==========  =======================  ============  ============
+=========  =====  ==========  ========================  ============  ============
 
 Each lane takes 14 gates, within the estimate of about 20. The framer
 takes 29 gates and three flip-flops against the estimate of about 10 gates
