@@ -314,3 +314,36 @@ signoff:
 	echo "signoff: every step passed"
 
 .PHONY: signoff signoff-run signoff-run-b check-scan-b check-reset-b
+
+# Bounded proof that the surviving mutant of reg_port changes no output of the
+# port, outside CI. The mutant is built from the RTL by one substitution. The
+# runs on a faster reg_clk and on a longer return must fail, to show that the
+# miter can.
+FORMAL = build/formal
+WITHDRAWN_PROOFS = func test switch
+WITHDRAWN_FAILS = reach fast_reg late_return
+
+prove-withdrawn:
+	mkdir -p $(FORMAL)
+	sed -e 's/^module reg_port$$/module reg_port_mutant/' \
+	  -e "s/else if (core_busy && !req_seen)/else if (1'b0 \&\& !req_seen)/" \
+	  rtl/reg_port.sv > $(FORMAL)/reg_port_mutant.sv
+	test "$$(diff rtl/reg_port.sv $(FORMAL)/reg_port_mutant.sv | grep -c '^>')" = 2
+	@failed=""; \
+	echo "prove-withdrawn: return latency"; \
+	(cd formal && sby -f -d ../$(FORMAL)/return_latency return_latency.sby > /dev/null); \
+	echo "  $$(cat $(FORMAL)/return_latency/status)"; \
+	grep -q '^PASS' $(FORMAL)/return_latency/status || failed="$$failed return_latency"; \
+	for task in $(WITHDRAWN_PROOFS) $(WITHDRAWN_FAILS); do \
+	  echo "prove-withdrawn: $$task"; \
+	  (cd formal && sby -f -d ../$(FORMAL)/$$task withdrawn.sby $$task > /dev/null); \
+	  echo "  $$(cat $(FORMAL)/$$task/status)"; \
+	  case " $(WITHDRAWN_FAILS) " in \
+	    *" $$task "*) grep -q '^FAIL' $(FORMAL)/$$task/status || failed="$$failed $$task" ;; \
+	    *) grep -q '^PASS' $(FORMAL)/$$task/status || failed="$$failed $$task" ;; \
+	  esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "prove-withdrawn: FAIL in$$failed"; exit 1; fi; \
+	echo "prove-withdrawn: every run gave its expected result"
+
+.PHONY: prove-withdrawn
