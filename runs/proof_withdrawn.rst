@@ -1,0 +1,149 @@
+Bounded proof of the withdrawn-access mutant
+============================================
+
+The mutants check of the sign-off command leaves one mutant alive in the
+register port. It holds ``core_busy`` at 0 in the term ``core_busy &&
+!req_seen`` of ``reg_port``, so that ``core_withdrawn`` is never set. The
+original marks an access whose request fell while the core waited for the
+register bus, and gives that access no acknowledge. The mutant acknowledges
+it when the request is high again at the return.
+
+A core reset clears ``core_busy`` as well, so the two can only differ if a
+register reset drops ``held_req`` while an access is in flight, and a new request reaches ``req_seen`` before the old
+access returns. The return is taken 11 core edges after the issue (91.7 ns).
+The latest issue for a request cut at time ``t`` is the second core edge
+after ``t``, because ``req_seen`` is still 1 until then. A new request must
+then be in ``held_req`` before the edge at ``t + 11 x 8.333 ns = t + 91.7
+ns`` at the latest. After a register reset the acknowledge synchronizer
+starts at 1, so ``held_req`` rises at the third ``reg_clk`` edge after the
+release at the earliest, which is at least 100 ns after ``t`` in test mode
+and 200 ns after ``t`` in functional mode, where the reset synchronizer adds
+two edges. The margin is therefore at least 8.3 ns. The bounded proof below
+checks this on the RTL instead of on paper.
+
+Method
+------
+
+``make prove-withdrawn`` builds the mutant from ``rtl/reg_port.sv`` in
+``build/formal/`` by one substitution (and a module rename), checks that
+exactly those two lines differ, and runs SymbiYosys on two sets of files in
+``formal/``.
+
+``return_latency.sby`` proves that ``regreturn.valid`` at the port equals
+``bus_valid`` delayed by 10 core edges, with both cleared by the core reset.
+It runs on the whole top level, with ``reg_port`` replaced by a probe that
+drives the bus freely and flags a mismatch on ``reg_ack``. The lanes' data
+path modules and the SRAMs are cut points with free outputs, and the clock
+gate cell has a behavioural model. The proof is by k-induction.
+
+``withdrawn.sby`` is a miter of the original and the mutant with shared
+inputs. Every output of the port is compared in every step: ``reg_ack``,
+``reg_rdata``, ``bus_valid``, ``bus_write``, ``bus_addr`` and
+``bus_wdata``. Each copy has its own return path, 10 register stages on
+``core_clk`` cleared by the synchronized core reset, as proved above. The
+read data of the return is a free input. The miter contains the two
+reset synchronizers of the top level.
+
+The model runs on a global clock of 1.389 ns, a sixth of the core period.
+``core_clk`` has a period of 6 steps and ``reg_clk`` one of 36 steps (50.0
+ns). Both phases are free at the start. The inputs of the register port and
+both reset pins are free in every step, with no handshake assumption, and
+both resets are asserted in the first step. ``scan_mode`` is 0 (task
+``func``), 1 (task ``test``) or free, changing only while each reset input
+agrees with its synchronizer as the interface description requires (task
+``switch``). Shadow synchronizers that are never bypassed show that
+agreement.
+
+Results
+-------
+
+All runs used one thread each on the same machine. A step is 1.389 ns, so
+400 steps are 555 ns, 66.7 core cycles or 11.1 ``reg_clk`` periods.
+
+==================  ================================  ===========  ================  ======
+Task                Check                             Engine       Result            Time
+==================  ================================  ===========  ================  ======
+``return_latency``  10-stage return                   k-induction  proved            8 s
+``func``            miter, ``scan_mode`` 0            bmc3         PASS to 400       1026 s
+``func``            same, earlier miter copy          smtbmc       PASS to 400       3345 s
+``test``            miter, ``scan_mode`` 1            bmc3         PASS to 400       1292 s
+``switch``          miter, ``scan_mode`` free         bmc3         PASS to 400       2168 s
+``reach``           witness, must fail                bmc3         FAIL at step 339  596 s
+``fast_reg``        ``reg_clk`` at 8.333 ns           bmc3         FAIL at step 111  30 s
+``late_return``     return after 33 edges             bmc3         FAIL at step 363  806 s
+``late_return``     return after 41 edges, first try  bmc3         PASS to 400       941 s
+==================  ================================  ===========  ================  ======
+
+A PASS to 400 is a bounded proof: no trace of 400 steps from the power-up
+reset makes the outputs differ. It says nothing about longer traces.
+
+The smtbmc run of ``func`` used an earlier copy of the miter that had two
+cover statements in place of the witness check. The compared outputs and
+the assumptions were the same.
+
+The first try of ``late_return`` used 40 return stages. Its first return
+cannot come before step 400, so it passed and showed nothing, and the task
+now uses 32 stages. ``make prove-withdrawn`` runs ``func``, ``test``,
+``switch``, ``reach``, ``fast_reg`` and ``late_return`` one after another,
+in about 100 minutes, and fails unless the first three pass and the last
+three fail.
+
+The return latency check was seen to fail with 9 and with 11 stages in the
+probe (at steps 20 and 22 of the base case), and the miter check fails on
+the fast ``reg_clk``. The counterexample of ``fast_reg``, with both clocks at
+8.333 ns, runs as follows (steps of 1.389 ns):
+
+=====  =====================================================================
+Step   Event
+=====  =====================================================================
+26     ``held_req`` rises for the first request
+33     ``req_seen`` rises
+36     ``reg_rst_n`` pulses low for one step and ``held_req`` falls
+39     the access is issued (``bus_valid``), ``req_seen`` still being 1
+45     ``req_seen`` falls
+51     the original sets ``core_withdrawn``
+86     ``held_req`` rises for a new request
+93     ``req_seen`` rises
+99     ``regreturn.valid`` arrives, 10 core edges after ``bus_valid``
+105    the original leaves ``core_ack`` at 0, the mutant sets it to 1
+111    the original issues the new request, the mutant does not: ``bus_valid`` and ``bus_write`` differ
+=====  =====================================================================
+
+The counterexample of ``late_return`` follows the same pattern at the
+specified clocks. ``reg_rst_n`` pulses at step 147, the access is issued at
+step 159, the new request reaches ``req_seen`` at step 333, the return is
+taken at step 357, and ``bus_valid`` differs at step 363. With the real
+return after 11 core edges, that access would have returned at step 225.
+
+PDR
+---
+
+An unbounded proof of ``func`` with ABC's PDR (task ``func_pdr``) ran for
+about five minutes, reached frame 190 with a growing clause count and was
+stopped undecided. It is not a result. The task stays in the file, and
+``make prove-withdrawn`` does not run it.
+
+What is not covered
+-------------------
+
+* Traces longer than 400 steps, such as a cut after several completed
+  accesses. In the witness run (functional mode) the first access is
+  issued at step 159, a register reset cuts it at step 180, and the next
+  access is issued at step 339. So 400 steps hold one such sequence from
+  the power-up reset, at the earliest phases, and not two.
+* The true clock ratio 50 / 8.333 = 6.0002 is taken as exactly 6, so the
+  phase of ``reg_clk`` to ``core_clk`` stays fixed in a trace. Over 400
+  steps the true drift is 0.02 ns. Offsets between the 1.389 ns grid
+  points are not modelled, and reset edges also fall on the grid.
+* When a ``reg_clk`` and a ``core_clk`` edge fall in the same step, each
+  side samples the value from before the step. A synchronizer that resolves
+  to the new value is only covered by the phase one step apart. A reset
+  released in the same step as a clock edge holds the flip-flop in reset for
+  that edge.
+* The read data of the return is free, and the assertion in ``reg_port``
+  itself is not part of the miter.
+* The return latency proof cuts the lanes' capture, bunch finder, coder,
+  FIFO, packer, buffer writer and reader and the SRAMs, and models the
+  clock gate cell. It holds ``scan_en`` at 0 and runs ``core_clk`` at two
+  steps a period with ``reg_clk`` free, since the bus path has no
+  ``reg_clk`` flip-flop.
