@@ -9,12 +9,14 @@ TopMetal2 grid, and route to its pins on the south, west and east edges.
 Behaviour at the ports is given in the interface description, and the
 design itself in the specification.
 
-Each figure below names the run that produced it. Final 12 and B-1 are the
-sign-off runs of the base and B revisions. Integ-1 is the measurement of the
-clock at both corners, the abstract, the scan chains and the spares, taken
-on the final layouts rebuilt from commit ``1e8eda1``. Its slow-corner clock
-figures are equal to those of final 12. A release run will replace these
-figures, so each one is given once, in a table with its run.
+Each figure below names the run that produced it. Release 1.0 is the one
+``make signoff`` call on commit ``ce91761`` that signed off both revisions
+from an empty build folder, followed by ``make views``. Its clock check
+printed both corners, and its spare count, scan chains, IR drop and DRC
+figures are quoted here. The pin and strap figures were read from the
+abstract of that run's views. Run integ-1 rebuilt the same layouts from
+commit ``1e8eda1`` (its DEF files and netlists are byte for byte those of
+release 1.0) and compared the two revisions on every layer.
 
 Outline and pins
 ----------------
@@ -25,11 +27,11 @@ The abstract has no pins on the north edge.
 ========================  ==========================================  =========
 Item                      Value                                       Run
 ========================  ==========================================  =========
-Die                       3128.96 x 1252.28 um, 3,918,334 um2         final 12
-Core (rows and SRAMs)     (10.08, 11.34) to (3118.56, 1239.84) um,    integ-1
+Die                       3128.96 x 1252.28 um, 3,918,334 um2         release 1.0
+Core (rows and SRAMs)     (10.08, 11.34) to (3118.56, 1239.84) um,    release 1.0
                           3,818,770 um2
-Signal routing            Metal2 to Metal5, Metal1 for pin access     integ-1
-Supply                    Metal1 rails, TopMetal1 straps              integ-1
+Signal routing            Metal2 to Metal5, Metal1 for pin access     release 1.0
+Supply                    Metal1 rails, TopMetal1 straps              release 1.0
 ========================  ==========================================  =========
 
 Every signal pin is a 0.2 um wide, 0.72 um deep rectangle on the die edge.
@@ -39,22 +41,22 @@ The ADC bus is grouped by lane under the lane that reads it, so each lane's
 =====  ======  ==============================================  ==========================  =======
 Edge   Layer   Pins, in order                                  Place and pitch             Run
 =====  ======  ==============================================  ==========================  =======
-South  Metal2  ``core_clk``, ``core_rst_n``, ``adc_valid``     x = 13.82, 18.14, 21.98 um  integ-1
-South  Metal2  ``adc_data[0]`` to ``adc_data[319]``,           x = 84.38 to 3037.34 um,    integ-1
+South  Metal2  ``core_clk``, ``core_rst_n``, ``adc_valid``     x = 13.82, 18.14, 21.98 um  release 1.0
+South  Metal2  ``adc_data[0]`` to ``adc_data[319]``,           x = 84.38 to 3037.34 um,    release 1.0
                west to east                                    about 8.9 um in a lane
-West   Metal3  ``scan_en``, ``scan_mode``                      y = 15.44, 19.22 um         integ-1
-West   Metal3  ``scan_in[k]`` and ``scan_out[k]``,             y = 79.7 um for chain 0,    integ-1
+West   Metal3  ``scan_en``, ``scan_mode``                      y = 15.44, 19.22 um         release 1.0
+West   Metal3  ``scan_in[k]`` and ``scan_out[k]``,             y = 79.7 um for chain 0,    release 1.0
                one pair in each ninth of the height            then every 136.5 um
-West   Metal3  ``hb_strobe``, ``reg_clk``, ``reg_rst_n``,      y = 500.12 to 614.36 um,    integ-1
+West   Metal3  ``hb_strobe``, ``reg_clk``, ``reg_rst_n``,      y = 500.12 to 614.36 um,    release 1.0
                then the register port                          2.54 um
-East   Metal3  ``link_ready``, ``link_valid``, ``link_last``,  y = 587.48 to 663.50 um,    integ-1
+East   Metal3  ``link_ready``, ``link_valid``, ``link_last``,  y = 587.48 to 663.50 um,    release 1.0
                ``link_data[0]`` to ``link_data[15]``           4.2 um
 =====  ======  ==============================================  ==========================  =======
 
 The abstract LEF is written with ``write_abstract_lef
 -bloat_occupied_layers``. Every layer that the block uses is therefore
 obstructed over the whole outline, and no routing channel through the
-block is left open. In the abstract of integ-1 this covers Metal1, Metal2,
+block is left open. In the abstract of release 1.0 this covers Metal1, Metal2,
 Metal3, Metal4, Metal5 and TopMetal1. The supply straps are pin shapes
 inside the TopMetal1 obstruction. TopVia2 and TopMetal2 are free over the
 whole block, and you can route your own signals and supply across it on
@@ -71,11 +73,11 @@ straps through stacked vias, so the block has no other supply pin.
 ========================  =================================================  =========
 Item                      Value                                              Run
 ========================  =================================================  =========
-Strap width               2.2 um                                             integ-1
-VDD strap centres         58.98 um, then every 75.04 um, 41 straps           integ-1
-VSS strap centres         96.50 um, then every 75.04 um, 41 straps           integ-1
-VDD to VSS spacing        37.52 um, centre to centre                         integ-1
-Strap length              0 to 1252.28 um, the whole die height              integ-1
+Strap width               2.2 um                                             release 1.0
+VDD strap centres         58.98 um, then every 75.04 um, 41 straps           release 1.0
+VSS strap centres         96.50 um, then every 75.04 um, 41 straps           release 1.0
+VDD to VSS spacing        37.52 um, centre to centre                         release 1.0
+Strap length              0 to 1252.28 um, the whole die height              release 1.0
 ========================  =================================================  =========
 
 Run your TopMetal2 grid east-west over the block and drop TopVia2 onto every
@@ -92,7 +94,7 @@ your vias counts to the chip's share.
 ======================  =================  =================  ===============
 Item                    VDD                VSS                Run
 ======================  =================  =================  ===============
-Block drop              2.06 mV            3.11 mV            final 11 and 12
+Block drop              2.06 mV            3.11 mV            release 1.0
 Left for the chip       30.3 mV            29.3 mV            from the limit
 ======================  =================  =================  ===============
 
@@ -116,24 +118,24 @@ arrivals with 5% derates on the extracted layout.
 ===============================  ==================  ==================  =========
 ``core_clk``                     Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
 ===============================  ==================  ==================  =========
-Insertion, latest sink           2.047 ns            0.883 ns            integ-1
-Skew over 13,303 sinks           0.238 ns            0.099 ns            integ-1
-Mean arrival, every sink         1.978 ns            0.859 ns            integ-1
-Port registers (588), mean       1.977 ns            0.859 ns            integ-1
-Port registers, range            1.887 to 2.018 ns   0.813 to 0.876 ns   integ-1
+Insertion, latest sink           2.047 ns            0.883 ns            release 1.0
+Skew over 13,303 sinks           0.238 ns            0.099 ns            release 1.0
+Mean arrival, every sink         1.978 ns            0.859 ns            release 1.0
+Port registers (588), mean       1.977 ns            0.859 ns            release 1.0
+Port registers, range            1.887 to 2.018 ns   0.813 to 0.876 ns   release 1.0
 ===============================  ==================  ==================  =========
 
 ===============================  ==================  ==================  =========
 ``reg_clk``                      Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
 ===============================  ==================  ==================  =========
-Port registers (39), mean        0.278 ns            0.132 ns            integ-1
-Port registers, range            0.274 to 0.280 ns   0.130 to 0.134 ns   integ-1
+Port registers (39), mean        0.278 ns            0.132 ns            release 1.0
+Port registers, range            0.274 to 0.280 ns   0.130 to 0.134 ns   release 1.0
 ===============================  ==================  ==================  =========
 
 A port register is a register whose data input is reached from an input
-port, or whose output reaches an output port. The slow-corner figures equal
-those of final 12, where the specification's limits of 2.7 ns insertion and
-0.6 ns skew were applied. ``make check-clock`` prints both corners.
+port, or whose output reaches an output port. Release 1.0 judged the
+slow-corner figures against the specification's limits of 2.7 ns insertion
+and 0.6 ns skew. ``make check-clock`` prints both corners.
 
 The port budgets in the specification (ADC 3.0 ns, heartbeat 4.5 ns, link
 3.7 ns in and out, register port 20 ns each way) are counted from the
@@ -174,15 +176,15 @@ at that rate on every corner.
 =======  ===========  ===========  ===========  =========
 Chain    Clock        Length       Pins         Run
 =======  ===========  ===========  ===========  =========
-0        core_clk     1,660        scan_in[0],  integ-1
+0        core_clk     1,660        scan_in[0],  release 1.0
                                    scan_out[0]
-1 to 7   core_clk     1,661 each   scan_in[k],  integ-1
+1 to 7   core_clk     1,661 each   scan_in[k],  release 1.0
                                    scan_out[k]
-8        reg_clk      45           scan_in[8],  integ-1
+8        reg_clk      45           scan_in[8],  release 1.0
                                    scan_out[8]
 =======  ===========  ===========  ===========  =========
 
-The shift mode of final 12 has 7.165 ns of setup slack and 0.065 ns of
+The shift mode of release 1.0 has 7.165 ns of setup slack and 0.065 ns of
 hold slack, and ``make check-scan`` shifted through all nine chains of its
 netlist. The block's constraints have no capture mode, and no test patterns
 are generated here.
@@ -218,7 +220,8 @@ GDS step merges from the kit's SRAM GDS. It contains no metal or front-end
 density fill. Density is therefore left to your chip-level fill and DRC.
 
 The block's DRC ran the kit's main and extra rules without density, and
-found no violation in final 12 and B-1. DRC and LVS both treat the SRAMs as
+found no violation in either revision of release 1.0. DRC and LVS both
+treat the SRAMs as
 black boxes, so nothing inside an SRAM was checked at this level.
 
 Views
@@ -248,8 +251,11 @@ Constraints                  ``bloedite_pkt_func.sdc``,              the mode in
 ===========================  ======================================  ===================================
 
 The kit provides one extraction model (``rcx_patterns.rules``, model index
-0). The SPEF of every corner therefore comes from the same extraction, and
-only the cell delays differ between corners.
+0), at nominal resistance and capacitance. The SPEF of every corner
+therefore comes from the same nominal extraction, and only the cell delays
+differ between corners. For its maximum and minimum parasitics, the
+sign-off of release 1.0 took that capacitance times 1.12 and 0.88, so add
+your own margin for wire spread when you time with these files.
 
 Each Liberty model is written by ``write_timing_model`` in a session that
 loads that corner's libraries alone, because a session with several
@@ -264,10 +270,10 @@ B revision
 
 The B revision is a metal-only change of the base layout. Its outline,
 pins and supply straps are those of the base, and its abstract LEF in
-integ-1 is identical to the base one. You can swap its views for the base
-ones without a change at the chip.
+release 1.0 is identical to the base one, as ``make views`` checks. You
+can swap its views for the base ones without a change at the chip.
 
-The layer comparison of run B-1 found the B GDS equal to the base GDS on
+The layer comparison of release 1.0 found the B GDS equal to the base GDS on
 all 51 layers through Contact. A comparison of every layer through
 TopMetal1 in integ-1 found the change on eight layers, Via1, Metal2, Via2,
 Metal3, Via3, Metal4, Via4 and Metal5. Metal1, TopVia1 and TopMetal1 are
@@ -283,17 +289,17 @@ tie-low cell.
 ==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =========
 Region          Groups  NAND2  NOR2  AND2  OR2   INV    MUX2  Flip-flops  Used  Run
 ==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =========
-West end        12      12     10    10    10    12     11    24          7     integ-1
-Lane 0 slice    55      54     52    55    54    54     54    110         7     integ-1
-Lane 0 channel  13      13     13    13    13    13     13    26          0     integ-1
-Lane 1 slice    71      66     65    69    65    68     63    141         31    integ-1
-Lane 1 channel  13      13     13    13    13    13     13    26          0     integ-1
-Lane 2 slice    55      51     51    54    51    54     48    108         23    integ-1
-Lane 2 channel  13      13     13    13    13    13     13    26          0     integ-1
-Lane 3 slice    67      64     61    65    62    66     64    134         20    integ-1
-Lane 3 channel  13      13     13    13    13    13     13    26          0     integ-1
-East end        0       0      0     0     0     0      0     0           0     integ-1
-All             312     299    291   305   294   306    292   621         88    integ-1
+West end        12      12     10    10    10    12     11    24          7     release 1.0
+Lane 0 slice    55      54     52    55    54    54     54    110         7     release 1.0
+Lane 0 channel  13      13     13    13    13    13     13    26          0     release 1.0
+Lane 1 slice    71      66     65    69    65    68     63    141         31    release 1.0
+Lane 1 channel  13      13     13    13    13    13     13    26          0     release 1.0
+Lane 2 slice    55      51     51    54    51    54     48    108         23    release 1.0
+Lane 2 channel  13      13     13    13    13    13     13    26          0     release 1.0
+Lane 3 slice    67      64     61    65    62    66     64    134         20    release 1.0
+Lane 3 channel  13      13     13    13    13    13     13    26          0     release 1.0
+East end        0       0      0     0     0     0      0     0           0     release 1.0
+All             312     299    291   305   294   306    292   621         88    release 1.0
 ==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =========
 
 B uses 88 spares, 85 gates and 3 flip-flops, which leaves 2,408 free. The
