@@ -32,3 +32,20 @@ endef
 
 # Simulation of the scan shift and reset benches: file list, top module, plusargs
 SIMULATE = tools/simulate.sh
+
+# Synthesis of the low-power derivative: output folder, lane count, smallest
+# and largest bank behind one inferred gate, RTL files
+SYNTHESIZE_LP = gatesyn tools/synth_lp.tcl
+
+# Equivalence of the derivative's placed netlist with its RTL, through the
+# inferred gates, with the hints that its synthesis wrote
+LP_EQ_DIR = $(realpath build)/lp/eqcheck
+define EQUIVALENCE_LP
+	rm -rf $(LP_EQ_DIR) && mkdir -p $(LP_EQ_DIR)/ref $(LP_EQ_DIR)/net
+	gatesyn ref --top bloedite_pkt --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --remove-port scan_out -o $(LP_EQ_DIR)/ref/ref.v $(LP_RTL) 2>&1 | tee $(LP_EQ_DIR)/ref.log
+	cp -r build/lp/synth/hints $(LP_EQ_DIR)/stages
+	EQ_NETLIST=$(LP_EQ_DIR)/net/net.v EQ_DB=$(LP_RESULTS)/3_place.odb $(LAYOUT_SCRIPT) tools/eqcheck_netlist.tcl
+	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck_lp.yaml > $(LP_EQ_DIR)/job.yaml
+	cd $(LP_EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
+endef
