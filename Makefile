@@ -347,3 +347,160 @@ prove-withdrawn:
 	echo "prove-withdrawn: every run gave its expected result"
 
 .PHONY: prove-withdrawn
+
+# Low-power derivative bloedite_pkt_lp: the B tree with inferred clock gates,
+# laid out as the flow variant lp in a build folder of its own
+LP_BUILD = build/lp
+LP_SOURCE = $(LP_BUILD)/src
+LP_FLOW_BUILD = $(LP_BUILD)/flow
+LP_RESULTS = $(LP_FLOW_BUILD)/results/ihp-sg13g2/bloedite_pkt/lp
+LP_REPORTS = $(LP_FLOW_BUILD)/reports/ihp-sg13g2/bloedite_pkt/lp
+LP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))')
+
+# Smallest bank that gets a gate, from the width trial (runs/lp_bank_width.rst)
+LP_MIN_BITS = 4
+LP_MAX_BITS = 0
+
+.PHONY: lp-source lp-synth lp-trial lp-floorplan lp-place lp-cts lp-route lp-final
+
+# Sources: the B revision's tree
+lp-source: eco-b-source
+	rm -rf $(LP_SOURCE)
+	mkdir -p $(LP_BUILD)
+	cp -r $(ECO_B_SOURCE) $(LP_SOURCE)
+
+LP_SYNTH_INPUTS = $(LP_RTL) lp/design.json constraints/*.sdc constraints/lp/synth.sdc tools/synth_lp.tcl
+
+$(LP_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(LP_SYNTH_INPUTS),N_LANES=$(N_LANES) LP_MIN_BITS=$(LP_MIN_BITS) LP_MAX_BITS=$(LP_MAX_BITS))
+
+$(LP_BUILD)/synth/netlist.v: $(LP_BUILD)/synth.inputs
+	mkdir -p $(LP_BUILD)/synth
+	$(SYNTHESIZE_LP) $(LP_BUILD)/synth $(N_LANES) $(LP_MIN_BITS) $(LP_MAX_BITS) $(LP_RTL) 2>&1 | tee $(LP_BUILD)/synth.log; exit $${PIPESTATUS[0]}
+	mkdir -p $(LP_RESULTS)
+	rm -f $(LP_RESULTS)/1_synth.odb $(LP_RESULTS)/1_synth.sdc
+	cp $(LP_BUILD)/synth/netlist.v $(LP_RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(LP_RESULTS)/1_2_yosys.sdc
+
+lp-synth: $(LP_BUILD)/synth/netlist.v
+
+# Bank-width trial: one synthesis for each smallest bank width in LP_TRIAL_BITS
+LP_TRIAL_BITS ?= 4 8 16
+lp-trial:
+	for bits in $(LP_TRIAL_BITS); do \
+	  mkdir -p $(LP_BUILD)/trial/bits_$$bits; \
+	  $(SYNTHESIZE_LP) $(LP_BUILD)/trial/bits_$$bits $(N_LANES) $$bits $(LP_MAX_BITS) $(LP_RTL) \
+	    > $(LP_BUILD)/trial/bits_$$bits.log 2>&1 || exit 1; \
+	done
+	python3 scripts/bank_trial.py $(addprefix $(LP_BUILD)/trial/bits_,$(LP_TRIAL_BITS))
+
+LP_HOOKS = $(FLOW_HOOKS) flow/lp/pre_floorplan.tcl
+LP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lp/config.mk \
+  WORK_HOME=$(LP_FLOW_BUILD) -o $(LP_RESULTS)/1_2_yosys.v -o $(LP_RESULTS)/1_2_yosys.sdc $(addprefix -o $(CURDIR)/,$(LP_HOOKS))
+
+LP_FLOORPLAN_INPUTS = $(FLOORPLAN_INPUTS) flow/lp/config.mk flow/lp/settings.tcl flow/lp/pre_floorplan.tcl
+LP_PLACE_INPUTS = $(PLACE_INPUTS) flow/lp/post_global_place.tcl
+LP_CTS_INPUTS = $(CTS_INPUTS) flow/lp/clock_settings.tcl flow/lp/clock_tree.tcl flow/lp/clock_trunk.tcl flow/lp/post_cts.tcl
+LP_ROUTE_INPUTS = $(ROUTE_INPUTS)
+
+$(LP_RESULTS)/floorplan.inputs: FORCE
+	$(call stamp,$(LP_FLOORPLAN_INPUTS),,$(LP_RESULTS)/2_* $(LP_RESULTS)/3_*)
+
+$(LP_RESULTS)/place.inputs: FORCE
+	$(call stamp,$(LP_PLACE_INPUTS),,$(LP_RESULTS)/3_3_* $(LP_RESULTS)/3_4_* $(LP_RESULTS)/3_5_* $(LP_RESULTS)/3_place*)
+
+$(LP_RESULTS)/cts.inputs: FORCE
+	$(call stamp,$(LP_CTS_INPUTS),,$(LP_RESULTS)/4_* $(LP_RESULTS)/5_* $(LP_RESULTS)/6_*)
+
+$(LP_RESULTS)/route.inputs: FORCE
+	$(call stamp,$(LP_ROUTE_INPUTS),,$(LP_RESULTS)/5_* $(LP_RESULTS)/6_*)
+
+lp-floorplan: lp-synth $(LP_RESULTS)/floorplan.inputs
+	$(LP_FLOW) floorplan
+	CHECK_DB=$(LP_RESULTS)/2_floorplan.odb CHECK_SDC=constraints/flow.sdc $(LAYOUT_SCRIPT) flow/check_constraints.tcl
+	STAGE_DB=$(LP_RESULTS)/2_floorplan.odb STAGE_DEF=$(LP_RESULTS)/2_floorplan.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+lp-place: lp-floorplan $(LP_RESULTS)/place.inputs
+	$(LP_FLOW) place
+	CHECK_DB=$(LP_RESULTS)/3_place.odb CHECK_SDC=constraints/flow.sdc $(LAYOUT_SCRIPT) flow/check_constraints.tcl
+	STAGE_DB=$(LP_RESULTS)/3_place.odb STAGE_DEF=$(LP_RESULTS)/3_place.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	for mode in func shift; do \
+	  STAGE_DB=$(LP_RESULTS)/3_place.odb TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(LP_REPORTS)/3_place_$$mode.rpt \
+	    $(LAYOUT_SCRIPT) flow/report_timing.tcl || exit 1; \
+	done
+
+lp-cts: lp-place $(LP_RESULTS)/cts.inputs
+	$(LP_FLOW) cts
+	STAGE_DB=$(LP_RESULTS)/4_cts.odb STAGE_DEF=$(LP_RESULTS)/4_cts.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	for mode in func shift; do \
+	  STAGE_DB=$(LP_RESULTS)/4_cts.odb TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(LP_REPORTS)/4_cts_$$mode.rpt \
+	    $(LAYOUT_SCRIPT) flow/report_timing.tcl || exit 1; \
+	done
+	-$(MAKE) --no-print-directory check-clock CLOCK_DB=$(LP_RESULTS)/4_cts.odb CLOCK_REPORT=$(LP_REPORTS)/4_clock.rpt
+
+lp-route: lp-cts $(LP_RESULTS)/route.inputs
+	$(LP_FLOW) route
+	STAGE_DB=$(LP_RESULTS)/5_route.odb STAGE_DEF=$(LP_RESULTS)/5_route.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+lp-final: lp-route
+	$(LP_FLOW) finish
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(LP_RESULTS)/6_final.odb CLOCK_REPORT=$(LP_REPORTS)/6_clock.rpt
+	$(MAKE) --no-print-directory lp-check-layout LP_LAYOUT_DEF=$(LP_RESULTS)/6_final.def
+
+LP_LAYOUT_DEF ?= $(LP_RESULTS)/3_place.def
+.PHONY: lp-check-layout
+lp-check-layout:
+	python3 scripts/check_layout.py --def $(LP_LAYOUT_DEF) --start-def $(LP_RESULTS)/2_floorplan.def --config flow/lp/config.mk
+
+.PHONY: lp-check-clock lp-check-scan lp-check-reset lp-equivalence lp-early lp-spare-cover
+lp-check-clock:
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(LP_RESULTS)/6_final.odb CLOCK_REPORT=$(LP_REPORTS)/6_clock.rpt
+
+lp-check-scan:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LP_RESULTS)/6_final.v
+
+lp-check-reset:
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(LP_RESULTS)/6_final.v
+
+lp-equivalence:
+	$(EQUIVALENCE_LP)
+
+lp-early:
+	signoff run signoff/bloedite_pkt_lp.toml --early $(LP_RESULTS)/3_place.def
+
+# Free spares near each lane's running-mean enable and near the framer,
+# against what a change like the B revision's takes there
+LP_SPARE_DEF ?= $(LP_RESULTS)/6_final.def
+lp-spare-cover:
+	python3 scripts/spare_cover.py --def $(LP_SPARE_DEF) --output $(LP_REPORTS)/spare_cover.rpt
+
+# Whole sign-off of the derivative: the layout to GDS, the sign-off command
+# and the project's checks. Every step runs even when an earlier one fails.
+SIGNOFF_LP_OUT = build/signoff/bloedite_pkt_lp
+LP_SIGNOFF_STEPS = lp-source lp-final lp-signoff-run lp-check-layout lp-check-clock lp-check-scan lp-check-reset lp-spare-cover
+
+lp-signoff-run:
+	signoff run signoff/bloedite_pkt_lp.toml --out $(SIGNOFF_LP_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
+
+lp-signoff:
+	@failed=""; \
+	for step in $(LP_SIGNOFF_STEPS); do \
+	  echo "lp-signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step LP_LAYOUT_DEF=$(LP_RESULTS)/6_final.def || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lp-signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "lp-signoff: every step passed"
+
+.PHONY: lp-signoff lp-signoff-run
+
+# Base stage stamps against release 1.0's, so that the derivative's work
+# leaves the base revision's inputs unchanged
+STAMPS_1_0 = runs/release_1_0_stamps
+.PHONY: check-stamps
+check-stamps: $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
+	@failed=""; \
+	for stamp in $^; do \
+	  if cmp -s $$stamp $(STAMPS_1_0)/$$(basename $$stamp); then echo "stamps: $$(basename $$stamp) equals release 1.0's"; \
+	  else echo "stamps: $$(basename $$stamp) differs from release 1.0's"; diff $(STAMPS_1_0)/$$(basename $$stamp) $$stamp; failed=1; fi; \
+	done; \
+	test -z "$$failed"

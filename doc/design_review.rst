@@ -223,3 +223,58 @@ stands in the pending list.
      - minor
      - The specification now gives the 2.2 um straps at 75.04 um pitch.
      - ``ir`` of final 11
+
+Low-power derivative
+--------------------
+
+The plan's section on the low-power derivative was reviewed against the
+requirements and release 1.0's reports (per-instance power, slow-corner
+timing), in one pass over ordinary operation, limits and budgets. The three
+findings below are serious, and each is fixed in the specification's section
+on the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The first estimate counted every flip-flop of the coder and bunch
+       finder as gateable, but 1,847 of them are pipeline stages that load
+       in every cycle, the capture shift register loads in 9 of 12 cycles
+       and the register bus pipeline in every cycle. Gating saves about
+       32 mW, not 43, and 55 to 60 mW is really 56 to 58 mW once gates and
+       spare flip-flops are counted.
+     - serious
+     - Estimate recounted register by register, with 5.3 uW for each gate
+       and 3 mW for the spare flip-flops. The two RTL changes (capture loads
+       once a period, pipeline stages load only in valid slots) are kept for
+       a first gated layout above 57 mW.
+     - power check of the derivative's layout, broken down from its
+       per-instance power file (``runs/lp_1.rst``)
+   * - L2
+     - A derivative built from the base tree and checked with the base bench
+       sends flag bit 15 at 0 and never sets ``TRUNC_SENT``, unlike the B
+       chips in the same detector, and the base bench also fails frames with
+       bit 15 set.
+     - serious
+     - The derivative's sources are the B revision's tree, and it runs the
+       B bench. Its spares cover reverting change 1 in metal in every lane.
+     - the derivative's sign-off with the B bench, and ``make
+       lp-spare-cover`` near each lane's running-mean enable and the framer
+   * - L3
+     - Synthesis gives one gate to an enable however wide, so a wide bank
+       needs buffer levels below its gate while an SRAM clock pin behind an
+       always-enabled gate arrives earlier. With the trunk's spread, skew
+       passes 0.6 ns.
+     - serious
+     - Balance at the flip-flops: every sink lies behind two gates, each
+       second gate is padded by its measured mean sink arrival, and ungated
+       flip-flops and SRAM clock pins get always-enabled second gates of the
+       same kind.
+     - clock script over every sink, SRAM pins included, at the slow corner
+       with the fast corner printed (``make lp-check-clock``)

@@ -132,13 +132,21 @@ def handle(design, section, words):
 
 
 def settings(flow_dir):
-    """Figures of the flow's own settings and configuration"""
+    """Figures of the flow's own settings and configuration, with those of the
+    files that a variant sources or includes, which its own lines override"""
     found = {}
-    for line in open(os.path.join(flow_dir, "settings.tcl")):
+    settings_file = os.path.join(flow_dir, "settings.tcl")
+    for line in open(settings_file):
+        source = re.match(r"source \[file join \[file dirname \[info script\]\] \.\. settings\.tcl\]$", line.strip())
+        if source:
+            found.update({k: v for k, v in settings(os.path.dirname(flow_dir)).items() if not k.isupper()})
         match = re.match(r"set ::(\w+) ([\d.]+)$", line.strip())
         if match:
             found[match.group(1)] = float(match.group(2))
     for line in open(os.path.join(flow_dir, "config.mk")):
+        include = re.match(r"include \$\(LP_DIR\)/\.\./config\.mk$", line.strip())
+        if include:
+            found.update({k: v for k, v in settings(os.path.dirname(flow_dir)).items() if k.isupper()})
         match = re.match(r"export (\w+) \??= (.*)$", line.strip())
         if match:
             found[match.group(1)] = match.group(2).strip()
