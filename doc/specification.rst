@@ -606,3 +606,59 @@ core of 3,833,481 um2, and at 2.5:1 with the 10 um pin margin a die of
 3130.8 x 1252.3 um, 3,920,744 um2. The locked limits hold
 ``die_area_um2`` to this figure as a goal, for the base and the B revision
 alike, since B keeps the base outline.
+
+Low-power derivative
+--------------------
+
+``bloedite_pkt_lp`` is a full-mask block for the production run, made from
+the B revision's RTL so that production chips and B chips send the same
+frames. Its ports, pin edges and pin order, modes, port budgets and limits
+are the base revision's, and it adds a goal of at most 60 mW on the bench's
+workload run at the typical corner. Release 1.0 stays as taped out: the
+derivative changes no file that the base and B builds read, and ``make
+check-stamps`` holds the base stage stamps to release 1.0's.
+
+Clock gating
+  Synthesis turns the enable of every register bank of 4 bits or more into
+  a clock gate of the kit's ``sg13g2_slgcp_1``, the cell of the tap gates.
+  These gates are inserted by synthesis and are not written in the RTL. The
+  width of 4 comes from a trial at 2, 4, 8 and 16 bits
+  (``runs/lp_bank_width.rst``). Synthesis splits a bank at the library's
+  fanout limit of eight, so the floorplan step joins the gates of one bank
+  again, since every gate takes clock power in every cycle. It also puts
+  every inferred gate's test enable on ``scan_en``, as the tap gates have
+  it, so that shift clocks every flip-flop.
+
+Two gates on every path
+  Every sink of ``core_clk`` lies behind two gate cells of one kind: a tap
+  gate, then an inferred gate or an always-enabled gate that serves the
+  tap's ungated flip-flops, spare flip-flops and SRAM clock pins. The clock
+  step copies a tap gate for every patch of up to 32 second gates and a
+  second gate for every patch of up to 64 clock pins, and puts each copy in
+  the middle of what it drives. Below each gate a buffer beside it drives
+  a tree of eight-way buffers, one level for 64 pins. The taps are padded
+  first, so that the second gates below every tap see the clock together.
+  Each second gate is then padded at its clock input toward the latest
+  second gate's mean sink arrival, and a gate short by less than 80 ps
+  keeps its time. Spare flip-flops hang on always-enabled leaves.
+
+Timing of the gates
+  An inferred gate's enable is timed to the gate's own clock pin, which
+  sees the clock before its flip-flops, so the clock-gating setup check
+  is part of the functional mode. Its test enable is held at 0 by case
+  analysis in the functional mode and at 1 in shift.
+
+Outline
+  The outline follows the base revision's rule with the derivative's own
+  start-of-placement cell area: 46% starting utilization at 2.5:1, with
+  the 10 um pin margin. The slices, channels and ends keep the base
+  arrangement, scaled by the floorplan script. The locked die-area goal is
+  a ceiling at release 1.0's 3,920,744 um2.
+
+Spares
+  The spare grid and its limits are the base revision's. The spares within
+  150 um of each lane's running-mean enable must hold twice the 14 gates
+  that change 1 took in a lane (to revert change 1 and to make one more
+  change of its size), and those within 150 um of the framer's header and
+  status registers the 29 gates and 3 flip-flops of change 2. ``make
+  lp-spare-cover`` counts them.
