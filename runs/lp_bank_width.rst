@@ -31,8 +31,8 @@ half the cycles (two flip-flops at 4.9 uW each against 5.3 uW for the gate),
 and a bank of four only has to load in under 73% of them. The gain at 2 bits
 is therefore smaller than what the enables' duty takes back, and 4 is the
 smallest width at which every bank pays for its gate at any enable duty
-below 73%. Widths 4 and 8 differ by 50 bits and 10 gates, a wash, and 4
-keeps the small per-channel flags gated.
+below 73%. Widths 4 and 8 differ by 50 bits and 10 gates, which the
+estimate puts at 0.1 mW for width 4.
 
 The layout built from the width-4 netlist (run ``lp-1``) measured 54.7 mW in
 all on the workload run, against the 60 mW goal (``runs/lp_1.rst``).
