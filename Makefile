@@ -211,8 +211,13 @@ model-test:
 function:
 	signoff run signoff/bloedite_pkt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
-.PHONY: model-test function ci
-ci: model-test function place check-layout equivalence early
+# The derivative in CI: its sources, synthesis and placement, the layout
+# check, the early sign-off and the lock and design checks of its level
+lp-function:
+	signoff run signoff/bloedite_pkt_lp.toml --only lock,design --out build/signoff/lp_function
+
+.PHONY: model-test function lp-function ci
+ci: model-test function place check-layout equivalence early check-stamps lp-source lp-place lp-check-layout lp-early lp-function
 
 # Hand-off views of both revisions, each in a folder of its own. Each
 # corner's SPEF and Liberty are written in a session of their own with only
@@ -273,15 +278,28 @@ views:
 	$(call require_views_input,$(addprefix $(B_RESULTS)/6_final.,odb v def gds),eco-b-layout)
 	$(call require_views_input,$(SIGNOFF_OUT)/report.json,signoff-run)
 	$(call require_views_input,$(SIGNOFF_B_OUT)/report.json,signoff-run-b)
+	$(call require_views_input,$(addprefix $(LP_RESULTS)/6_final.,odb v def gds),lp-final)
+	$(call require_views_input,$(SIGNOFF_LP_OUT)/report.json,lp-signoff-run)
 	rm -rf $(VIEWS)
 	$(call revision_views,base,$(RESULTS),$(SIGNOFF_OUT))
 	$(call revision_views,b,$(B_RESULTS),$(SIGNOFF_B_OUT))
 	python3 scripts/lef_compare.py --base $(VIEWS)/base/bloedite_pkt.lef --revised $(VIEWS)/b/bloedite_pkt.lef
 	$(call views_manifest,base)
 	$(call views_manifest,b)
-	ls -l $(VIEWS)/base $(VIEWS)/b
+	$(call revision_views,lp,$(LP_RESULTS),$(SIGNOFF_LP_OUT))
+	$(call views_manifest,lp)
+	ls -l $(VIEWS)/base $(VIEWS)/b $(VIEWS)/lp
 
-.PHONY: views
+# The derivative's views alone, for a build folder that holds only the derivative
+lp-views:
+	$(call require_views_input,$(addprefix $(LP_RESULTS)/6_final.,odb v def gds),lp-final)
+	$(call require_views_input,$(SIGNOFF_LP_OUT)/report.json,lp-signoff-run)
+	rm -rf $(VIEWS)/lp
+	$(call revision_views,lp,$(LP_RESULTS),$(SIGNOFF_LP_OUT))
+	$(call views_manifest,lp)
+	ls -l $(VIEWS)/lp
+
+.PHONY: views lp-views
 
 # Whole sign-off: the layout to GDS, the sign-off command and the project's
 # own checks on the final layout. Every step runs even when an earlier one
@@ -475,9 +493,10 @@ lp-spare-cover:
 	python3 scripts/spare_cover.py --def $(LP_SPARE_DEF) --output $(LP_REPORTS)/spare_cover.rpt
 
 # Whole sign-off of the derivative: the layout to GDS, the sign-off command
-# and the project's checks. Every step runs even when an earlier one fails.
+# and the project's checks, equivalence through the gates and the base stage
+# stamps among them. Every step runs even when an earlier one fails.
 SIGNOFF_LP_OUT = build/signoff/bloedite_pkt_lp
-LP_SIGNOFF_STEPS = lp-source lp-final lp-signoff-run lp-check-layout lp-check-clock lp-check-scan lp-check-reset lp-spare-cover
+LP_SIGNOFF_STEPS = lp-source lp-final lp-signoff-run lp-check-layout lp-check-clock lp-check-scan lp-check-reset lp-spare-cover lp-power-breakdown lp-equivalence check-stamps
 
 lp-signoff-run:
 	signoff run signoff/bloedite_pkt_lp.toml --out $(SIGNOFF_LP_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
@@ -504,3 +523,8 @@ check-stamps: $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place
 	  else echo "stamps: $$(basename $$stamp) differs from release 1.0's"; diff $(STAMPS_1_0)/$$(basename $$stamp) $$stamp; failed=1; fi; \
 	done; \
 	test -z "$$failed"
+
+# Power of the derivative by part, from the last sign-off's per-instance file
+.PHONY: lp-power-breakdown
+lp-power-breakdown:
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_LP_OUT)/power/instances.tsv --def $(LP_RESULTS)/6_final.def
