@@ -21,3 +21,6 @@ final-12,"GDS and whole sign-off, SIGNOFF PASS (make signoff RECORD=1 at commit 
 b-1,"B revision whole sign-off, SIGNOFF PASS (make eco-b-source eco-b-synth eco-b-layout eco-b-compare signoff-run-b RECORD=1 on the build of final 12; 8 threads)",0.856 (sign-off func slow),0.000 (sign-off),0.065 (sign-off func and shift fast),not judged (incremental route of the touched nets),0 (sign-off: kit main and extra rules; density not checked),die 3918334 (frozen: no cell added or moved),signoff_b1.rst
 integ-1,"GDS of base and B rebuilt at commit 1e8eda1 (make final, eco-b-source, eco-b-synth, eco-b-layout); clock at slow and fast corners, abstract, all-layer comparison and spare count; not signed off",not run,not run,not run,not judged,not run,die 3918334 (layout check as final 12),integ_1.rst
 release-1.0,"GDS and whole sign-off of both revisions in one make signoff RECORD=1, SIGNOFF PASS bloedite_pkt and bloedite_pkt_b (fresh clone of ce91761; empty build folder; 8 threads; 154 min 54 s; then make views)",0.856 (sign-off func slow),0.000 (sign-off),0.065 (sign-off func and shift fast),0,"0 (sign-off: kit main and extra rules, both revisions; density not checked)",die 3918334; cells and macros 2580008,release_1_0.rst
+lp-trial,"synthesis of the derivative at smallest banks of 2, 4, 8 and 16 bits",,,,,,"cells 44160, 44158, 43372, 46827",lp_bank_width.rst
+lp-clock,"clock tree of the derivative, eight structures on one placement (runs 7 and 8 routed); insertion 3.722 to 2.642 ns",,,,not judged,not run,die 3735141,lp_clock.rst
+lp-1,"GDS and whole sign-off of the derivative: 29 passed, record failed (no row for the new level); flow of d974416; 8 threads",0.615 (sign-off func slow),0.000 (sign-off),0.075 (sign-off func and shift fast),2 tracks on 2 gcell edges (global route); 0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3735141; cells and macros 2522882,lp_1.rst
