@@ -528,3 +528,8 @@ check-stamps: $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place
 .PHONY: lp-power-breakdown
 lp-power-breakdown:
 	python3 scripts/power_breakdown.py --instances $(SIGNOFF_LP_OUT)/power/instances.tsv --def $(LP_RESULTS)/6_final.def
+
+# Clock-gating setup slack of the derivative's gates, on its extracted layout at the slow corner
+.PHONY: lp-gating-report
+lp-gating-report:
+	GATING_DB=$(LP_RESULTS)/6_final.odb GATING_SPEF=$(LP_RESULTS)/6_final.spef $(LAYOUT_SCRIPT) scripts/gating_report.tcl

@@ -73,8 +73,12 @@ Static drop, VDD and VSS                    1.27 mV and 1.40 mV
 ==========================================  ==============================
 
 The sign-off's own ``clock_skew_ns`` reads 0.474 ns, where the project's
-clock script reads 0.259 ns over the ``core_clk`` sinks. The sign-off's
-figure was not traced to its sinks in this run.
+clock script reads 0.259 ns over the ``core_clk`` sinks. A query of the
+extracted layout puts the 45 ``reg_clk`` flip-flops between 0.441 and 0.913
+ns at the slow corner, a spread of 0.472 ns, so the sign-off's figure is the
+register port's. There the tree builder balances the port's one inferred
+gate's branch apart from the rest. The specification's skew limit is for
+``core_clk``, and hold on ``reg_clk`` paths passes at every corner.
 
 Project checks
 --------------
