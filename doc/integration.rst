@@ -306,3 +306,85 @@ B uses 88 spares, 85 gates and 3 flip-flops, which leaves 2,408 free. The
 east end holds no group of its own and is covered by the groups of lane 3's
 slice within the 75 um reach. ``make spare-count`` repeats the count on
 the current layouts.
+
+Low-power derivative
+--------------------
+
+``bloedite_pkt_lp`` is the block for the production run. It has the B
+revision's function, the base revision's ports, pin order, modes and port
+budgets, and its own smaller outline, pin places and strap pitch, so you
+place it from its own abstract. Its clock tree puts two gate cells on every
+path, which makes its insertion delay about 0.6 ns longer than the base
+revision's. Its figures below come from run lp-1 (``runs/lp_1.rst``).
+Release 1.1 rebuilt the same DEF and netlist byte for byte from an empty
+build folder, and its sign-off and clock figures are equal to lp-1's.
+
+========================  ==========================================  =========
+Item                      Value                                       Run
+========================  ==========================================  =========
+Die                       3056.48 x 1222.04 um, 3,735,141 um2         lp-1
+Standard cells            44,150 after synthesis, 62,588 placed        lp-1
+Power, workload run       54.81 mW at the typical corner              lp-1
+Signal routing            Metal2 to Metal5, as the base revision      lp-1
+========================  ==========================================  =========
+
+The pins keep their edges, layers and order. Their places follow the
+narrower slices (732.9 um):
+
+=====  ======  ==============================================  ==========================  =====
+Edge   Layer   Pins, in order                                  Place and pitch             Run
+=====  ======  ==============================================  ==========================  =====
+South  Metal2  ``core_clk``, ``core_rst_n``, ``adc_valid``     x = 13.92, 18.24, 22.08 um  lp-1
+South  Metal2  ``adc_data[0]`` to ``adc_data[319]``,           x = 84.48 to 2967.36 um,    lp-1
+               west to east                                    8.64 um in a lane
+West   Metal3  ``scan_en``, ``scan_mode``                      y = 15.54, 19.32 um         lp-1
+West   Metal3  ``scan_in[k]`` and ``scan_out[k]``              y = 78.12 um for chain 0,   lp-1
+                                                               then every 133.14 um
+West   Metal3  ``hb_strobe``, ``reg_clk``, ``reg_rst_n``,      y = 488.46 to 599.34 um,    lp-1
+               then the register port                          2.52 um
+East   Metal3  ``link_ready``, ``link_valid``, ``link_last``,  y = 572.46 to 648.48 um,    lp-1
+               ``link_data[0]`` to ``link_data[15]``           4.2 um
+=====  ======  ==============================================  ==========================  =====
+
+The supply straps are 2.2 um wide on TopMetal1, VDD first at the west, 41 of
+each. VDD straps stand at 58.98 um and then every 73.29 um, VSS straps at
+95.625 um and then every 73.29 um. Feed every strap from your TopMetal2 grid
+as for the base revision.
+
+======================  =================  =================  ===============
+Item                    VDD                VSS                Run
+======================  =================  =================  ===============
+Block drop              1.27 mV            1.40 mV            lp-1
+Left for the chip       31.1 mV            31.0 mV            from the limit
+======================  =================  =================  ===============
+
+===============================  ==================  ==================  =====
+``core_clk``                     Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
+===============================  ==================  ==================  =====
+Insertion, latest sink           2.642 ns            1.123 ns            lp-1
+Skew over 13,247 sinks           0.259 ns            0.108 ns            lp-1
+Mean arrival, every sink         2.530 ns            1.073 ns            lp-1
+Port registers (375), mean       2.536 ns            1.070 ns            lp-1
+Port registers, range            2.410 to 2.606 ns   1.023 to 1.112 ns   lp-1
+===============================  ==================  ==================  =====
+
+===============================  ==================  ==================  =====
+``reg_clk``                      Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
+===============================  ==================  ==================  =====
+Port registers (39), mean        0.697 ns            0.322 ns            lp-1
+Port registers, range            0.441 to 0.913 ns   0.212 to 0.417 ns   lp-1
+===============================  ==================  ==================  =====
+
+The register port's tree is spread wider than the base revision's, since
+synthesis put clock gates on its banks and the tree builder balances each
+gated net on its own. Its port registers still lie within 0.255 ns of their
+mean, well inside the 1.0 ns (2% of 50 ns) that sign-off allows.
+
+The nine scan chains hold 13,276 flip-flops: 1,653 and 1,654 on the eight
+``core_clk`` chains and 45 on the ``reg_clk`` chain. Every clock gate,
+inferred ones included, has its test enable on ``scan_en``, so the test
+sequence above holds unchanged. The spares near each lane's running-mean
+enable and near the framer leave room to revert the B revision's change 1
+in metal in every lane (``make lp-spare-cover``). ``make lp-views`` writes
+the derivative's views into ``build/views/lp/`` with the same files as the
+base revision's, and ``make views`` writes all three folders.

@@ -24,3 +24,4 @@ release-1.0,"GDS and whole sign-off of both revisions in one make signoff RECORD
 lp-trial,"synthesis of the derivative at smallest banks of 2, 4, 8 and 16 bits",,,,,,"cells 44160, 44158, 43372, 46827",lp_bank_width.rst
 lp-clock,"clock tree of the derivative, eight structures on one placement (runs 7 and 8 routed); insertion 3.722 to 2.642 ns",,,,not judged,not run,die 3735141,lp_clock.rst
 lp-1,"GDS and whole sign-off of the derivative: 29 passed, record failed (no row for the new level); flow of d974416; 8 threads",0.615 (sign-off func slow),0.000 (sign-off),0.075 (sign-off func and shift fast),2 tracks on 2 gcell edges (global route); 0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3735141; cells and macros 2522882,lp_1.rst
+release-1.1,"GDS and whole sign-off of the derivative in one make lp-signoff RECORD=1, SIGNOFF PASS bloedite_pkt_lp, every project check passed (fresh clone of 63c8783; empty build folder; 8 threads; 94 min 39 s; then make lp-views)",0.615 (sign-off func slow),0.000 (sign-off),0.075 (sign-off func and shift fast),2 tracks on 2 gcell edges (global route); 0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3735141; cells and macros 2522882; DEF and netlist equal to lp-1,release_1_1.rst

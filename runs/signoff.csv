@@ -33,3 +33,20 @@ bloedite_pkt_b,setup_slack_ns,0.856058
 bloedite_pkt_b,synth_cells,53619
 bloedite_pkt_b,timed_endpoints,78279
 bloedite_pkt_b,wire_length_um,3.9058e+06
+bloedite_pkt_lp,bench_link_mbps,1920.08
+bloedite_pkt_lp,bench_samples_msps,320.013
+bloedite_pkt_lp,bench_workload_end_ns,112341
+bloedite_pkt_lp,bench_workload_start_ns,42344.1
+bloedite_pkt_lp,cell_area_um2,1.31768e+06
+bloedite_pkt_lp,core_area_um2,3.63792e+06
+bloedite_pkt_lp,die_area_um2,3.73514e+06
+bloedite_pkt_lp,excepted_endpoints,25604
+bloedite_pkt_lp,exceptions,14
+bloedite_pkt_lp,hold_slack_ns,0.075303
+bloedite_pkt_lp,max_delays_ns,98.333
+bloedite_pkt_lp,period_ns,8.333
+bloedite_pkt_lp,power_mw,54.8131
+bloedite_pkt_lp,setup_slack_ns,0.614595
+bloedite_pkt_lp,synth_cells,44150
+bloedite_pkt_lp,timed_endpoints,78859
+bloedite_pkt_lp,wire_length_um,3.84805e+06

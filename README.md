@@ -9,82 +9,100 @@ sends heartbeat-aligned frames, each closed by a CRC-32, over a 16-bit
 valid/ready link at 120 MHz. Configuration sits behind a four-phase register
 port on its own 20 MHz clock.
 
-![Routed layout, release 1.0](doc/images/layout_routed.png)
+![Routed layout of the base revision, release 1.0](doc/images/layout_routed.png)
 
-**Status: release 1.0, commit `ce91761`.** Both revisions are signed off.
-One `make signoff RECORD=1` call on a fresh clone of that commit, in an
-empty build folder, built the base revision to GDS and ended with `SIGNOFF
-PASS bloedite_pkt: 29 passed`, then built the B revision, a metal-only ECO
-on that layout, and ended with `SIGNOFF PASS bloedite_pkt_b: 30 passed`.
-Every project check in the same call passed: layout, clock, scan shift and
-reset simulations on both netlists, the layer comparison (B equals the base
-on every layer through Contact) and the spare count. `make views` then wrote
-both revisions' hand-off views, and their abstracts are equal. The RTL is
-frozen at commit `450407d`. Every figure below comes from that run, named
-release-1.0, unless the run column says otherwise, and its record is
+**Status: release 1.1, commit `63c8783`.** Release 1.1 adds the low-power
+derivative `bloedite_pkt_lp`, a full-mask block for the production run with
+the B revision's function and clock gates inferred by synthesis. One `make
+lp-signoff RECORD=1` call on a fresh clone of that commit, in an empty build
+folder, built the derivative to GDS, ended with `SIGNOFF PASS
+bloedite_pkt_lp: 29 passed`, and passed every project check of the
+derivative, in 94 min 39 s at eight threads. It draws 54.81 mW on the
+workload run, against 109.0 mW for release 1.0 and the goal of 60 mW. Its
+record is `runs/release_1_1.rst`.
+
+**Release 1.0, commit `ce91761`,** delivers the base revision and its
+metal-only B revision, both signed off by one `make signoff RECORD=1` call
+on a fresh clone in an empty build folder (`SIGNOFF PASS bloedite_pkt: 29
+passed`, `SIGNOFF PASS bloedite_pkt_b: 30 passed`), with the B GDS equal to
+the base on every layer through Contact. Release 1.1 changes no input of a
+base or B build stage: `make check-stamps` finds every base stage stamp
+equal to release 1.0's. The layout check script now also reads a variant's
+included settings, and gives the base layout of release 1.0 the same
+verdict, 0 faults. The RTL is frozen at commit `450407d`. The record is
 `runs/release_1_0.rst`.
+
+Every figure below comes from run release-1.0 for the base and B revisions
+and from run release-1.1 for the derivative, unless the cell says
+otherwise.
 
 ## Targets and results
 
-| Target | Specification | Result | Run |
+| Target | Specification | Base and B, release 1.0 | Derivative, release 1.1 |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns, slow corner, 5% derates, 250 ps | +0.856 ns worst slack | release-1.0, sign-off |
-| Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack (fast) | release-1.0, sign-off |
-| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed | release-1.0, sign-off |
-| Scan shift | 40 ns on both clocks | +7.165 ns setup, +0.065 ns hold | release-1.0, sign-off |
-| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | in the constraints; `sdc` passes, port registers within 0.081 ns of their mean (0.090 ns by the clock script) | release-1.0, sign-off |
-| Insertion delay | at most 2.7 ns | 2.047 ns | release-1.0, clock script |
-| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them | release-1.0, clock script |
-| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% | release-1.0, layout check |
-| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | release-1.0, sign-off |
-| Static IR drop | 3% per rail | 0.17% VDD, 0.26% VSS | release-1.0, sign-off |
-| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond | release-1.0, layout check |
-| Samples | at least 320 MS/s | 320.01 MS/s | release-1.0, bench workload run |
-| Link | at least 1900 Mb/s | 1920.1 Mb/s | release-1.0, bench saturation run |
-| Cells | about 30,000 (estimate) | 53,609 after synthesis | release-1.0, sign-off |
-| Die area at RTL freeze | SRAMs plus start area over 0.46, 2.5:1, pin margin | 3,920,744 um2 (goal of the locked limits); drawn 3,918,334 um2 | release-1.0, sign-off |
-| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | release-1.0 |
+| Core clock, setup | 8.333 ns, slow corner, 5% derates, 250 ps | +0.856 ns worst slack (sign-off) | +0.615 ns (sign-off) |
+| Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack, fast (sign-off) | +0.075 ns, fast (sign-off) |
+| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed (sign-off) | the same (sign-off) |
+| Scan shift | 40 ns on both clocks | +7.165 ns setup, +0.065 ns hold (sign-off) | +7.331 ns, +0.075 ns (sign-off) |
+| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | `sdc` passes, port registers within 0.090 ns of their mean (clock script) | `sdc` passes, within 0.126 ns (clock script) |
+| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.642 ns (clock script) |
+| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over 13,247 sinks, 16 SRAM pins among them (clock script) |
+| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% (layout check) | 3056.5 x 1222.0 um die, 46.26% (layout check) |
+| Die area | release 1.0: frozen at RTL freeze; derivative: at most release 1.0's 3,920,744 um2 | 3,918,334 um2 drawn (sign-off) | 3,735,141 um2 (sign-off) |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 (sign-off) | the same (sign-off) |
+| Static IR drop | 3% per rail, shared with the chip | 2.06 mV VDD, 3.11 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) |
+| Power, workload run, typical corner | derivative: at most 60 mW | 109.0 mW (sign-off) | 54.81 mW (sign-off) |
+| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond (layout check) | 4.24%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) |
+| Samples | at least 320 MS/s | 320.01 MS/s (bench workload run) | 320.01 MS/s (B bench) |
+| Link | at least 1900 Mb/s | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) |
+| Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis |
+| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable |
 
 ## What is closed and what is open
 
 Closed:
 
+* Release 1.1: one `make lp-signoff` call from an empty build folder signs
+  off the derivative and passes its project checks: layout (outline, pins,
+  SRAMs, chains, spares), clock at both corners, scan shift and reset
+  simulations, the spare cover for a B-style change, the power breakdown,
+  equivalence of its placed netlist with the B revision's RTL through the
+  inferred gates (`make lp-equivalence`), and the base stage stamps. Its
+  DEF and netlist are byte for byte those of run lp-1, and its GDS differs
+  only in the dates of its library and structure headers. `make lp-views`
+  then wrote `build/views/lp/` (not committed), 1,587 files with its
+  manifest.
 * Release 1.0: one `make signoff` call from an empty build folder signs
-  off both revisions and passes every project check, and `make views`
-  writes both revisions' hand-off views (`build/views/base/` and
-  `build/views/b/`, not committed) with equal abstracts and a manifest each.
-* The base revision's whole sign-off: timing in both modes at the slow,
-  typical and fast corners, clocks, electrical rules, equivalence, gate
-  simulation, crossings, power, IR drop, placement, routing, antennas, DRC
-  with the kit's main and extra rules, and LVS.
-* The B revision's whole sign-off, with the same limits and a frozen-layout
-  check against the base, the comparison of its GDS with the base GDS
-  through Contact (`make eco-b-compare`), and the count of the spares it
-  leaves (`make spare-count`).
-* The project's checks on the final layout: outline and starting
-  utilization, pin sides, SRAM placement and keep-outs, scan chains and
-  spares (`make check-layout`), insertion delay and skew at the slow and
-  fast corners (`make check-clock`), a shift through every chain (`make
-  check-scan`), and the four-state reset simulation (`make check-reset`).
-* The testbench passes its twelve runs, and coverage (99.77% of lines,
-  99.40% of branches) and mutants pass their bars. The core-reset run
-  includes short core reset pulses between clock edges and core resets in
-  test mode (`scan_mode` 1, `scan_en` 0). CI runs the bench, coverage and
-  mutants, the flow through placement with its checks, equivalence and the
-  early sign-off; it passed on `ce91761` from a fresh clone in 835 s.
+  off the base and B revisions and passes every project check, and `make
+  views` writes their hand-off views with equal abstracts.
+* Both levels' whole sign-off: timing in both modes at the slow, typical and
+  fast corners, clocks, electrical rules, equivalence, gate simulation,
+  crossings, power, IR drop, placement, routing, antennas, DRC with the
+  kit's main and extra rules, and LVS.
+* The testbench passes its twelve runs on the base and on the B tree, and
+  coverage (99.78% of lines, 99.41% of branches on the B tree) and mutants
+  pass their bars. CI runs the bench, coverage and mutants, both flows
+  through placement with their checks, the base equivalence, both early
+  sign-offs and the base stage stamps; it passed on `63c8783` from a fresh
+  clone with an empty HOME in 17 min 35 s.
 * The integration notes (`doc/integration.rst`) give the abstract, clocks,
-  IR drop share, test, views and the B revision's free spares for the chip.
+  IR drop share, test and views of all three blocks, and the B revision's
+  free spares.
 
 Open:
 
-* One mutant survives the bench of the frozen RTL: `core_busy` held at 0 in
-  the logic of the register port's `core_withdrawn`. It is argued to be
-  equivalent under the specified clocks, and `make prove-withdrawn` proves
-  it only to a bound of 400 steps (555 ns); the unbounded proof did not
-  finish (`signoff/pending`, `runs/proof_withdrawn.rst`).
+* One mutant survives the bench of the frozen RTL and of the B tree:
+  `core_busy` held at 0 in the logic of the register port's
+  `core_withdrawn`. It is argued to be equivalent under the specified
+  clocks, and `make prove-withdrawn` proves it only to a bound of 400 steps
+  (555 ns); the unbounded proof did not finish (`signoff/pending`,
+  `runs/proof_withdrawn.rst`).
 * DRC does not check density, and DRC and LVS treat the SRAMs as black
-  boxes. The block's GDS holds no density fill, so density is left to the
+  boxes. The blocks' GDS hold no density fill, so density is left to the
   chip.
+* The derivative's clock check after the tree step reads the placement
+  estimate (2.753 ns of insertion) and only prints; the judged figure is the
+  routed, extracted one above.
 
 ## Repository
 
@@ -95,8 +113,9 @@ Open:
 | `model/` | bit-exact Python reference model, decoder and case generator |
 | `tests/cases/` | test inputs written by `model/make_cases.py` |
 | `formal/` | bounded proof of the register port's withdrawn-access logic (`make prove-withdrawn`, outside CI) |
-| `constraints/` | SDC by mode (`func`, `shift`) and the layout flow's own SDC |
-| `flow/` | floorplan, pins, macros, power grid, scan, spares, clock tree and routing hooks |
+| `constraints/` | SDC by mode (`func`, `shift`), the layout flow's own SDC, and the derivative's synthesis SDC (`lp/`) |
+| `flow/` | floorplan, pins, macros, power grid, scan, spares, clock tree and routing hooks; the derivative's variant in `flow/lp/` |
+| `lp/` | the derivative's design description |
 | `scripts/` | the project's own layout, clock and picture scripts |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table (`runs.csv`) and a record of each deciding run |
@@ -121,9 +140,15 @@ verdict SIGNOFF PASS counts as signed off.
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make ci` | what CI runs (`.ci/run`) |
-| `make views` | writes the hand-off views of both revisions into `build/views/base/` and `build/views/b/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for the slow, typical and fast corners, the SDC of each mode, an abstract LEF, the last sign-off report folder and a `MANIFEST`; run it after `make signoff` |
+| `make views` | writes the hand-off views of the three blocks into `build/views/base/`, `build/views/b/` and `build/views/lp/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for the slow, typical and fast corners, the SDC of each mode, an abstract LEF, the last sign-off report folder and a `MANIFEST`; run it after `make signoff` and `make lp-signoff` |
 | `make signoff` | builds to GDS, then runs the sign-off command and the project's checks on the final layout (clock, layout, scan, reset); then builds the B revision (sources, synthesis, ECO layout), compares its layers with the base, counts the free spares and runs its sign-off and scan and reset checks; every step runs even after a failure; `RECORD=1` records the runs |
 | `signoff run signoff/bloedite_pkt.toml` | the whole sign-off |
+| `make lp-synth`, `lp-place`, `lp-final` | the derivative: synthesis of the B tree with inferred gates, then the layout variant `lp` in `build/lp/` |
+| `make lp-signoff` | the derivative's sources, layout to GDS, sign-off and project checks (layout, clock, scan, reset, spare cover, power breakdown, equivalence, base stamps); `RECORD=1` records the run |
+| `make lp-trial` | the bank-width trial of the derivative's synthesis |
+| `make lp-equivalence` | proves the derivative's placed netlist equal to its RTL through the gates |
+| `make lp-views` | the derivative's views alone, into `build/views/lp/` |
+| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/` |
 | `make eco-b-source` | copies the frozen tree to `build/eco/b/src` and applies the B revision's patches |
 | `make eco-b-layout` | the B revision: rewires the spares of the base layout's `6_final.odb` in metal and writes the B layout to GDS as layout variant `b` |
 | `make eco-b-synth` | synthesizes the B revision's RTL, the reference netlist of `signoff/bloedite_pkt_b.toml` |
