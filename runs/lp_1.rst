@@ -92,8 +92,8 @@ lp-spare-cover`` found 36 to 42 free gates near each lane's running-mean
 enable (28 needed) and 48 gates and 16 flip-flops near the framer (29 and
 3 needed), with all 564 free spare flip-flops on always-enabled leaves.
 ``make lp-equivalence`` proved the placed netlist equal to the B revision's
-RTL through the gates (``EQUIVALENT (exit 0)``), in 326 s on four
-threads. ``make lp-early`` passed on the placed DEF in 93 s.
+RTL through the gates, with exit code 0, in 326 s on four threads
+(``tools/logs/lp_synthesis.txt`` quotes the checker's verdict). ``make lp-early`` passed on the placed DEF in 93 s.
 
 A CI dry run of commit ``63c8783`` from a fresh clone with an empty HOME
 passed in 17 min 35 s, with the derivative's steps in it.

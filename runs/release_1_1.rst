@@ -36,14 +36,15 @@ The project's checks
     spare_cover: framer header, status          48    29     16     3         8        8        8        8        8        8
     spare_cover: PASS
     all                                   159401    54.81
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
     stamps: synth.inputs equals release 1.0's
     stamps: floorplan.inputs equals release 1.0's
     stamps: place.inputs equals release 1.0's
     stamps: cts.inputs equals release 1.0's
     stamps: route.inputs equals release 1.0's
 
-Lanes 1 and 2 have the same spare cover as lane 0. The clock check after
+Lanes 1 and 2 have the same spare cover as lane 0. ``make lp-equivalence``
+proved the placed netlist equal to the RTL with exit code 0, and
+``tools/logs/lp_synthesis.txt`` quotes the checker's verdict. The clock check after
 the tree step, on the placement estimate, printed 2.753 ns of insertion and
 a failure against the limit. That check only prints at that stage, and the
 routed, extracted figures above are the judged ones. The stamps show that
