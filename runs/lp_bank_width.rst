@@ -34,7 +34,8 @@ smallest width at which every bank pays for its gate at any enable duty
 below 73%. Widths 4 and 8 differ by 50 bits and 10 gates, which the
 estimate puts at 0.1 mW for width 4.
 
-The layout built from the width-4 netlist (run ``lp-1``) measured 54.7 mW in
-all on the workload run, against the 60 mW goal (``runs/lp_1.rst``).
-Synthesis counted 44,158 cells at this width, against 53,609 for the base
-revision, and 43,372 at width 8.
+The layout built from the width-4 netlist (run ``lp-1``) measured 54.81 mW
+in all on the workload run, against the 60 mW goal (``runs/lp_1.rst``).
+Synthesis counted 44,158 cells at this width, the eight SRAMs among them,
+and 43,372 at width 8. The sign-off counts standard cells only: 44,150 for
+the derivative's first synthesis, against 53,609 for the base revision.
