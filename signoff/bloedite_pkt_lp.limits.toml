@@ -88,11 +88,11 @@ min = 320
 figure = "bench_link_mbps"
 min = 1900
 
-# Outline: no larger than the base revision's. The outline rule itself (46%
-# starting utilization at 2.5:1) applies to the derivative's own cell area
+# Outline, fixed at release 1.1 by the rule (46% starting utilization at
+# 2.5:1 on the derivative's own cell area): 3056.48 x 1222.04 um
 [[goal]]
 figure = "die_area_um2"
-max = 3920744
+max = 3736000
 
 # Power on the bench's sustained workload run, at the typical corner
 [[goal]]
