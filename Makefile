@@ -533,3 +533,113 @@ lp-power-breakdown:
 .PHONY: lp-gating-report
 lp-gating-report:
 	GATING_DB=$(LP_RESULTS)/6_final.odb GATING_SPEF=$(LP_RESULTS)/6_final.spef $(LAYOUT_SCRIPT) scripts/gating_report.tcl
+
+# C revision of the derivative, bloedite_pkt_lp_c: the B tree without change 1
+# and with a revision ID of its own, made in metal on the derivative's routed
+# layout, in a build folder of its own
+LP_C_BUILD = build/lp_c
+LP_C_SOURCE = $(LP_C_BUILD)/src
+LP_C_SYNTH = $(LP_C_BUILD)/synth
+LP_C_ECO = $(LP_C_BUILD)/eco
+LP_C_FLOW_BUILD = $(LP_C_BUILD)/flow
+LP_C_RESULTS = $(LP_C_FLOW_BUILD)/results/ihp-sg13g2/bloedite_pkt/lp_c
+LP_C_REPORTS = $(LP_C_FLOW_BUILD)/reports/ihp-sg13g2/bloedite_pkt/lp_c
+LP_C_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/lp_c_revision/design.json"))["files"]))')
+
+.PHONY: lp-c-source lp-c-synth lp-c-layout lp-c-compare
+
+# Sources: a copy of the B tree with the C revision's patches applied
+lp-c-source: eco-b-source
+	rm -rf $(LP_C_SOURCE)
+	mkdir -p $(LP_C_BUILD)
+	cp -r $(ECO_B_SOURCE) $(LP_C_SOURCE)
+	for patch in eco/lp_c_revision/*.patch; do \
+	  echo "lp-c-source: applying $$patch"; \
+	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(LP_C_SOURCE) < $$patch || exit 1; \
+	done
+
+# Synthesis of the C revision's RTL with inferred gates, the reference
+# netlist of its sign-off. It reads the sources that make lp-c-source writes.
+lp-c-synth:
+	mkdir -p $(LP_C_SYNTH)
+	$(SYNTHESIZE_LP) $(LP_C_SYNTH) $(N_LANES) $(LP_MIN_BITS) $(LP_MAX_BITS) $(LP_C_RTL) 2>&1 | tee $(LP_C_BUILD)/synth.log; exit $${PIPESTATUS[0]}
+
+# C revision layout: the derivative's routed layout rewired in metal, then the
+# flow's final report and GDS steps as a variant of its own
+LP_C_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lp/config.mk \
+  WORK_HOME=$(LP_C_FLOW_BUILD) FLOW_VARIANT=lp_c NUM_CORES=$(SYNTH_THREADS)
+
+lp-c-layout:
+	@test -f $(LP_RESULTS)/6_final.odb || { echo "lp-c-layout: no derivative layout, run make lp-final first"; exit 1; }
+	rm -rf $(LP_C_RESULTS) $(LP_C_ECO)
+	mkdir -p $(LP_C_RESULTS) $(LP_C_ECO)
+	ECO_BASE_DB=$(LP_RESULTS)/6_final.odb ECO_OUT_DB=$(LP_C_RESULTS)/6_1_fill.odb \
+	  ECO_REPORT=$(LP_C_ECO)/eco.rpt ECO_DRC_REPORT=$(LP_C_ECO)/route_drc.rpt $(ROUTING_LAYERS) \
+	  $(LAYOUT_SCRIPT) eco/lp_c_revision/layout.tcl 2>&1 | tee $(LP_C_ECO)/layout.log; exit $${PIPESTATUS[0]}
+	cp $(LP_RESULTS)/6_1_fill.sdc $(LP_C_RESULTS)/6_1_fill.sdc
+	cp $(LP_RESULTS)/6_final.sdc $(LP_C_RESULTS)/6_final.sdc
+	$(LP_C_FLOW) do-6_report do-gds
+	ls -l $(LP_C_RESULTS)/6_final.*
+
+# Layer comparison of the C GDS with the derivative's through Contact
+lp-c-compare:
+	$(PYTHON_EXE) scripts/layer_compare.py --base $(LP_RESULTS)/6_final.gds --revised $(LP_C_RESULTS)/6_final.gds
+
+.PHONY: lp-c-check-layout lp-c-check-clock lp-c-check-scan lp-c-check-reset lp-c-equivalence lp-c-early
+.PHONY: lp-c-spare-count lp-c-spare-cover lp-c-power-breakdown lp-c-function
+
+lp-c-check-layout:
+	python3 scripts/check_layout.py --def $(LP_C_RESULTS)/6_final.def --start-def $(LP_RESULTS)/2_floorplan.def --config flow/lp/config.mk
+
+lp-c-check-clock:
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(LP_C_RESULTS)/6_final.odb CLOCK_REPORT=$(LP_C_REPORTS)/6_clock.rpt
+
+lp-c-check-scan:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LP_C_RESULTS)/6_final.v
+
+lp-c-check-reset:
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(LP_C_RESULTS)/6_final.v
+
+lp-c-equivalence:
+	$(EQUIVALENCE_LP_C)
+
+# Constraints of the C level on its synthesized netlist, for CI
+lp-c-early:
+	signoff run signoff/bloedite_pkt_lp_c.toml --early $(LP_C_SYNTH)/netlist.v
+
+# Testbench checks of the C level, for CI
+lp-c-function:
+	signoff run signoff/bloedite_pkt_lp_c.toml --only lock,design,bench --out build/signoff/lp_c_function
+
+# Spares left after the C revision by region, and the cover that they give a later change
+lp-c-spare-count:
+	python3 scripts/spare_count.py --base $(LP_RESULTS)/6_final.def --revised $(LP_C_RESULTS)/6_final.def \
+	  --report $(LP_C_ECO)/eco.rpt --output $(LP_C_ECO)/spare_count.rpt
+
+lp-c-spare-cover:
+	python3 scripts/spare_cover.py --def $(LP_C_RESULTS)/6_final.def --output $(LP_C_REPORTS)/spare_cover.rpt
+
+SIGNOFF_LP_C_OUT = build/signoff/bloedite_pkt_lp_c
+
+lp-c-power-breakdown:
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_LP_C_OUT)/power/instances.tsv --def $(LP_C_RESULTS)/6_final.def
+
+# Whole sign-off of the C revision: the derivative's layout rebuilt from its
+# own scripts, the ECO, the sign-off command and the project's checks. Every
+# step runs even when an earlier one fails.
+LP_C_SIGNOFF_STEPS = lp-source lp-final lp-c-source lp-c-synth lp-c-layout lp-c-compare lp-c-signoff-run \
+  lp-c-check-layout lp-c-check-clock lp-c-check-scan lp-c-check-reset lp-c-spare-count lp-c-spare-cover \
+  lp-c-power-breakdown lp-c-equivalence check-stamps
+
+.PHONY: lp-c-signoff lp-c-signoff-run
+lp-c-signoff-run:
+	signoff run signoff/bloedite_pkt_lp_c.toml --out $(SIGNOFF_LP_C_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
+
+lp-c-signoff:
+	@failed=""; \
+	for step in $(LP_C_SIGNOFF_STEPS); do \
+	  echo "lp-c-signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step LP_LAYOUT_DEF=$(LP_RESULTS)/6_final.def || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lp-c-signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "lp-c-signoff: every step passed"
