@@ -49,3 +49,16 @@ define EQUIVALENCE_LP
 	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck_lp.yaml > $(LP_EQ_DIR)/job.yaml
 	cd $(LP_EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
 endef
+
+# Equivalence of the C revision's final netlist with its RTL, through the
+# inferred gates, with the hints that the synthesis of the C RTL wrote
+LP_C_EQ_DIR = $(realpath build)/lp_c/eqcheck
+define EQUIVALENCE_LP_C
+	rm -rf $(LP_C_EQ_DIR) && mkdir -p $(LP_C_EQ_DIR)/ref $(LP_C_EQ_DIR)/net
+	gatesyn ref --top bloedite_pkt --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --remove-port scan_out -o $(LP_C_EQ_DIR)/ref/ref.v $(LP_C_RTL) 2>&1 | tee $(LP_C_EQ_DIR)/ref.log
+	cp -r build/lp_c/synth/hints $(LP_C_EQ_DIR)/stages
+	EQ_NETLIST=$(LP_C_EQ_DIR)/net/net.v EQ_DB=$(LP_C_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) tools/eqcheck_netlist.tcl
+	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck_lp.yaml > $(LP_C_EQ_DIR)/job.yaml
+	cd $(LP_C_EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
+endef
