@@ -212,12 +212,15 @@ function:
 	signoff run signoff/bloedite_pkt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 # The derivative in CI: its sources, synthesis and placement, the layout
-# check, the early sign-off and the lock and design checks of its level
+# check, the early sign-off and the lock and design checks of its level.
+# The C revision follows with its sources and synthesis, its early sign-off
+# on that netlist and the lock, design and bench checks of its level.
 lp-function:
 	signoff run signoff/bloedite_pkt_lp.toml --only lock,design --out build/signoff/lp_function
 
 .PHONY: model-test function lp-function ci
-ci: model-test function place check-layout equivalence early check-stamps lp-source lp-place lp-check-layout lp-early lp-function
+ci: model-test function place check-layout equivalence early check-stamps lp-source lp-place lp-check-layout lp-early lp-function \
+  lp-c-source lp-c-synth lp-c-early lp-c-function
 
 # Hand-off views of both revisions, each in a folder of its own. Each
 # corner's SPEF and Liberty are written in a session of their own with only
@@ -512,15 +515,21 @@ lp-signoff:
 
 .PHONY: lp-signoff lp-signoff-run
 
-# Base stage stamps against release 1.0's, so that the derivative's work
-# leaves the base revision's inputs unchanged
+# Stage stamps against their releases': the base revision's against release
+# 1.0's and the derivative's against release 1.1's, so that later work
+# leaves the inputs of both released layouts unchanged
 STAMPS_1_0 = runs/release_1_0_stamps
+STAMPS_1_1 = runs/release_1_1_stamps
+BASE_STAMPS = $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
+LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
 .PHONY: check-stamps
-check-stamps: $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
+check-stamps: $(BASE_STAMPS) $(LP_STAMPS)
 	@failed=""; \
-	for stamp in $^; do \
-	  if cmp -s $$stamp $(STAMPS_1_0)/$$(basename $$stamp); then echo "stamps: $$(basename $$stamp) equals release 1.0's"; \
-	  else echo "stamps: $$(basename $$stamp) differs from release 1.0's"; diff $(STAMPS_1_0)/$$(basename $$stamp) $$stamp; failed=1; fi; \
+	for entry in $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) $(addprefix 1.1:$(STAMPS_1_1):,$(LP_STAMPS)); do \
+	  IFS=: read -r release copies stamp <<< "$$entry"; \
+	  name="$$(basename $$stamp)"; \
+	  if cmp -s $$stamp $$copies/$$name; then echo "stamps: $$stamp equals release $$release's"; \
+	  else echo "stamps: $$stamp differs from release $$release's"; diff $$copies/$$name $$stamp; failed=1; fi; \
 	done; \
 	test -z "$$failed"
 
@@ -609,7 +618,7 @@ lp-c-early:
 
 # Testbench checks of the C level, for CI
 lp-c-function:
-	signoff run signoff/bloedite_pkt_lp_c.toml --only lock,design,bench --out build/signoff/lp_c_function
+	signoff run signoff/bloedite_pkt_lp_c.toml --only lock,design,bench --out build/signoff/lp_c_function -j 4
 
 # Spares left after the C revision by region, and the cover that they give a later change
 lp-c-spare-count:
