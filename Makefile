@@ -283,6 +283,8 @@ views:
 	$(call require_views_input,$(SIGNOFF_B_OUT)/report.json,signoff-run-b)
 	$(call require_views_input,$(addprefix $(LP_RESULTS)/6_final.,odb v def gds),lp-final)
 	$(call require_views_input,$(SIGNOFF_LP_OUT)/report.json,lp-signoff-run)
+	$(call require_views_input,$(addprefix $(LP_C_RESULTS)/6_final.,odb v def gds),lp-c-layout)
+	$(call require_views_input,$(SIGNOFF_LP_C_OUT)/report.json,lp-c-signoff-run)
 	rm -rf $(VIEWS)
 	$(call revision_views,base,$(RESULTS),$(SIGNOFF_OUT))
 	$(call revision_views,b,$(B_RESULTS),$(SIGNOFF_B_OUT))
@@ -291,7 +293,12 @@ views:
 	$(call views_manifest,b)
 	$(call revision_views,lp,$(LP_RESULTS),$(SIGNOFF_LP_OUT))
 	$(call views_manifest,lp)
-	ls -l $(VIEWS)/base $(VIEWS)/b $(VIEWS)/lp
+	$(call require_views_input,$(addprefix $(LP_C_RESULTS)/6_final.,odb v def gds),lp-c-layout)
+	$(call require_views_input,$(SIGNOFF_LP_C_OUT)/report.json,lp-c-signoff-run)
+	$(call revision_views,lp_c,$(LP_C_RESULTS),$(SIGNOFF_LP_C_OUT))
+	python3 scripts/lef_compare.py --base $(VIEWS)/lp/bloedite_pkt.lef --revised $(VIEWS)/lp_c/bloedite_pkt.lef
+	$(call views_manifest,lp_c)
+	ls -l $(VIEWS)/base $(VIEWS)/b $(VIEWS)/lp $(VIEWS)/lp_c
 
 # The derivative's views alone, for a build folder that holds only the derivative
 lp-views:
@@ -517,13 +524,14 @@ lp-signoff:
 
 # Stage stamps against their releases': the base revision's against release
 # 1.0's and the derivative's against release 1.1's, so that later work
-# leaves the inputs of both released layouts unchanged
+# leaves the inputs of both released layouts unchanged. The derivative's
+# synthesis stamp hashes its sources, so they are copied first.
 STAMPS_1_0 = runs/release_1_0_stamps
 STAMPS_1_1 = runs/release_1_1_stamps
 BASE_STAMPS = $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
 LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
 .PHONY: check-stamps
-check-stamps: $(BASE_STAMPS) $(LP_STAMPS)
+check-stamps: lp-source $(BASE_STAMPS) $(LP_STAMPS)
 	@failed=""; \
 	for entry in $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) $(addprefix 1.1:$(STAMPS_1_1):,$(LP_STAMPS)); do \
 	  IFS=: read -r release copies stamp <<< "$$entry"; \
@@ -652,3 +660,16 @@ lp-c-signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "lp-c-signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "lp-c-signoff: every step passed"
+
+# The C revision's views alone, beside the derivative's, which it compares
+# its abstract with; they need the derivative's views first (make lp-views)
+.PHONY: lp-c-views
+lp-c-views:
+	$(call require_views_input,$(addprefix $(LP_C_RESULTS)/6_final.,odb v def gds),lp-c-layout)
+	$(call require_views_input,$(SIGNOFF_LP_C_OUT)/report.json,lp-c-signoff-run)
+	$(call require_views_input,$(VIEWS)/lp/bloedite_pkt.lef,lp-views)
+	rm -rf $(VIEWS)/lp_c
+	$(call revision_views,lp_c,$(LP_C_RESULTS),$(SIGNOFF_LP_C_OUT))
+	python3 scripts/lef_compare.py --base $(VIEWS)/lp/bloedite_pkt.lef --revised $(VIEWS)/lp_c/bloedite_pkt.lef
+	$(call views_manifest,lp_c)
+	ls -l $(VIEWS)/lp_c
