@@ -278,3 +278,81 @@ on the derivative.
        same kind.
      - clock script over every sink, SRAM pins included, at the slow corner
        with the fast corner printed (``make lp-check-clock``)
+
+C revision
+----------
+
+The plan's section on the C revision was reviewed against the requirements,
+the whole plan and release 1.1's sources and run records. A six-sample
+bunch, a bunch after a heartbeat, truncation, a disabled lane, a core reset
+and scan shift were worked through the C revision, and in each
+``mean_update <= proceed`` behaves as in the base revision. The running-sum
+clock gates take their enables after the ``mean_update`` flip-flop, so the
+change leaves the gates and their setup checks alone. The running sums now
+load on two more differences of every bunch, which the derivative's 54.81 mW
+(run release-1.1) leaves room for under the 60 mW goal. Findings C1 to C3
+are serious and C4 is minor. Every test and run named below passed in run
+lp-c-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - A detector holds derivative chips from the first metal and C chips
+       from the respin. With ``ID`` at 0x1420 in both, and nothing in the
+       stream to say which coding sent it, a receiver that picks the other
+       revision's decoder decodes wrong samples under a good CRC.
+     - serious
+     - ``ID`` reads 0x3420 (format 3) in the C revision, set in metal with a
+       spare gate beside the west end's register bank. The interface
+       description lists each revision's ``ID`` and coding, and says that
+       base, B and derivative chips read the same value.
+     - C bench run ``registers`` (``+test=registers``) reads 0x3420; ``make
+       lp-c-equivalence`` proves the C netlist equal to the C RTL through
+       the gates
+   * - C2
+     - The B revision's incremental reroute was given 215 nets and rerouted
+       225 (run eco-b-1), and the sign-off's frozen clock-tree check looks
+       at cells and sinks, not wires. The derivative is within 58 ps of the
+       insertion limit and 15 ps of the clock-pin slew limit (run
+       release-1.1), so a clock
+       wire ripped up and routed again could pass either limit unseen.
+     - serious
+     - Clock nets are kept out of the reroute, and the ECO script stops if
+       the wiring of any clock net differs from the derivative's.
+       Insertion, skew and clock-pin slew are measured again at both
+       corners.
+     - clock-wire comparison in the ECO script; ``make lp-c-check-clock`` at
+       the slow and fast corners; clock-pin slew in the C level's sign-off,
+       run lp-c-1
+   * - C3
+     - B's directed tests of change 1 have no base counterpart. In the edges
+       run's bunch after a heartbeat (levels 410, 490, 510, 495, 495, 495
+       in every lane), B expects three escapes per lane, while by hand C
+       sends one escape and then Rice codewords. The model's test of the
+       first two differences exists only in B. Kept unchanged, both fail on
+       a correct C netlist. Dropped, no directed test checks each lane's
+       rewire at the start of a bunch.
+     - serious
+     - Both tests stay in the C test patch and expect what the C model
+       gives.
+     - C bench run ``edges`` (``+test=edges``) on the RTL and on the C
+       netlist in the sign-off; ``python3 model/test_model.py`` in the C
+       tree
+   * - C4
+     - The spare count and cover take only cells of the named spare groups
+       whose inputs sit on the group's ties. The cells that served change 1
+       are synthesized cells of any kind, and some may also serve other
+       logic (the low bits of ``count_now`` feed its incrementer too), so
+       counting them would promise spares that a later change cannot use.
+     - minor
+     - The ECO ties the cells that served only change 1 and lists them
+       apart as unused. Only the named spare groups count as free spares.
+     - ``make lp-c-spare-count`` and ``make lp-c-spare-cover`` on the C
+       layout

@@ -388,3 +388,95 @@ enable and near the framer leave room to revert the B revision's change 1
 in metal in every lane (``make lp-spare-cover``). ``make lp-views`` writes
 the derivative's views into ``build/views/lp/`` with the same files as the
 base revision's, and ``make views`` writes all three folders.
+
+C revision of the derivative
+----------------------------
+
+``bloedite_pkt_lp_c`` is a prepared metal-only respin of the derivative, for
+the case in which the collaboration's beam-test review turns the B
+revision's change 1 down. No result of that review is known, and the C
+revision has not been ordered. It drops change 1, so the code parameter
+follows every difference again as in the base revision, keeps change 2
+(flag bit 15 and ``TRUNC_SENT``) and reads its own ``ID``. Every layer
+through Contact, the outline, the pins, the supply straps, the placement and
+the clock tree are the derivative's, so its abstract is the derivative's
+and you can swap its views for the derivative's without a change at the
+chip. Its figures below come from run lp-c-1 (``runs/lp_c_1.rst``), and the
+derivative's from release-1.1.
+
+A receiver must know which coding a chip sends. The ``ID`` register tells
+the C revision from the others, but not the other three from one another:
+
+==========  ======  ==================================  =====================
+Revision    ``ID``  Code parameter                      Flag bit 15,
+                                                        ``TRUNC_SENT``
+==========  ======  ==================================  =====================
+Base        0x1420  follows every difference            reserved, read 0
+B           0x1420  held for the first two differences  set on truncation
+Derivative  0x1420  held for the first two differences  set on truncation
+C           0x3420  follows every difference            set on truncation
+==========  ======  ==================================  =====================
+
+Known limitation: base, B and derivative chips read the same ``ID``,
+although B and the derivative code differently from the base. Their masks
+through Contact are fixed, so you must record by other means which of the
+three a detector holds.
+
+What changes in metal
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO script rewires four ``mean_update`` D inputs and read-data bit 13
+of the ``ID`` path, with three spare gates: an inverter in lane 0's slice
+and one in lane 3's, which rebuild ``proceed`` where synthesis had left only
+its complement, and a mux in lane 1's slice beside the register bus's first
+stage. Lanes 1 and 2 take ``proceed`` from nets that synthesis had left.
+The 20 cells that served only change 1, five in each lane, stay in place
+with their inputs tied low and their outputs unconnected, and count as
+neither used nor free spares. The layer comparison of lp-c-1 found the C
+GDS equal to the derivative's on all 51 layers through Contact.
+
+Spares by region after the C revision, counted as for the B revision:
+
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  ======
+Region          Groups  NAND2  NOR2  AND2  OR2   INV    MUX2  Flip-flops  Used  Run
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  ======
+West end        11      11     11    11    11    11     11    22          0     lp-c-1
+Lane 0 slice    52      52     52    52    52    51     52    104         1     lp-c-1
+Lane 0 channel  12      12     12    12    12    12     12    24          0     lp-c-1
+Lane 1 slice    53      53     53    53    53    53     52    106         1     lp-c-1
+Lane 1 channel  12      12     12    12    12    12     12    24          0     lp-c-1
+Lane 2 slice    53      53     53    53    53    53     53    106         0     lp-c-1
+Lane 2 channel  12      12     12    12    12    12     12    24          0     lp-c-1
+Lane 3 slice    65      65     65    65    65    64     65    130         1     lp-c-1
+Lane 3 channel  12      12     12    12    12    12     12    24          0     lp-c-1
+East end        0       0      0     0     0     0      0     0           0     lp-c-1
+All             282     282    282   282   282   280    281   564         3     lp-c-1
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  ======
+
+The C revision uses 3 of the derivative's 2,256 free spare gates and
+flip-flops and leaves 2,253. Within 150 um of each lane's running-mean
+enable 35 to 41 free gates remain, against the 28 that putting change 1
+back would take, and 48 gates and 16 flip-flops remain near the framer
+(``make lp-c-spare-cover``).
+
+Figures against the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===================  ===================
+Figure                             Derivative           C revision
+                                   (release-1.1)        (lp-c-1)
+=================================  ===================  ===================
+Setup slack, slow corner           +0.615 ns            +0.615 ns
+Hold slack, fast corner            +0.075 ns            +0.075 ns
+Insertion and skew, slow corner    2.642 ns, 0.259 ns   2.642 ns, 0.259 ns
+Insertion and skew, fast corner    1.123 ns, 0.108 ns   1.123 ns, 0.108 ns
+Clock-pin slew                     135.1 ps             135.1 ps
+Power, workload run, typical       54.81 mW             54.82 mW
+Static IR drop, VDD and VSS        1.27 mV, 1.40 mV     1.27 mV, 1.40 mV
+Routed wire                        3,848,054 um         3,848,029 um
+Free spare gates and flip-flops    2,256                2,253
+=================================  ===================  ===================
+
+The views in ``build/views/lp_c/`` hold the same files as the derivative's,
+and ``make views`` or ``make lp-c-views`` checks that the two abstracts are
+equal.

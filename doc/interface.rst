@@ -140,31 +140,55 @@ but both are acknowledged. Sticky bits are set by the hardware and cleared by
 writing 1 to them. When the hardware sets a sticky bit in the same cycle as a
 write clears it, the bit stays set.
 
-=========  ==================  ======  ========  =============================================
-Address    Name                Access  Reset     Content
-=========  ==================  ======  ========  =============================================
-0x00       ``ID``              RO      0x1420    [15:12] format version 1, [11:8] ``N_LANES``, [7:0] channels
-0x01       ``CTRL``            RW      0x000F    [3:0] ``LANE_ENABLE``, one bit per lane
-0x02       ``STATUS``          W1C     0x0000    [0] ``ADC_EARLY``, [1] ``HB_MERGED``
-0x03       ``HB_COUNT``        RO      0x0000    heartbeats seen, modulo 65536
-0x10+L     ``LANE_STATUS[L]``  mixed   0x0000    [9:0] ``OCCUPANCY`` RO, [13] ``TRUNCATING`` RO, [14] ``OVERFLOW`` W1C, [15] ``TRUNCATED`` W1C
-0x20       ``FRAMER_STATUS``   W1C     0x0000    [0] ``MERGED_SENT``, [15] reserved (``TRUNC_SENT`` in the B revision)
-0x21       ``FRAME_COUNT``     RO      0x0000    frames completed on the link, modulo 65536
-0x40+c     ``PEDESTAL[c]``     RW      0x0000    [9:0] pedestal of channel ``c``, 0 to 31
-0x60+c     ``THRESHOLD[c]``    RW      0x03FF    [9:0] threshold of channel ``c``, 0 to 31
-=========  ==================  ======  ========  =============================================
+=========  ==================  ======  =========  =============================================
+Address    Name                Access  Reset      Content
+=========  ==================  ======  =========  =============================================
+0x00       ``ID``              RO      see below  [15:12] format, [11:8] ``N_LANES``, [7:0] channels
+0x01       ``CTRL``            RW      0x000F     [3:0] ``LANE_ENABLE``, one bit per lane
+0x02       ``STATUS``          W1C     0x0000     [0] ``ADC_EARLY``, [1] ``HB_MERGED``
+0x03       ``HB_COUNT``        RO      0x0000     heartbeats seen, modulo 65536
+0x10+L     ``LANE_STATUS[L]``  mixed   0x0000     [9:0] ``OCCUPANCY`` RO, [13] ``TRUNCATING`` RO, [14] ``OVERFLOW`` W1C, [15] ``TRUNCATED`` W1C
+0x20       ``FRAMER_STATUS``   W1C     0x0000     [0] ``MERGED_SENT``, [15] ``TRUNC_SENT`` (reserved in the base revision)
+0x21       ``FRAME_COUNT``     RO      0x0000     frames completed on the link, modulo 65536
+0x40+c     ``PEDESTAL[c]``     RW      0x0000     [9:0] pedestal of channel ``c``, 0 to 31
+0x60+c     ``THRESHOLD[c]``    RW      0x03FF     [9:0] threshold of channel ``c``, 0 to 31
+=========  ==================  ======  =========  =============================================
 
 ``OCCUPANCY`` is the number of buffer words written and not yet read.
 ``TRUNCATING`` is 1 while the lane is truncating. ``TRUNCATED`` is set when
 the lane writes an end marker with trunc 1. ``OVERFLOW`` is set if a word
 was dropped because the buffer was full, which the water marks prevent.
 ``MERGED_SENT`` is set when a frame with the merged flag completes.
-In the B revision, ``TRUNC_SENT`` is set when a frame with flag bit 15
-completes.
+``TRUNC_SENT`` is set when a frame with flag bit 15 completes. In the base
+revision bit 15 is reserved and reads 0.
 ``FRAME_COUNT`` counts frames whose last word was transferred.
 
 The reset value of ``THRESHOLD`` keeps every channel below threshold until
 you set it.
+
+Revision ID
+~~~~~~~~~~~
+
+``ID`` holds a constant for each revision. The lane and channel fields read
+4 and 32 in every revision, and the format field tells the C revision's
+coding from the others.
+
+===========  ======  ==================================  ======================================
+Revision     ID      Code parameter                      Flag bit 15 and ``TRUNC_SENT``
+===========  ======  ==================================  ======================================
+base         0x1420  follows every difference            reserved, read 0
+B            0x1420  held for the first two differences  any lane truncated, sticky status bit
+derivative   0x1420  held for the first two differences  any lane truncated, sticky status bit
+C            0x3420  follows every difference            any lane truncated, sticky status bit
+===========  ======  ==================================  ======================================
+
+The C revision is a prepared metal respin of the derivative, to be made
+only if the collaboration's beam-test review turns down the held parameter.
+
+Base, B and derivative chips read the same ``ID``, although B and the
+derivative code differently from the base. This is a known limitation, as
+their masks through Contact are fixed, and you must know by other means
+which of the three a chip is before you decode its frames.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -321,7 +321,7 @@ heartbeat period ``h``. A frame is a sequence of 16-bit link words:
 Word           Content
 =============  ================================================================
 0              ``HB_NUMBER``, the ``HB_COUNT`` value just after counting the heartbeat that closed the period (1 for the first frame after the core reset)
-1              flags: bit 15 reserved (0; any lane truncated in the B revision), bit 14 merged, bits ``8 + L`` lane L active, bits ``L`` lane L truncated
+1              flags: bit 15 any lane truncated (reserved and 0 in the base revision), bit 14 merged, bits ``8 + L`` lane L active, bits ``L`` lane L truncated
 2 .. 5         segment length of lane 0 to 3, in 64-bit words (0 to 511)
 6 ..           the segments in lane order, each 64-bit word as four link words, most significant first
 last two       CRC-32, upper half then lower half; ``link_last`` is set on the lower half
@@ -662,3 +662,93 @@ Spares
   change of its size), and those within 150 um of the framer's header and
   status registers the 29 gates and 3 flip-flops of change 2. ``make
   lp-spare-cover`` counts them.
+
+C revision
+----------
+
+``bloedite_pkt_lp_c`` is a metal-only respin of the low-power derivative
+(release 1.1) that takes change 1 of the B revision out again. It is a
+prepared change and has not been ordered. Change 1 still awaits the
+collaboration's beam-test review, no result of that review is known, and
+the C revision is to be used only if the review turns change 1 down. It is
+a sign-off level of its own with the derivative's limits, the 60 mW power
+goal included, and it keeps the derivative's ports, pins, outline,
+placement, clock tree and every layer through Contact.
+
+Function
+  The C revision behaves as the derivative except for the code parameter,
+  which follows every difference as in the base revision. Every difference
+  that is coded and sent updates ``A``, the first two of a bunch included.
+  In the coder the running-sum update enable is ``proceed`` again, without
+  the ``count >= 3`` gate. Change 2 stays as the B revision has it:
+  frame flag bit 15 and ``FRAMER_STATUS`` bit 15 (``TRUNC_SENT``). Of the
+  registers, only the value that ``ID`` reads changes.
+
+Revision ID
+  ``ID`` reads 0x3420 in the C revision (format 3, four lanes, 32
+  channels). The base, B and derivative revisions all read 0x1420, although
+  B and the derivative code differently from the base. A detector can hold
+  derivative chips from the first metal beside C chips from the respin, and
+  the two codings can use different parameters from the second difference
+  of a bunch on, so a receiver set for the wrong revision decodes wrong
+  samples under a good CRC. The C revision therefore reads a value that no
+  other revision reads. Format 3 differs from format 1 in bit 13 alone, so
+  the change is one spare gate on one read-data bit beside the west end's
+  register bank. Format 2 is left unused. The interface description lists
+  the value and coding of every revision.
+
+Sources
+  ``make lp-c-source`` builds the C tree in ``build/lp_c/src``. It copies
+  the B tree that ``make eco-b-source`` builds and applies the patches in
+  ``eco/lp_c_revision/`` in name order. ``rtl.patch`` restores
+  ``mean_update <= proceed`` in the coder and sets ``ID`` format 3 in the
+  west end. ``tests.patch`` carries the changes to the testbench and the
+  reference model. ``rtl/``, the B revision's patches and the locked bench
+  stay as they are.
+
+Metal change
+~~~~~~~~~~~~
+
+``make lp-c-layout`` runs the ECO script ``eco/lp_c_revision/layout.tcl`` on
+the derivative's routed database, which ``make lp-final`` rebuilds from
+release 1.1's unchanged scripts. The script changes only the wiring, and
+finds every object by query:
+
+- In each lane it finds the two-input gate in front of the D input of
+  ``mean_update``. Of its inputs, the one whose fan-in reaches the
+  ``bunch_count`` flip-flops is the compare and the other is ``proceed``
+  or its complement. The D input then takes ``proceed`` from the nearest
+  net that carries it with room for one more load, through buffers and
+  inverters. Where synthesis left only the complement, a spare inverter
+  rebuilds ``proceed``.
+- The gate in front of ``mean_update`` and the compare cells that fed only
+  it are freed. The script ties every input of each freed cell to the
+  nearest spare group's tie-low net, takes its output off its net, and
+  lists it apart as unused. The cells stay in place. Only the named spare
+  groups count as free spares.
+- It finds the ``ID`` address decode by its function, as the net whose
+  fan-in is the eight bits of the bus address alone and which reaches the
+  read-data D inputs of exactly the bits that 0x1420 sets (5, 10 and 12).
+  A spare mux then ORs it into the D input of read-data bit 13.
+
+Clock nets are kept out of the incremental reroute, and the script fails if
+the wiring of any clock net differs from the derivative's. The derivative
+measured 2.642 ns of insertion delay against 2.7 ns and 135.1 ps of
+clock-pin slew against 150 ps (run release-1.1), so a rerouted clock wire
+could take either past its limit. No cell is added, moved or resized, and
+``make lp-c-compare`` must find the C GDS equal to the derivative's on every
+layer through Contact.
+
+In run lp-c-1 synthesis had left ``proceed`` itself in lanes 1 and 2, with
+room, so those D inputs moved to it directly. Lanes 0 and 3 had only the
+complement and took one spare inverter each. The ``ID`` decode was the
+complement of ``address == 0``, and its mux takes the tie-high net of its
+group on the other data input. Three spare gates were used in all, and 20
+cells were freed and tied, five in each lane (the NOR2 in front of
+``mean_update``, a NAND3 and three NOR4 cells of the compare). The shorter path
+into ``mean_update`` keeps at least 0.292 ns of hold slack at the fast
+corner, so the script has no hold-fix step. A miss there would have to be
+fixed with spare gates wired as buffers, because the spare groups hold no
+buffer or delay cell. The router was asked for 69
+nets and changed four more, none of them a clock net, and the clock wiring
+equals the derivative's on all 3,560 clock nets.
