@@ -433,7 +433,10 @@ stage. Lanes 1 and 2 take ``proceed`` from nets that synthesis had left.
 The 20 cells that served only change 1, five in each lane, stay in place
 with their inputs tied low and their outputs unconnected, and count as
 neither used nor free spares. The layer comparison of lp-c-1 found the C
-GDS equal to the derivative's on all 51 layers through Contact.
+GDS equal to the derivative's on all 51 layers through Contact. The same
+comparison through TopMetal1 found the change on eight layers, Via1, Metal2,
+Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1, TopVia1 and TopMetal1
+are equal to the derivative's.
 
 Spares by region after the C revision, counted as for the B revision:
 

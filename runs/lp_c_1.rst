@@ -131,3 +131,23 @@ lp-c-power-breakdown`` gives every part the derivative's figure to 0.01 mW.
 Nothing in this run was left unchecked that the derivative's sign-off
 checks. DRC does not check density, and DRC and LVS treat the SRAMs as
 black boxes, as for every level.
+
+Layers above Contact
+--------------------
+
+``scripts/layer_compare.py --first-metal TopMetal2`` compared every layer
+of the two GDS files below TopMetal2. The change lies on eight layers, and
+Metal1, TopVia1 and TopMetal1 are equal::
+
+    Via1.drawing              19/0      2443855    2443838       47
+    Metal2.drawing            10/0      3641760    3641675      406
+    Via2.drawing              29/0      1307675    1307686      411
+    Metal3.drawing            30/0      1366268    1366344      244
+    Via3.drawing              49/0       657463     657513      152
+    Metal4.drawing            50/0       195948     196066       92
+    Via4.drawing              66/0       130129     130153       44
+    Metal5.drawing            67/0        72763      72798       21
+    compare: FAIL on 8 layers: Via1.drawing, Metal2.drawing, Via2.drawing, Metal3.drawing, Via3.drawing, Metal4.drawing, Via4.drawing, Metal5.drawing
+
+The columns are the layer's shapes in the derivative and in the C revision
+and the shapes of their difference.
