@@ -661,15 +661,20 @@ lp-c-signoff:
 	if [ -n "$$failed" ]; then echo "lp-c-signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "lp-c-signoff: every step passed"
 
-# The C revision's views alone, beside the derivative's, which it compares
-# its abstract with; they need the derivative's views first (make lp-views)
+# The C revision's views alone. Its abstract must equal the derivative's,
+# which is written from the derivative's final layout into a scratch folder
+# of its own, so that no sign-off of the derivative is needed here.
+LP_C_REFERENCE_VIEWS = $(LP_C_BUILD)/derivative_views
 .PHONY: lp-c-views
 lp-c-views:
 	$(call require_views_input,$(addprefix $(LP_C_RESULTS)/6_final.,odb v def gds),lp-c-layout)
 	$(call require_views_input,$(SIGNOFF_LP_C_OUT)/report.json,lp-c-signoff-run)
-	$(call require_views_input,$(VIEWS)/lp/bloedite_pkt.lef,lp-views)
-	rm -rf $(VIEWS)/lp_c
+	$(call require_views_input,$(LP_RESULTS)/6_final.odb,lp-final)
+	rm -rf $(VIEWS)/lp_c $(LP_C_REFERENCE_VIEWS)
 	$(call revision_views,lp_c,$(LP_C_RESULTS),$(SIGNOFF_LP_C_OUT))
-	python3 scripts/lef_compare.py --base $(VIEWS)/lp/bloedite_pkt.lef --revised $(VIEWS)/lp_c/bloedite_pkt.lef
+	mkdir -p $(LP_C_REFERENCE_VIEWS)
+	VIEW_DIR=$(LP_C_REFERENCE_VIEWS) VIEW_DB=$(LP_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_LIBS="$(SLOW_VIEW_LIBS)" \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl
+	python3 scripts/lef_compare.py --base $(LP_C_REFERENCE_VIEWS)/bloedite_pkt.lef --revised $(VIEWS)/lp_c/bloedite_pkt.lef
 	$(call views_manifest,lp_c)
 	ls -l $(VIEWS)/lp_c
