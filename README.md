@@ -11,7 +11,22 @@ port on its own 20 MHz clock.
 
 ![Routed layout of the base revision, release 1.0](doc/images/layout_routed.png)
 
-**Status: release 1.1, commit `63c8783`.** Release 1.1 adds the low-power
+**Status: release 1.2, commit `0a54eab` (tag `v1.2`).** Release 1.2 adds
+the C revision `bloedite_pkt_lp_c`, a prepared metal-only respin of the
+derivative that takes the B revision's change 1 out again (the code
+parameter follows every difference) and reads its own `ID`, 0x3420. It is
+ready for the case in which the collaboration's beam-test review turns
+change 1 down; no result of that review is known, and the respin has not
+been ordered. One `make lp-c-signoff` call on a fresh clone of that commit,
+in an empty build folder, rebuilt the derivative's routed layout from
+release 1.1's unchanged scripts, ran the ECO script on it, wrote the C GDS,
+ended with `SIGNOFF PASS bloedite_pkt_lp_c: 31 passed` and passed every
+project check of the C revision, in 88 min 47 s at eight threads. The C GDS
+equals the derivative's on every layer through Contact, three spare gates
+are rewired, and 20 cells that served only change 1 are tied. It draws
+54.82 mW on the workload run. Its record is `runs/release_1_2.rst`.
+
+**Release 1.1, commit `63c8783`,** adds the low-power
 derivative `bloedite_pkt_lp`, a full-mask block for the production run with
 the B revision's function and clock gates inferred by synthesis. One `make
 lp-signoff RECORD=1` call on a fresh clone of that commit, in an empty build
@@ -32,36 +47,50 @@ included settings, and gives the base layout of release 1.0 the same
 verdict, 0 faults. The RTL is frozen at commit `450407d`. The record is
 `runs/release_1_0.rst`.
 
-Every figure below comes from run release-1.0 for the base and B revisions
-and from run release-1.1 for the derivative, unless the cell says
-otherwise.
+Every figure below comes from run release-1.0 for the base and B revisions,
+from run release-1.1 for the derivative and from run release-1.2 for the C
+revision, unless the cell says otherwise.
 
 ## Targets and results
 
-| Target | Specification | Base and B, release 1.0 | Derivative, release 1.1 |
-|---|---|---|---|
-| Core clock, setup | 8.333 ns, slow corner, 5% derates, 250 ps | +0.856 ns worst slack (sign-off) | +0.615 ns (sign-off) |
-| Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack, fast (sign-off) | +0.075 ns, fast (sign-off) |
-| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed (sign-off) | the same (sign-off) |
-| Scan shift | 40 ns on both clocks | +7.165 ns setup, +0.065 ns hold (sign-off) | +7.331 ns, +0.075 ns (sign-off) |
-| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | `sdc` passes, port registers within 0.090 ns of their mean (clock script) | `sdc` passes, within 0.126 ns (clock script) |
-| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.642 ns (clock script) |
-| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over 13,247 sinks, 16 SRAM pins among them (clock script) |
-| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% (layout check) | 3056.5 x 1222.0 um die, 46.26% (layout check) |
-| Die area | release 1.0: frozen at RTL freeze; derivative: at most release 1.0's 3,920,744 um2 | 3,918,334 um2 drawn (sign-off) | 3,735,141 um2 (sign-off) |
-| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 (sign-off) | the same (sign-off) |
-| Static IR drop | 3% per rail, shared with the chip | 2.06 mV VDD, 3.11 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) |
-| Power, workload run, typical corner | derivative: at most 60 mW | 109.0 mW (sign-off) | 54.81 mW (sign-off) |
-| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond (layout check) | 4.24%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) |
-| Samples | at least 320 MS/s | 320.01 MS/s (bench workload run) | 320.01 MS/s (B bench) |
-| Link | at least 1900 Mb/s | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) |
-| Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis |
-| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable |
+| Target | Specification | Base and B, release 1.0 | Derivative, release 1.1 | C revision, release 1.2 |
+|---|---|---|---|---|
+| Core clock, setup | 8.333 ns, slow corner, 5% derates, 250 ps | +0.856 ns worst slack (sign-off) | +0.615 ns (sign-off) | +0.615 ns (sign-off) |
+| Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.075 ns, fast (sign-off) |
+| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed (sign-off) | the same (sign-off) | the same (sign-off) |
+| Scan shift | 40 ns on both clocks | +7.165 ns setup, +0.065 ns hold (sign-off) | +7.331 ns, +0.075 ns (sign-off) | +7.331 ns, +0.075 ns (sign-off) |
+| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | `sdc` passes, port registers within 0.090 ns of their mean (clock script) | `sdc` passes, within 0.126 ns (clock script) | `sdc` passes, within 0.126 ns (clock script) |
+| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.642 ns (clock script) | 2.642 ns (clock script) |
+| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over 13,247 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over the same sinks; clock wiring equal to the derivative's (ECO script) |
+| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% (layout check) | 3056.5 x 1222.0 um die, 46.26% (layout check) | the derivative's (frozen, layout check) |
+| Die area | release 1.0: frozen at RTL freeze; derivative and C: at most 3,736,000 um2 (the derivative's release 1.1 outline; 3,920,744 um2 before) | 3,918,334 um2 drawn (sign-off) | 3,735,141 um2 (sign-off) | 3,735,141 um2 (sign-off) |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 (sign-off) | the same (sign-off) | the same (sign-off); equal to the derivative's through Contact (layer comparison) |
+| Static IR drop | 3% per rail, shared with the chip | 2.06 mV VDD, 3.11 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) |
+| Power, workload run, typical corner | derivative: at most 60 mW | 109.0 mW (sign-off) | 54.81 mW (sign-off) | 54.82 mW (sign-off) |
+| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond (layout check) | 4.24%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) | 3 used, 2,253 free, 0 cells beyond 75 um (spare count, layout check) |
+| Samples | at least 320 MS/s | 320.01 MS/s (bench workload run) | 320.01 MS/s (B bench) | 320.01 MS/s (C bench) |
+| Link | at least 1900 Mb/s | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) | 1920.1 Mb/s (C bench) |
+| Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis | the derivative's cells, 20 of them tied |
+| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable |
+| C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 30 checks; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized |
 
 ## What is closed and what is open
 
 Closed:
 
+* Release 1.2: one `make lp-c-signoff` call from an empty build folder
+  rebuilds the derivative (its DEF and netlist byte for byte those of
+  release 1.1), applies the C revision's ECO and signs it off, and passes
+  its project checks: layer comparison with the derivative through Contact,
+  layout, clock at both corners, scan shift and reset simulations on the C
+  netlist, spare count and spare cover, power breakdown, equivalence of the
+  C netlist with the C RTL through the inferred gates (`make
+  lp-c-equivalence`), and every base and derivative stage stamp against its
+  release's copy. The ECO script fails if any clock net's wiring differs
+  from the derivative's; all 3,560 are equal. The C bench passes its twelve
+  runs on the C RTL and netlist, with coverage and mutants at the B tree's
+  figures. `make lp-c-views` then wrote `build/views/lp_c/` (not committed)
+  with its manifest.
 * Release 1.1: one `make lp-signoff` call from an empty build folder signs
   off the derivative and passes its project checks: layout (outline, pins,
   SRAMs, chains, spares), clock at both corners, scan shift and reset
@@ -75,7 +104,7 @@ Closed:
 * Release 1.0: one `make signoff` call from an empty build folder signs
   off the base and B revisions and passes every project check, and `make
   views` writes their hand-off views with equal abstracts.
-* Both levels' whole sign-off: timing in both modes at the slow, typical and
+* Every level's whole sign-off: timing in both modes at the slow, typical and
   fast corners, clocks, electrical rules, equivalence, gate simulation,
   crossings, power, IR drop, placement, routing, antennas, DRC with the
   kit's main and extra rules, and LVS.
@@ -86,14 +115,22 @@ Closed:
   sign-offs and the base stage stamps; it passed on `63c8783` from a fresh
   clone with an empty HOME in 17 min 35 s.
 * The integration notes (`doc/integration.rst`) give the abstract, clocks,
-  IR drop share, test and views of all three blocks, and the B revision's
-  free spares.
+  IR drop share, test and views of all four blocks, the free spares that
+  the B and C revisions leave, and each revision's `ID` and coding.
 
 Open:
 
+* Base, B and derivative chips read the same `ID` (0x1420), although B and
+  the derivative code differently from the base. Their masks through
+  Contact are fixed, so this stays a known limitation; only the C revision
+  reads a value of its own.
+* The ECO script's report lists the spares it used with their groups and
+  places; their count by floorplan region comes from `make
+  lp-c-spare-count`, which the same make call runs on the script's report.
 * One mutant survives the bench of the frozen RTL and of the B tree:
   `core_busy` held at 0 in the logic of the register port's
-  `core_withdrawn`. It is argued to be equivalent under the specified
+  `core_withdrawn` (and of the C tree, which has the same register port).
+  It is argued to be equivalent under the specified
   clocks, and `make prove-withdrawn` proves it only to a bound of 400 steps
   (555 ns); the unbounded proof did not finish (`signoff/pending`,
   `runs/proof_withdrawn.rst`).
@@ -103,6 +140,8 @@ Open:
 * The derivative's clock check after the tree step reads the placement
   estimate (2.753 ns of insertion) and only prints; the judged figure is the
   routed, extracted one above.
+* The power activity comes from the workload run without cell delays, so
+  glitch power is not counted.
 
 ## Repository
 
@@ -120,7 +159,7 @@ Open:
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table (`runs.csv`) and a record of each deciding run |
 | `doc/` | specification, interface description, integration notes, design review |
-| `eco/` | the B revision's RTL and bench patches |
+| `eco/` | the B revision's RTL and bench patches and ECO script; the C revision's patches, ECO script and design description (`eco/lp_c_revision/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building
@@ -140,7 +179,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make ci` | what CI runs (`.ci/run`) |
-| `make views` | writes the hand-off views of the three blocks into `build/views/base/`, `build/views/b/` and `build/views/lp/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for the slow, typical and fast corners, the SDC of each mode, an abstract LEF, the last sign-off report folder and a `MANIFEST`; run it after `make signoff` and `make lp-signoff` |
+| `make views` | writes the hand-off views of the four blocks into `build/views/base/`, `build/views/b/`, `build/views/lp/` and `build/views/lp_c/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for the slow, typical and fast corners, the SDC of each mode, an abstract LEF, the last sign-off report folder and a `MANIFEST`; run it after `make signoff`, `make lp-signoff` and `make lp-c-signoff` |
 | `make signoff` | builds to GDS, then runs the sign-off command and the project's checks on the final layout (clock, layout, scan, reset); then builds the B revision (sources, synthesis, ECO layout), compares its layers with the base, counts the free spares and runs its sign-off and scan and reset checks; every step runs even after a failure; `RECORD=1` records the runs |
 | `signoff run signoff/bloedite_pkt.toml` | the whole sign-off |
 | `make lp-synth`, `lp-place`, `lp-final` | the derivative: synthesis of the B tree with inferred gates, then the layout variant `lp` in `build/lp/` |
@@ -148,7 +187,12 @@ verdict SIGNOFF PASS counts as signed off.
 | `make lp-trial` | the bank-width trial of the derivative's synthesis |
 | `make lp-equivalence` | proves the derivative's placed netlist equal to its RTL through the gates |
 | `make lp-views` | the derivative's views alone, into `build/views/lp/` |
-| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/` |
+| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/` and the derivative's with release 1.1's in `runs/release_1_1_stamps/` |
+| `make lp-c-source`, `lp-c-synth` | the C revision's tree in `build/lp_c/src` (the B tree with `eco/lp_c_revision/*.patch`) and its synthesis, the reference netlist of its sign-off |
+| `make lp-c-layout` | the C revision's ECO on the derivative's routed `6_final.odb`, then its final report and GDS as layout variant `lp_c` in `build/lp_c/` |
+| `make lp-c-compare` | compares the C GDS with the derivative's on every layer through Contact |
+| `make lp-c-signoff` | rebuilds the derivative's layout, builds the C revision's sources, synthesis and ECO layout, and runs its sign-off and project checks (layer comparison, layout, clock, scan, reset, spare count and cover, power breakdown, equivalence, stage stamps) |
+| `make lp-c-views` | the C revision's views into `build/views/lp_c/`, after `make lp-views` |
 | `make eco-b-source` | copies the frozen tree to `build/eco/b/src` and applies the B revision's patches |
 | `make eco-b-layout` | the B revision: rewires the spares of the base layout's `6_final.odb` in metal and writes the B layout to GDS as layout variant `b` |
 | `make eco-b-synth` | synthesizes the B revision's RTL, the reference netlist of `signoff/bloedite_pkt_b.toml` |
@@ -156,10 +200,11 @@ verdict SIGNOFF PASS counts as signed off.
 | `make spare-count` | counts the spares that the B revision leaves free, by region of the floorplan |
 | `make prove-withdrawn` | bounded proof that the mutant of `core_withdrawn` changes no register-port output (about 100 minutes, outside CI) |
 
-Run `make views` after `make signoff`, which leaves both final layouts and
-both sign-off report folders in `build/`. The target rebuilds none of them.
-When one is missing it stops and names the target that writes it (`make
-final`, `make eco-b-layout`, `make signoff-run` or `make signoff-run-b`).
+Run `make views` after `make signoff`, `make lp-signoff` and `make
+lp-c-signoff`, which leave the final layouts and sign-off report folders in
+`build/`. The target rebuilds none of them. When one is missing it stops and
+names the target that writes it (such as `make final`, `make eco-b-layout`,
+`make signoff-run` or `make lp-c-layout`).
 
 Each corner's SPEF and Liberty model come from a session that loads only
 that corner, and the model is written from the functional constraints
@@ -167,8 +212,8 @@ without their driving cells, which would add the port driver's delay to
 every arc. The kit's extraction rules hold one model, so the three SPEF
 files of a revision are the same extraction. The mode SDC files are written
 as the timer reads them, with each port budget taken from the mean clock
-arrival of the final tree. The B revision changes no pin and no outline, so
-the target compares the two abstracts line by line (`scripts/lef_compare.py`)
+arrival of the final tree. The B and C revisions change no pin and no outline, so
+the target compares each abstract with the one it was made from line by line (`scripts/lef_compare.py`)
 and fails on the first difference. Each revision's `MANIFEST` lists every
 file of its folder with its sha256 and size in bytes. The sign-off verdict
 of a revision stands in `signoff/report.json` of its folder, and the target
