@@ -17,8 +17,15 @@ passed, in 88 min 47 s::
     SIGNOFF PASS bloedite_pkt_lp_c: 31 passed; not applicable: rebuilt, levels, faults
     lp-c-signoff: every step passed
 
-``make lp-views lp-c-views`` followed in the same build and wrote
-``build/views/lp/`` and ``build/views/lp_c/`` with their manifests.
+``make lp-c-views`` followed in the same build, with the view target of
+commit ``d6ff8dd``: at the release commit it needed the derivative's own
+views and sign-off report, which a build folder of the C sign-off alone
+does not hold, and stopped there. It wrote ``build/views/lp_c/``, 1,601
+files with their ``MANIFEST``, and found the C abstract equal to one
+written from the derivative's final layout, 7,108 lines::
+
+    lef_compare: PASS, 7108 lines equal
+    views: lp_c sign-off verdict PASS
 
 The C revision is a prepared respin. It is released so that it is ready if
 the beam-test review turns change 1 down, and no result of that review is

@@ -34,7 +34,10 @@ folder, built the derivative to GDS, ended with `SIGNOFF PASS
 bloedite_pkt_lp: 29 passed`, and passed every project check of the
 derivative, in 94 min 39 s at eight threads. It draws 54.81 mW on the
 workload run, against 109.0 mW for release 1.0 and the goal of 60 mW. Its
-record is `runs/release_1_1.rst`.
+record is `runs/release_1_1.rst`. Release 1.2 changes no input of a
+derivative build stage: `make check-stamps` finds every derivative stage
+stamp equal to release 1.1's, beside every base stage stamp equal to release
+1.0's.
 
 **Release 1.0, commit `ce91761`,** delivers the base revision and its
 metal-only B revision, both signed off by one `make signoff RECORD=1` call
@@ -89,8 +92,9 @@ Closed:
   release's copy. The ECO script fails if any clock net's wiring differs
   from the derivative's; all 3,560 are equal. The C bench passes its twelve
   runs on the C RTL and netlist, with coverage and mutants at the B tree's
-  figures. `make lp-c-views` then wrote `build/views/lp_c/` (not committed)
-  with its manifest.
+  figures. `make lp-c-views` then wrote `build/views/lp_c/` (not committed),
+  1,601 files with its manifest, and found its abstract equal to the
+  derivative's.
 * Release 1.1: one `make lp-signoff` call from an empty build folder signs
   off the derivative and passes its project checks: layout (outline, pins,
   SRAMs, chains, spares), clock at both corners, scan shift and reset
