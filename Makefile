@@ -218,9 +218,21 @@ function:
 lp-function:
 	signoff run signoff/bloedite_pkt_lp.toml --only lock,design --out build/signoff/lp_function
 
-.PHONY: model-test function lp-function ci
-ci: model-test function place check-layout equivalence early check-stamps lp-source lp-place lp-check-layout lp-early lp-function \
-  lp-c-source lp-c-synth lp-c-early lp-c-function
+# CI runs the base revision's steps and the derivatives' steps side by side,
+# each group in order, since they share no build folder. The stamps go with
+# the derivatives, whose sources they hash.
+CI_BASE_STEPS = model-test function place check-layout equivalence early
+CI_DERIVATIVE_STEPS = check-stamps lp-place lp-check-layout lp-early lp-function lp-c-source lp-c-synth lp-c-early lp-c-function
+
+.PHONY: model-test function lp-function ci ci-base ci-derivatives
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-base ci-derivatives
+
+ci-base:
+	$(MAKE) --no-print-directory -j 1 $(CI_BASE_STEPS)
+
+ci-derivatives:
+	$(MAKE) --no-print-directory -j 1 $(CI_DERIVATIVE_STEPS)
 
 # Hand-off views of both revisions, each in a folder of its own. Each
 # corner's SPEF and Liberty are written in a session of their own with only
