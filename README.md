@@ -115,9 +115,12 @@ Closed:
 * The testbench passes its twelve runs on the base and on the B tree, and
   coverage (99.78% of lines, 99.41% of branches on the B tree) and mutants
   pass their bars. CI runs the bench, coverage and mutants, both flows
-  through placement with their checks, the base equivalence, both early
-  sign-offs and the base stage stamps; it passed on `63c8783` from a fresh
-  clone with an empty HOME in 17 min 35 s.
+  through placement with their checks, the base equivalence, the early
+  sign-offs of the base and derivative on their placements and of the C
+  revision on its synthesized netlist, the C bench, and the base and
+  derivative stage stamps, with the base steps and the derivatives' steps
+  side by side; it passed on `9923f29` from a fresh clone with an empty
+  HOME in 17 min 12 s (25 min 5 s with every step in one row).
 * The integration notes (`doc/integration.rst`) give the abstract, clocks,
   IR drop share, test and views of all four blocks, the free spares that
   the B and C revisions leave, and each revision's `ID` and coding.
