@@ -26,11 +26,14 @@ equals the derivative's on every layer through Contact, three spare gates
 are rewired, and 20 cells that served only change 1 are tied. It draws
 54.82 mW on the workload run. Its record is `runs/release_1_2.rst`.
 
-**Release 1.1, commit `63c8783`,** adds the low-power
+**Release 1.1, commit `8f20727` (tag `v1.1`),** adds the low-power
 derivative `bloedite_pkt_lp`, a full-mask block for the production run with
-the B revision's function and clock gates inferred by synthesis. One `make
-lp-signoff RECORD=1` call on a fresh clone of that commit, in an empty build
-folder, built the derivative to GDS, ended with `SIGNOFF PASS
+the B revision's function and clock gates inferred by synthesis. It is the
+first commit that holds the derivative's row in `runs/signoff.csv`, so its
+own `make lp-signoff` compares a record. Its build inputs are those of
+commit `63c8783`: it adds only the record, documents and the `make
+lp-gating-report` target with its script. One `make lp-signoff RECORD=1`
+call on a fresh clone of `63c8783`, in an empty build folder, built the derivative to GDS, ended with `SIGNOFF PASS
 bloedite_pkt_lp: 29 passed`, and passed every project check of the
 derivative, in 94 min 39 s at eight threads. It draws 54.81 mW on the
 workload run, against 109.0 mW for release 1.0 and the goal of 60 mW. Its
@@ -75,7 +78,7 @@ revision, unless the cell says otherwise.
 | Link | at least 1900 Mb/s | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) | 1920.1 Mb/s (C bench) |
 | Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis | the derivative's cells, 20 of them tied |
 | B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable |
-| C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 30 checks; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized |
+| C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 31 checks with the record compared; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized |
 
 ## What is closed and what is open
 
