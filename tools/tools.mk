@@ -62,3 +62,7 @@ define EQUIVALENCE_LP_C
 	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck_lp.yaml > $(LP_C_EQ_DIR)/job.yaml
 	cd $(LP_C_EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
 endef
+
+# Synthesis of the 150 MHz speed grade: output folder, lane count, smallest
+# and largest bank behind one inferred gate, constraints, RTL files
+SYNTHESIZE_HS = gatesyn tools/synth_hs.tcl
