@@ -690,3 +690,139 @@ lp-c-views:
 	python3 scripts/lef_compare.py --base $(LP_C_REFERENCE_VIEWS)/bloedite_pkt.lef --revised $(VIEWS)/lp_c/bloedite_pkt.lef
 	$(call views_manifest,lp_c)
 	ls -l $(VIEWS)/lp_c
+
+# 150 MHz speed grade bloedite_pkt_hs: the B tree with the grade's changed
+# modules laid over it, synthesized with inferred gates at 6.666 ns, and laid
+# out as the flow variant hs in a build folder of its own. HS_BASELINE=1
+# builds the B tree alone, for the baseline trial, into build/hs_baseline.
+HS_BUILD = build/hs$(if $(filter 1,$(HS_BASELINE)),_baseline)
+HS_SOURCE = $(HS_BUILD)/src
+
+.PHONY: hs-source
+
+# Sources: a copy of the B tree, the grade's modules over it and its test patch
+hs-source: eco-b-source
+	rm -rf $(HS_SOURCE)
+	mkdir -p $(HS_BUILD)
+	cp -r $(ECO_B_SOURCE) $(HS_SOURCE)
+ifneq ($(HS_BASELINE),1)
+	for module in $(wildcard hs/rtl/*.sv); do \
+	  echo "hs-source: laying $$module over the B tree"; \
+	  cp $$module $(HS_SOURCE)/rtl/ || exit 1; \
+	done
+	for patch in $(wildcard hs/*.patch); do \
+	  echo "hs-source: applying $$patch"; \
+	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(HS_SOURCE) < $$patch || exit 1; \
+	done
+endif
+
+# Baseline bench: the locked B bench, unchanged, on the B tree at the grade's
+# period, through a trial level in the build folder that includes the grade's
+# limits and points at the B tree
+HS_BASELINE_LEVEL = build/hs_baseline/level
+.PHONY: hs-baseline-bench
+hs-baseline-bench:
+	$(MAKE) --no-print-directory hs-source HS_BASELINE=1
+	mkdir -p $(HS_BASELINE_LEVEL)
+	sed -e 's|build/hs/src|build/hs_baseline/src|g' hs/design.json > $(HS_BASELINE_LEVEL)/design.json
+	{ echo 'include = "signoff/bloedite_pkt_hs.limits.toml"'; echo 'design = "$(HS_BASELINE_LEVEL)/design.json"'; } \
+	  > $(HS_BASELINE_LEVEL)/bloedite_pkt_hs.toml
+	printf '\n[[macro]]\nname = "RM_IHPSG13_2P_512x32_c2_bm_bist"\n' >> $(HS_BASELINE_LEVEL)/bloedite_pkt_hs.toml
+	signoff run $(HS_BASELINE_LEVEL)/bloedite_pkt_hs.toml --only bench --out build/signoff/hs_baseline_bench -j 4
+
+# Layout of the grade, as the derivative's with the grade's constraints.
+# HS_BASELINE=1 times the B tree's single-cycle SRAM read.
+HS_FLOW_BUILD = $(HS_BUILD)/flow
+HS_RESULTS = $(HS_FLOW_BUILD)/results/ihp-sg13g2/bloedite_pkt/hs
+HS_REPORTS = $(HS_FLOW_BUILD)/reports/ihp-sg13g2/bloedite_pkt/hs
+HS_RTL = $(subst build/hs/src,$(HS_SOURCE),$(shell python3 -c 'import json; print(" ".join(json.load(open("hs/design.json"))["files"]))'))
+ifeq ($(HS_BASELINE),1)
+export HS_ONE_CYCLE_READ = 1
+endif
+
+.PHONY: hs-synth hs-floorplan hs-place hs-cts hs-route hs-final
+
+HS_SYNTH_INPUTS = $(HS_RTL) hs/design.json constraints/environment.sdc $(wildcard constraints/hs/*.sdc) tools/synth_hs.tcl
+
+$(HS_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(HS_SYNTH_INPUTS),N_LANES=$(N_LANES) LP_MIN_BITS=$(LP_MIN_BITS) LP_MAX_BITS=$(LP_MAX_BITS) HS_BASELINE=$(HS_BASELINE))
+
+$(HS_BUILD)/synth/netlist.v: $(HS_BUILD)/synth.inputs
+	mkdir -p $(HS_BUILD)/synth
+	$(SYNTHESIZE_HS) $(HS_BUILD)/synth $(N_LANES) $(LP_MIN_BITS) $(LP_MAX_BITS) constraints/hs/synth.sdc $(HS_RTL) 2>&1 \
+	  | tee $(HS_BUILD)/synth.log; exit $${PIPESTATUS[0]}
+	mkdir -p $(HS_RESULTS)
+	rm -f $(HS_RESULTS)/1_synth.odb $(HS_RESULTS)/1_synth.sdc
+	cp $(HS_BUILD)/synth/netlist.v $(HS_RESULTS)/1_2_yosys.v
+	cp constraints/hs/flow.sdc $(HS_RESULTS)/1_2_yosys.sdc
+
+hs-synth: $(HS_BUILD)/synth/netlist.v
+
+HS_HOOKS = $(LP_HOOKS)
+HS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/hs/config.mk \
+  WORK_HOME=$(HS_FLOW_BUILD) SYNTH_NETLIST_FILES=$(HS_BUILD)/synth/netlist.v \
+  -o $(HS_RESULTS)/1_2_yosys.v -o $(HS_RESULTS)/1_2_yosys.sdc $(addprefix -o $(CURDIR)/,$(HS_HOOKS))
+
+HS_FLOORPLAN_INPUTS = $(LP_FLOORPLAN_INPUTS) flow/hs/config.mk
+HS_PLACE_INPUTS = $(LP_PLACE_INPUTS)
+HS_CTS_INPUTS = $(LP_CTS_INPUTS)
+HS_ROUTE_INPUTS = $(LP_ROUTE_INPUTS)
+
+$(HS_RESULTS)/floorplan.inputs: FORCE
+	$(call stamp,$(HS_FLOORPLAN_INPUTS),,$(HS_RESULTS)/2_* $(HS_RESULTS)/3_*)
+
+$(HS_RESULTS)/place.inputs: FORCE
+	$(call stamp,$(HS_PLACE_INPUTS),,$(HS_RESULTS)/3_3_* $(HS_RESULTS)/3_4_* $(HS_RESULTS)/3_5_* $(HS_RESULTS)/3_place*)
+
+$(HS_RESULTS)/cts.inputs: FORCE
+	$(call stamp,$(HS_CTS_INPUTS),,$(HS_RESULTS)/4_* $(HS_RESULTS)/5_* $(HS_RESULTS)/6_*)
+
+$(HS_RESULTS)/route.inputs: FORCE
+	$(call stamp,$(HS_ROUTE_INPUTS),,$(HS_RESULTS)/5_* $(HS_RESULTS)/6_*)
+
+hs-floorplan: hs-synth $(HS_RESULTS)/floorplan.inputs
+	$(HS_FLOW) floorplan
+	CHECK_DB=$(HS_RESULTS)/2_floorplan.odb CHECK_SDC=constraints/hs/flow.sdc $(LAYOUT_SCRIPT) flow/check_constraints.tcl
+	STAGE_DB=$(HS_RESULTS)/2_floorplan.odb STAGE_DEF=$(HS_RESULTS)/2_floorplan.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+hs-place: hs-floorplan $(HS_RESULTS)/place.inputs
+	$(HS_FLOW) place
+	CHECK_DB=$(HS_RESULTS)/3_place.odb CHECK_SDC=constraints/hs/flow.sdc $(LAYOUT_SCRIPT) flow/check_constraints.tcl
+	STAGE_DB=$(HS_RESULTS)/3_place.odb STAGE_DEF=$(HS_RESULTS)/3_place.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	for mode in func shift; do \
+	  STAGE_DB=$(HS_RESULTS)/3_place.odb TIMING_SDC=constraints/hs/$$mode.sdc TIMING_REPORT=$(HS_REPORTS)/3_place_$$mode.rpt \
+	    $(LAYOUT_SCRIPT) flow/report_timing.tcl || exit 1; \
+	done
+
+hs-cts: hs-place $(HS_RESULTS)/cts.inputs
+	$(HS_FLOW) cts
+	STAGE_DB=$(HS_RESULTS)/4_cts.odb STAGE_DEF=$(HS_RESULTS)/4_cts.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	for mode in func shift; do \
+	  STAGE_DB=$(HS_RESULTS)/4_cts.odb TIMING_SDC=constraints/hs/$$mode.sdc TIMING_REPORT=$(HS_REPORTS)/4_cts_$$mode.rpt \
+	    $(LAYOUT_SCRIPT) flow/report_timing.tcl || exit 1; \
+	done
+	-$(MAKE) --no-print-directory check-clock CLOCK_DB=$(HS_RESULTS)/4_cts.odb CLOCK_REPORT=$(HS_REPORTS)/4_clock.rpt
+
+hs-route: hs-cts $(HS_RESULTS)/route.inputs
+	$(HS_FLOW) route
+	STAGE_DB=$(HS_RESULTS)/5_route.odb STAGE_DEF=$(HS_RESULTS)/5_route.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+hs-final: hs-route
+	$(HS_FLOW) finish
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(HS_RESULTS)/6_final.odb CLOCK_REPORT=$(HS_REPORTS)/6_clock.rpt
+	$(MAKE) --no-print-directory hs-check-layout HS_LAYOUT_DEF=$(HS_RESULTS)/6_final.def
+
+HS_LAYOUT_DEF ?= $(HS_RESULTS)/3_place.def
+.PHONY: hs-check-layout
+hs-check-layout:
+	python3 scripts/check_layout.py --def $(HS_LAYOUT_DEF) --start-def $(HS_RESULTS)/2_floorplan.def --config flow/hs/config.mk
+
+# Failing setup paths of the grade's placement at the slow corner, grouped by
+# unit and by start and end (PATH_SLACK_MAX=0.5 takes the near ones too)
+HS_PATH_DB ?= $(HS_RESULTS)/3_place.odb
+HS_PATH_REPORT ?= $(HS_REPORTS)/3_place_path_groups$(if $(PATH_SLACK_MAX),_$(PATH_SLACK_MAX)).rpt
+.PHONY: hs-path-groups
+hs-path-groups:
+	STAGE_DB=$(HS_PATH_DB) TIMING_SDC=constraints/hs/func.sdc PATH_REPORT=$(HS_PATH_REPORT) \
+	  $(LAYOUT_SCRIPT) scripts/path_groups.tcl
+	cat $(HS_PATH_REPORT)

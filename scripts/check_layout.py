@@ -136,6 +136,22 @@ def settings(flow_dir):
     files that a variant sources or includes, which its own lines override"""
     found = {}
     settings_file = os.path.join(flow_dir, "settings.tcl")
+
+    # A variant without settings of its own takes those of the variant that it includes
+    if not os.path.exists(settings_file):
+        for line in open(os.path.join(flow_dir, "config.mk")):
+            include = re.match(r"include \$\(\w+_DIR\)/\.\./(\w+)/config\.mk$", line.strip())
+            if include:
+                found.update(settings(os.path.join(os.path.dirname(flow_dir), include.group(1))))
+                break
+        else:
+            raise FileNotFoundError(f"{flow_dir} has no settings.tcl and includes no variant")
+        for line in open(os.path.join(flow_dir, "config.mk")):
+            match = re.match(r"export (\w+) \??= (.*)$", line.strip())
+            if match:
+                found[match.group(1)] = match.group(2).strip()
+        return found
+
     for line in open(settings_file):
         source = re.match(r"source \[file join \[file dirname \[info script\]\] \.\. settings\.tcl\]$", line.strip())
         if source:
