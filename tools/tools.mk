@@ -66,3 +66,16 @@ endef
 # Synthesis of the 150 MHz speed grade: output folder, lane count, smallest
 # and largest bank behind one inferred gate, constraints, RTL files
 SYNTHESIZE_HS = gatesyn tools/synth_hs.tcl
+
+# Equivalence of the speed grade's final netlist with its RTL, through the
+# inferred gates, with the hints that its synthesis wrote
+HS_EQ_DIR = $(realpath build)/hs/eqcheck
+define EQUIVALENCE_HS
+	rm -rf $(HS_EQ_DIR) && mkdir -p $(HS_EQ_DIR)/ref $(HS_EQ_DIR)/net
+	gatesyn ref --top bloedite_pkt --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --remove-port scan_out -o $(HS_EQ_DIR)/ref/ref.v $(HS_RTL) 2>&1 | tee $(HS_EQ_DIR)/ref.log
+	cp -r build/hs/synth/hints $(HS_EQ_DIR)/stages
+	EQ_NETLIST=$(HS_EQ_DIR)/net/net.v EQ_DB=$(HS_EQ_DB) $(LAYOUT_SCRIPT) tools/eqcheck_netlist.tcl
+	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck_lp.yaml > $(HS_EQ_DIR)/job.yaml
+	cd $(HS_EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
+endef
