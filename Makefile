@@ -120,7 +120,7 @@ check-clock:
 	for corner in slow fast; do \
 	  libs="$(CLOCK_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(CLOCK_FAST_LIBS)"; \
 	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_REPORT=$(basename $(CLOCK_REPORT))_$$corner.rpt \
-	    $(LAYOUT_SCRIPT) scripts/clock_report.tcl || status=1; \
+	    $(if $(CLOCK_SDC),CLOCK_SDC=$(CLOCK_SDC)) $(LAYOUT_SCRIPT) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -134,7 +134,8 @@ check-scan:
 # Reset from X on the RTL and a netlist (RESET_FAULT=link-valid-reset plants a fault)
 RESET_NETLIST ?= $(RESULTS)/6_final.v
 check-reset:
-	python3 scripts/reset_xcheck.py --rtl --simulator "$(SIMULATE)" --work build/scripts/reset_rtl
+	python3 scripts/reset_xcheck.py --rtl $(if $(RESET_DESIGN),--design $(RESET_DESIGN)) --simulator "$(SIMULATE)" \
+	  --work build/scripts/reset_rtl$(if $(RESET_DESIGN),_$(basename $(subst /,_,$(RESET_DESIGN))))
 	python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --simulator "$(SIMULATE)" \
 	  --work build/scripts/reset$(if $(RESET_FAULT),_$(RESET_FAULT) --fault $(RESET_FAULT))
 
@@ -534,25 +535,6 @@ lp-signoff:
 
 .PHONY: lp-signoff lp-signoff-run
 
-# Stage stamps against their releases': the base revision's against release
-# 1.0's and the derivative's against release 1.1's, so that later work
-# leaves the inputs of both released layouts unchanged. The derivative's
-# synthesis stamp hashes its sources, so they are copied first.
-STAMPS_1_0 = runs/release_1_0_stamps
-STAMPS_1_1 = runs/release_1_1_stamps
-BASE_STAMPS = $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
-LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
-.PHONY: check-stamps
-check-stamps: lp-source $(BASE_STAMPS) $(LP_STAMPS)
-	@failed=""; \
-	for entry in $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) $(addprefix 1.1:$(STAMPS_1_1):,$(LP_STAMPS)); do \
-	  IFS=: read -r release copies stamp <<< "$$entry"; \
-	  name="$$(basename $$stamp)"; \
-	  if cmp -s $$stamp $$copies/$$name; then echo "stamps: $$stamp equals release $$release's"; \
-	  else echo "stamps: $$stamp differs from release $$release's"; diff $$copies/$$name $$stamp; failed=1; fi; \
-	done; \
-	test -z "$$failed"
-
 # Power of the derivative by part, from the last sign-off's per-instance file
 .PHONY: lp-power-breakdown
 lp-power-breakdown:
@@ -576,6 +558,18 @@ LP_C_REPORTS = $(LP_C_FLOW_BUILD)/reports/ihp-sg13g2/bloedite_pkt/lp_c
 LP_C_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/lp_c_revision/design.json"))["files"]))')
 
 .PHONY: lp-c-source lp-c-synth lp-c-layout lp-c-compare
+
+# Stage stamps of the C revision. Its synthesis and ECO run whenever they are
+# called, so these only record their inputs, for the comparison with release
+# 1.2's copies.
+LP_C_SYNTH_INPUTS = $(LP_C_RTL) eco/lp_c_revision/design.json constraints/*.sdc constraints/lp/synth.sdc tools/synth_lp.tcl
+LP_C_ECO_INPUTS = $(wildcard eco/lp_c_revision/*.patch) eco/lp_c_revision/layout.tcl
+
+$(LP_C_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(LP_C_SYNTH_INPUTS),N_LANES=$(N_LANES) LP_MIN_BITS=$(LP_MIN_BITS) LP_MAX_BITS=$(LP_MAX_BITS))
+
+$(LP_C_BUILD)/eco.inputs: FORCE
+	$(call stamp,$(LP_C_ECO_INPUTS),$(ROUTING_LAYERS))
 
 # Sources: a copy of the B tree with the C revision's patches applied
 lp-c-source: eco-b-source
@@ -690,6 +684,29 @@ lp-c-views:
 	python3 scripts/lef_compare.py --base $(LP_C_REFERENCE_VIEWS)/bloedite_pkt.lef --revised $(VIEWS)/lp_c/bloedite_pkt.lef
 	$(call views_manifest,lp_c)
 	ls -l $(VIEWS)/lp_c
+
+# Stage stamps against their releases': the base revision's against release
+# 1.0's, the derivative's against release 1.1's and the C revision's against
+# release 1.2's, so that later work leaves the inputs of the released
+# layouts unchanged. The derivatives' synthesis stamps hash their sources, so
+# they are copied first.
+STAMPS_1_0 = runs/release_1_0_stamps
+STAMPS_1_1 = runs/release_1_1_stamps
+STAMPS_1_2 = runs/release_1_2_stamps
+BASE_STAMPS = $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
+LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
+LP_C_STAMPS = $(LP_C_BUILD)/synth.inputs $(LP_C_BUILD)/eco.inputs
+.PHONY: check-stamps
+check-stamps: lp-source lp-c-source $(BASE_STAMPS) $(LP_STAMPS) $(LP_C_STAMPS)
+	@failed=""; \
+	for entry in $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) $(addprefix 1.1:$(STAMPS_1_1):,$(LP_STAMPS)) \
+	  $(addprefix 1.2:$(STAMPS_1_2):,$(LP_C_STAMPS)); do \
+	  IFS=: read -r release copies stamp <<< "$$entry"; \
+	  name="$$(basename $$stamp)"; \
+	  if cmp -s $$stamp $$copies/$$name; then echo "stamps: $$stamp equals release $$release's"; \
+	  else echo "stamps: $$stamp differs from release $$release's"; diff $$copies/$$name $$stamp; failed=1; fi; \
+	done; \
+	test -z "$$failed"
 
 # 150 MHz speed grade bloedite_pkt_hs: the B tree with the grade's changed
 # modules laid over it, synthesized with inferred gates at 6.666 ns, and laid
@@ -826,3 +843,63 @@ hs-path-groups:
 	STAGE_DB=$(HS_PATH_DB) TIMING_SDC=constraints/hs/func.sdc PATH_REPORT=$(HS_PATH_REPORT) \
 	  $(LAYOUT_SCRIPT) scripts/path_groups.tcl
 	cat $(HS_PATH_REPORT)
+
+.PHONY: hs-check-clock hs-check-scan hs-check-reset hs-equivalence hs-early hs-spare-cover hs-gating-report
+.PHONY: hs-power-breakdown hs-function
+
+hs-check-clock:
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(HS_RESULTS)/6_final.odb CLOCK_REPORT=$(HS_REPORTS)/6_clock.rpt \
+	  CLOCK_SDC=constraints/hs/func.sdc
+
+hs-check-scan:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(HS_RESULTS)/6_final.v
+
+hs-check-reset:
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(HS_RESULTS)/6_final.v RESET_DESIGN=hs/design.json
+
+# Equivalence of the final netlist with the grade's RTL through the gates
+# (HS_EQ_DB=.../3_place.odb proves the placed netlist)
+HS_EQ_DB ?= $(HS_RESULTS)/6_final.odb
+hs-equivalence:
+	$(EQUIVALENCE_HS)
+
+# Early sign-off on the grade's placement
+hs-early:
+	signoff run signoff/bloedite_pkt_hs.toml --early $(HS_RESULTS)/3_place.def
+
+# Free spares near each lane's running-mean enable and near the framer
+hs-spare-cover:
+	python3 scripts/spare_cover.py --def $(HS_RESULTS)/6_final.def --output $(HS_REPORTS)/spare_cover.rpt
+
+# Clock-gating setup slack of every gate, on the extracted layout at the slow corner
+hs-gating-report:
+	GATING_DB=$(HS_RESULTS)/6_final.odb GATING_SPEF=$(HS_RESULTS)/6_final.spef GATING_SDC=constraints/hs/func.sdc \
+	  $(LAYOUT_SCRIPT) scripts/gating_report.tcl
+
+SIGNOFF_HS_OUT = build/signoff/bloedite_pkt_hs
+
+hs-power-breakdown:
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_HS_OUT)/power/instances.tsv --def $(HS_RESULTS)/6_final.def
+
+# Testbench checks of the grade, for CI
+hs-function:
+	signoff run signoff/bloedite_pkt_hs.toml --only lock,design,bench --out build/signoff/hs_function -j 4
+
+# Whole sign-off of the grade: its sources, the layout to GDS, the sign-off
+# command and the project's checks. Every step runs even when an earlier one
+# fails.
+HS_SIGNOFF_STEPS = hs-source hs-final hs-signoff-run hs-check-layout hs-check-clock hs-gating-report hs-check-scan \
+  hs-check-reset hs-spare-cover hs-power-breakdown hs-equivalence check-stamps
+
+.PHONY: hs-signoff hs-signoff-run
+hs-signoff-run:
+	signoff run signoff/bloedite_pkt_hs.toml --out $(SIGNOFF_HS_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
+
+hs-signoff:
+	@failed=""; \
+	for step in $(HS_SIGNOFF_STEPS); do \
+	  echo "hs-signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step HS_LAYOUT_DEF=$(HS_RESULTS)/6_final.def || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hs-signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "hs-signoff: every step passed"

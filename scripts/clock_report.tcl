@@ -17,7 +17,9 @@ foreach lib $libs {
 }
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set constraints constraints/func.sdc
+if {[info exists ::env(CLOCK_SDC)]} { set constraints $::env(CLOCK_SDC) }
+read_sdc $constraints
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]

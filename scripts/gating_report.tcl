@@ -5,7 +5,9 @@ read_liberty $::env(SRAM_SLOW_LIB)
 read_db $::env(GATING_DB)
 read_spef $::env(GATING_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set constraints constraints/func.sdc
+if {[info exists ::env(GATING_SDC)]} { set constraints $::env(GATING_SDC) }
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # Collect the worst setup slack at the enable of every gate that has a timed one

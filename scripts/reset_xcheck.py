@@ -128,7 +128,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist", help="gate-level netlist, simulated with the cell models")
-    source.add_argument("--rtl", action="store_true", help="the RTL files listed in design.json")
+    source.add_argument("--rtl", action="store_true", help="the RTL files listed in the design description")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL files")
     parser.add_argument("--simulator", required=True, help="command that runs a file list and a top module")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a simulation may take")
     parser.add_argument("--work", default="build/scripts/reset")
@@ -149,7 +150,7 @@ def main():
     if args.rtl:
         if args.fault:
             sys.exit("reset: FAIL, a fault is planted in a netlist only")
-        design = json.load(open(os.path.join(ROOT, "design.json")))
+        design = json.load(open(os.path.join(ROOT, args.design)))
         design_files = [os.path.join(ROOT, path) for path in design["files"]]
         label = "RTL"
     else:
