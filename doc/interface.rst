@@ -170,8 +170,8 @@ Revision ID
 ~~~~~~~~~~~
 
 ``ID`` holds a constant for each revision. The lane and channel fields read
-4 and 32 in every revision, and the format field tells the C revision's
-coding from the others.
+4 and 32 in every revision. The format field reads 2 in the 150 MHz speed
+grade and 3 in the C revision, and 1 in the others.
 
 ===========  ======  ==================================  ======================================
 Revision     ID      Code parameter                      Flag bit 15 and ``TRUNC_SENT``
@@ -180,10 +180,13 @@ base         0x1420  follows every difference            reserved, read 0
 B            0x1420  held for the first two differences  any lane truncated, sticky status bit
 derivative   0x1420  held for the first two differences  any lane truncated, sticky status bit
 C            0x3420  follows every difference            any lane truncated, sticky status bit
+speed grade  0x2420  held for the first two differences  any lane truncated, sticky status bit
 ===========  ======  ==================================  ======================================
 
 The C revision is a prepared metal respin of the derivative, to be made
 only if the collaboration's beam-test review turns down the held parameter.
+The speed grade codes as the derivative does, on its own masks, at a core
+clock of 150 MHz.
 
 Base, B and derivative chips read the same ``ID``, although B and the
 derivative code differently from the base. This is a known limitation, as

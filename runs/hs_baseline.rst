@@ -81,3 +81,31 @@ watched after the clock tree, where the real arrivals replace ideal clocks:
 the recovery check of the core reset at the far lanes' flip-flops (+0.122
 ns), which starts at the west end, and the capture enable on ``adc_valid``
 (+0.354 ns), whose gate sees the clock before its flip-flops.
+
+After the clock tree
+--------------------
+
+``make hs-final HS_BASELINE=1`` took the same trial on to GDS in 2 min 16 s
+at eight threads, to see the paths with the real clock arrivals. The clock
+check on the routed layout gave 2.556 ns of insertion and 0.240 ns of skew
+at the slow corner (1.089 and 0.108 ns at the fast corner), and the layout
+check 0 faults. With propagated clocks after the tree (``4_cts.odb``,
+placement estimates, ``PATH_SLACK_MAX=0.3``)::
+
+    g_lane[*].u_lane.u_ram_hi.u_macro -> g_lane[*].u_lane.u_reader.captured_data  128  -1.016
+    g_lane[*].u_lane.u_ram_lo.u_macro -> g_lane[*].u_lane.u_reader.captured_data  128  -0.977
+    u_framer.out_ptr -> u_framer.crc                                               13  -0.459
+    u_framer.state -> u_framer.crc                                                 10  -0.200
+    link_ready -> clockgate                                                         1   0.106
+    adc_valid -> g_lane[*].u_lane.u_capture.samples                                 8   0.215
+    u_framer.out_ptr -> u_framer.credits_used                                       3   0.227
+    u_framer.out_ptr -> u_framer.data_left                                          1   0.233
+    adc_valid -> clockgate                                                          2   0.270
+
+The CRC update also starts at the frame pointer ``out_ptr``, through the
+same link-word selection, so the registered link word must cut both. The
+reset recovery paths leave the list once the far flip-flops see the clock
+later than the synchronizer. The clock-gating checks of the link output's
+gate on ``link_ready`` (+0.106 ns) and of the capture gates on
+``adc_valid`` (+0.270 ns) are the tightest that no RTL change addresses;
+both start at ports whose budgets the specification fixes.
