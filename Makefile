@@ -219,21 +219,25 @@ function:
 lp-function:
 	signoff run signoff/bloedite_pkt_lp.toml --only lock,design --out build/signoff/lp_function
 
-# CI runs the base revision's steps and the derivatives' steps side by side,
-# each group in order, since they share no build folder. The stamps go with
-# the derivatives, whose sources they hash.
+# CI runs the base revision's steps, the derivatives' steps and the speed
+# grade's steps side by side, each group in order, since they share no build
+# folder. The stamps go with the derivatives, whose sources they hash.
 CI_BASE_STEPS = model-test function place check-layout equivalence early
 CI_DERIVATIVE_STEPS = check-stamps lp-place lp-check-layout lp-early lp-function lp-c-source lp-c-synth lp-c-early lp-c-function
+CI_GRADE_STEPS = hs-source hs-place hs-check-layout hs-early hs-function
 
-.PHONY: model-test function lp-function ci ci-base ci-derivatives
+.PHONY: model-test function lp-function ci ci-base ci-derivatives ci-grade
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-base ci-derivatives
+	$(MAKE) --no-print-directory -j 3 ci-base ci-derivatives ci-grade
 
 ci-base:
 	$(MAKE) --no-print-directory -j 1 $(CI_BASE_STEPS)
 
 ci-derivatives:
 	$(MAKE) --no-print-directory -j 1 $(CI_DERIVATIVE_STEPS)
+
+ci-grade:
+	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_STEPS)
 
 # Hand-off views of both revisions, each in a folder of its own. Each
 # corner's SPEF and Liberty are written in a session of their own with only
@@ -717,11 +721,17 @@ HS_SOURCE = $(HS_BUILD)/src
 
 .PHONY: hs-source
 
-# Sources: a copy of the B tree, the grade's modules over it and its test patch
-hs-source: eco-b-source
+# Sources: the B tree, written here from the frozen tree and the B patches
+# rather than copied from the B revision's folder, so that CI can build both
+# side by side; then the grade's modules over it and its test patch
+hs-source:
 	rm -rf $(HS_SOURCE)
-	mkdir -p $(HS_BUILD)
-	cp -r $(ECO_B_SOURCE) $(HS_SOURCE)
+	mkdir -p $(HS_SOURCE)
+	cp -r rtl tb model tests design.json $(HS_SOURCE)/
+	for patch in eco/b_revision/*.patch; do \
+	  echo "hs-source: applying $$patch"; \
+	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(HS_SOURCE) < $$patch || exit 1; \
+	done
 ifneq ($(HS_BASELINE),1)
 	for module in $(wildcard hs/rtl/*.sv); do \
 	  echo "hs-source: laying $$module over the B tree"; \
