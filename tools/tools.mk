@@ -79,3 +79,7 @@ define EQUIVALENCE_HS
 	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck_lp.yaml > $(HS_EQ_DIR)/job.yaml
 	cd $(HS_EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
 endef
+
+# Equivalence of the speed grade's changed modules with the B revision's
+# (tools/hs_eq_modules.sh, on the trees that eco-b-source and hs-source write)
+EQUIVALENCE_HS_MODULES = tools/hs_eq_modules.sh
