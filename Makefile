@@ -913,3 +913,12 @@ hs-signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "hs-signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "hs-signoff: every step passed"
+
+# The speed grade's changed modules against the B revision's, by the
+# equivalence checker, and the faults that the reader's assertions must catch
+.PHONY: hs-eq-modules hs-assertion-faults
+hs-eq-modules: eco-b-source hs-source
+	$(EQUIVALENCE_HS_MODULES)
+
+hs-assertion-faults: hs-source
+	scripts/hs_assertion_faults.sh

@@ -356,3 +356,68 @@ lp-c-1.
        apart as unused. Only the named spare groups count as free spares.
      - ``make lp-c-spare-count`` and ``make lp-c-spare-cover`` on the C
        layout
+
+150 MHz speed grade
+-------------------
+
+The plan's section on the speed grade was reviewed against the
+requirements, the whole plan, the released design's sources and run records
+and the kit's SRAM Liberty. The grade's throughput, SRAM timing, read-out
+order, register-port crossing at 7.5 core periods, clock-gating setup, port
+budgets, power, IR drop and insertion were worked through the plan. The
+throughput goals hold at 6.666 ns (400.04 MS/s, 2400.2 Mb/s), the
+multicycle path's hold check at the launching edge is right (2.39 ns of
+minimum clock to data at the fast corner), the register port's return of 13
+core cycles (86.7 ns) stays inside the 100 ns before a new request, and
+power scales to about 68.5 mW. H1 is serious, H2 minor and H3 a correction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - With eight credits after an idle link, the framer requests three
+       words of lane 0 in cycles 0 to 2 and lane 1 from cycle 4. A reader
+       that holds its own reads back to every other cycle moves lane 0's
+       reads to cycles 0, 2 and 4, so lane 1's first word meets lane 0's
+       third in lane 1's reader. The reader keeps lane 1's word, lane 0's
+       third word is lost, later words shift by one under a good CRC, and
+       the lost credit never returns (eight such losses stop the link).
+     - serious
+     - The framer requests at most every other cycle, and every reader
+       reads in the cycle its request arrives and captures two cycles
+       later, so every round trip grows by one cycle and stays fixed. The
+       reader asserts that no read follows a read and that no capture meets
+       a passing word, and that every capture comes three cycles after its
+       read.
+     - the locked bench's twelve runs on the grade's RTL and netlists at
+       6.666 ns, the assertions included; ``make hs-assertion-faults``, in
+       which a reader that captures after one cycle, a framer that requests
+       back to back and a lane 1 reader without its delay each fail at
+       their assertion (run hs-assertions)
+   * - H2
+     - A test stand holds a base engineering chip and a speed-grade chip.
+       Both would read 0x1420, while their code parameters differ from the
+       third difference of a bunch on, so a receiver that picks its decoder
+       by ``ID`` decodes one of them wrongly under a good CRC. The reason
+       that the base, B and derivative revisions share the value (masks
+       through Contact fixed) does not hold for a new block.
+     - minor
+     - The grade reads 0x2420 (format 2), listed in the interface
+       description's table. Its bench is the locked B bench with a test
+       patch that changes nothing but the expected ``ID``.
+     - bench run ``registers`` on the grade; ``hs/tests.patch`` changes
+       five lines, each only the expected ``ID`` value
+   * - H3
+     - The plan gave 6.56 to 6.86 ns from clock to data for the SRAM's read
+       port, the rising arc only. The falling arc starts at 6.45 ns.
+     - correction
+     - Figure corrected to 6.45 to 6.86 ns. The conclusion stands, since
+       both exceed the 6.1 ns of a cycle.
+     - sign-off timing of the grade, with the SRAM capture under its
+       multicycle path

@@ -752,3 +752,80 @@ fixed with spare gates wired as buffers, because the spare groups hold no
 buffer or delay cell. The router was asked for 69
 nets and changed four more, none of them a clock net, and the clock wiring
 equals the derivative's on all 3,560 clock nets.
+
+150 MHz speed grade
+-------------------
+
+``bloedite_pkt_hs`` is the derivative for front ends whose ADCs sample at
+12.5 MS/s. The core clock stays twelve times the sample rate, so it runs at
+150 MHz, with a period of 6.666 ns (rounded down to the picosecond, so that
+the clock is never slower than nominal). The grade is a new full-mask block
+with the derivative's function (the B revision's frames and inferred clock
+gates), its ports, pin edges and pin order, the same eight SRAMs, the same
+scan chains and register port, and the same outline rule. It codes exactly
+as the derivative does. It is a sign-off level of its own with the limits of
+the derivative at the new period, which add at least 400 MS/s and 2375 Mb/s
+from the bench and at most 75 mW on the workload run at the typical corner.
+The chip's six serializers run at 400 Mb/s for this grade, so the link's 16
+bits at 150 MHz (2.4 Gb/s) still match them.
+
+Clocks
+  ``core_clk`` has a period of 6.666 ns in ``func``. ``reg_clk`` stays at
+  50 ns, now 7.5 core periods, and both clocks run at 40 ns in ``shift``.
+  The port budgets keep their values in nanoseconds, and the scan ports'
+  share in ``func`` is a quarter of the core period (1.67 ns). The register
+  port's crossings are bounded to one core period.
+
+Revision ID
+  ``ID`` reads 0x2420 (format 2, four lanes, 32 channels), so that a
+  receiver can tell the grade from the base revision, which reads 0x1420
+  and codes differently from the third difference of a bunch on.
+
+Two-cycle SRAM reads
+  The SRAM's read port needs 6.45 to 6.86 ns from clock to data at the slow
+  corner, over the whole table of its Liberty view, while a cycle leaves
+  about 6.1 ns after the setup uncertainty and the derates. A read
+  therefore takes two cycles. The framer sends a fetch request at most
+  every other cycle. Every reader reads in the cycle its request arrives,
+  after the same per-lane delay as in the derivative, keeps its read enable
+  low in the next cycle, so that the SRAM's outputs hold, and captures the
+  word two edges after the read. The capture flip-flops sit on the SRAM's
+  outputs with nothing in front of them. Every lane's round trip from fetch
+  request to word on the read-out bus is 12 cycles, one more than in the
+  derivative, and it stays fixed, so words of different lanes never meet on
+  the bus. A 64-bit word feeds four link cycles, so one fetch in two cycles
+  is still twice the drain rate, and the framer's eight credits cover the
+  longer round trip. A word counts as read for the fill level when its read
+  is issued, so the water marks, truncation and the frames stay as above.
+
+Multicycle path
+  The constraints give every path through the SRAM's data outputs two
+  cycles for setup and keep the hold check at the launching edge. The
+  reader's RTL proves this exception in every bench run with three
+  assertions: no read in the cycle after a read, every captured word read
+  exactly three cycles before it is marked valid, and no captured word in
+  the same cycle as a word passing from the lanes to the west. ``make
+  hs-assertion-faults`` plants a reader that captures after one cycle, a
+  framer that requests in consecutive cycles and a lane 1 reader without
+  its delay, and each must fail the bench at its assertion.
+
+CRC-32 input
+  The framer registers each header and segment word as the link takes it
+  and runs the CRC-32 update from that register, one cycle behind the link.
+  When the CRC words follow the last segment word at once, the framer sends
+  that word's update straight to the link. The link stream, the CRC and the
+  link's cycle behaviour are as in the derivative.
+
+Sources
+  ``make hs-source`` builds the grade's tree in ``build/hs/src``. It writes
+  the B tree from ``rtl/`` and the B revision's patches, lays the grade's
+  changed modules in ``hs/rtl/`` over it as whole files, and applies
+  ``hs/tests.patch``, which changes nothing in the locked bench but the
+  expected ``ID``. ``rtl/``, the B and C patches and the derivative's and C
+  revision's scripts stay as they are. The changed modules are
+  ``buffer_reader`` (two-cycle read), ``framer`` (request spacing and CRC
+  input) and ``west_end`` (``ID``). ``make hs-eq-modules`` proves the west
+  end equal to the B module with the format field at 2, and the framer
+  without its request spacing equal to the B framer. The reader and the
+  framer change their cycle behaviour, so the bench holds them on the RTL
+  and on the netlists.
