@@ -922,3 +922,48 @@ hs-eq-modules: eco-b-source hs-source
 
 hs-assertion-faults: hs-source
 	scripts/hs_assertion_faults.sh
+
+# Picture of the grade's routed layout for the documents
+.PHONY: hs-image
+hs-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(HS_RESULTS)/6_final.def IMAGE_WIDTH=800 IMAGE_PNG=doc/images/layout_hs.png \
+	  openroad -no_init -exit scripts/layout_image.tcl
+
+# The same bounded proof for the speed grade, whose reg_clk is 7.5 core
+# periods: a step is a quarter of its core period (1.667 ns), reg_clk 30
+# steps. Its register port is the frozen one, so the miter's files stand;
+# the return latency is proved again on the grade's own tree. The four miter
+# runs go side by side.
+FORMAL_HS = build/formal_hs
+WITHDRAWN_HS_PROOFS = hs_func hs_test hs_switch
+WITHDRAWN_HS_FAILS = hs_late_return
+
+.PHONY: prove-withdrawn-hs
+prove-withdrawn-hs: hs-source
+	mkdir -p $(FORMAL) $(FORMAL_HS)
+	cmp rtl/reg_port.sv $(HS_SOURCE)/rtl/reg_port.sv
+	sed -e 's/^module reg_port$$/module reg_port_mutant/' \
+	  -e "s/else if (core_busy && !req_seen)/else if (1'b0 \&\& !req_seen)/" \
+	  rtl/reg_port.sv > $(FORMAL)/reg_port_mutant.sv
+	test "$$(diff rtl/reg_port.sv $(FORMAL)/reg_port_mutant.sv | grep -c '^>')" = 2
+	sed -e 's|^\.\./rtl/|$(CURDIR)/$(HS_SOURCE)/rtl/|' -e 's|^\([a-z_]*\.sv\)$$|$(CURDIR)/formal/\1|' \
+	  formal/return_latency.sby > $(FORMAL_HS)/return_latency.sby
+	@failed=""; \
+	echo "prove-withdrawn-hs: return latency on the grade's tree"; \
+	(cd $(FORMAL_HS) && sby -f -d return_latency return_latency.sby > /dev/null); \
+	echo "  $$(cat $(FORMAL_HS)/return_latency/status)"; \
+	grep -q '^PASS' $(FORMAL_HS)/return_latency/status || failed="$$failed return_latency"; \
+	for task in $(WITHDRAWN_HS_PROOFS) $(WITHDRAWN_HS_FAILS); do \
+	  (cd formal && sby -f -d ../$(FORMAL_HS)/$$task withdrawn.sby $$task > /dev/null) & \
+	done; \
+	wait; \
+	for task in $(WITHDRAWN_HS_PROOFS) $(WITHDRAWN_HS_FAILS); do \
+	  echo "prove-withdrawn-hs: $$task"; \
+	  echo "  $$(cat $(FORMAL_HS)/$$task/status)"; \
+	  case " $(WITHDRAWN_HS_FAILS) " in \
+	    *" $$task "*) grep -q '^FAIL' $(FORMAL_HS)/$$task/status || failed="$$failed $$task" ;; \
+	    *) grep -q '^PASS' $(FORMAL_HS)/$$task/status || failed="$$failed $$task" ;; \
+	  esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "prove-withdrawn-hs: FAIL in$$failed"; exit 1; fi; \
+	echo "prove-withdrawn-hs: every run gave its expected result"
