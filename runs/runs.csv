@@ -29,3 +29,4 @@ lp-c-1,"C revision ECO on release 1.1's routed derivative and whole sign-off: SI
 release-1.2,"GDS and whole sign-off of the C revision in one make lp-c-signoff, the derivative rebuilt first: SIGNOFF PASS bloedite_pkt_lp_c, 31 passed with the record compared, every project check passed (fresh clone of 0a54eab; empty build folder; 8 threads; 88 min 47 s; then make lp-c-views)",0.615 (sign-off func slow),0.000 (sign-off),0.075 (sign-off func and shift fast),"0 router violations; 69 nets asked, 73 changed, 0 clock nets",0 (sign-off: kit main and extra rules; density not checked),die 3735141; DEF and netlist equal to lp-c-1; derivative's equal to release 1.1,release_1_2.rst
 hs-baseline,"synthesis and placement of the unchanged B tree at 6.666 ns (HS_BASELINE=1; 8 threads); locked B bench at 6.666 ns 16 of 16 items",-0.923 (func slow; placement; ideal clocks),-211.865 (same),not judged (ideal clocks),not run,not run,die 3736901; cells 44128 after synthesis,hs_baseline.rst
 hs-trial,"synthesis and placement of the grade's RTL of fc67443 at 6.666 ns (make hs-place; 8 threads)",0.561 (func slow; placement; ideal clocks),0.000 (same),not judged (ideal clocks),not run,not run,die 3738660; cells 44245 after synthesis,hs_trial.rst
+hs-assertions,"make hs-assertion-faults: three readers and framers that break the two-cycle read, each must fail the bench at its assertion (RTL of fc67443)",not run,not run,not run,not run,not run,"3 of 3 faults fail at the expected assertion",hs_assertions.rst
