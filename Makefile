@@ -270,11 +270,11 @@ define revision_views
 	cp $(2)/6_final.v $(VIEWS)/$(1)/bloedite_pkt.v
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(SLOW_VIEW_LIBS)";; typ) libs="$(TYPICAL_VIEW_LIBS)";; fast) libs="$(FAST_VIEW_LIBS)";; esac; \
-	  VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(2)/6_final.odb VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	  VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(2)/6_final.odb VIEW_CORNER=$$corner VIEW_LIBS="$$libs" $(VIEW_SDC) \
 	    $(LAYOUT_SCRIPT) flow/write_views.tcl || exit 1; \
 	done
 	for mode in func shift; do \
-	  VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(2)/6_final.odb VIEW_MODE=$$mode VIEW_LIBS="$(SLOW_VIEW_LIBS)" \
+	  VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(2)/6_final.odb VIEW_MODE=$$mode VIEW_LIBS="$(SLOW_VIEW_LIBS)" $(VIEW_SDC) \
 	    $(LAYOUT_SCRIPT) flow/write_views.tcl || exit 1; \
 	done
 	cp -r $(3) $(VIEWS)/$(1)/signoff
@@ -967,3 +967,14 @@ prove-withdrawn-hs: hs-source
 	done; \
 	if [ -n "$$failed" ]; then echo "prove-withdrawn-hs: FAIL in$$failed"; exit 1; fi; \
 	echo "prove-withdrawn-hs: every run gave its expected result"
+
+# The grade's views alone, written from its own constraints
+.PHONY: hs-views
+hs-views: VIEW_SDC = VIEW_SDC_DIR=constraints/hs
+hs-views:
+	$(call require_views_input,$(addprefix $(HS_RESULTS)/6_final.,odb v def gds),hs-final)
+	$(call require_views_input,$(SIGNOFF_HS_OUT)/report.json,hs-signoff-run)
+	rm -rf $(VIEWS)/hs
+	$(call revision_views,hs,$(HS_RESULTS),$(SIGNOFF_HS_OUT))
+	$(call views_manifest,hs)
+	ls -l $(VIEWS)/hs

@@ -3,6 +3,8 @@
 set views $::env(VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set design bloedite_pkt
+set constraints constraints
+if {[info exists ::env(VIEW_SDC_DIR)]} { set constraints $::env(VIEW_SDC_DIR) }
 
 # Load one corner only, so that every view holds that corner's delays alone
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
@@ -15,7 +17,7 @@ set ::clock_tree_built 1
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   read_spef $views/${design}_slow.spef
-  read_sdc constraints/$mode.sdc
+  read_sdc $constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $views/${design}_$mode.sdc
   puts "views: wrote ${design}_$mode.sdc"
@@ -34,7 +36,7 @@ puts "views: wrote ${design}_$corner.spef"
 # the slow library and would be counted into every arc of the model
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc $constraints/func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
