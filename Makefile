@@ -932,11 +932,11 @@ hs-image:
 # The same bounded proof for the speed grade, whose reg_clk is 7.5 core
 # periods: a step is a quarter of its core period (1.667 ns), reg_clk 30
 # steps. Its register port is the frozen one, so the miter's files stand;
-# the return latency is proved again on the grade's own tree. The four miter
+# the return latency is proved again on the grade's own tree. The five miter
 # runs go side by side.
 FORMAL_HS = build/formal_hs
 WITHDRAWN_HS_PROOFS = hs_func hs_test hs_switch
-WITHDRAWN_HS_FAILS = hs_late_return
+WITHDRAWN_HS_FAILS = hs_late_return hs_fast_reg
 
 .PHONY: prove-withdrawn-hs
 prove-withdrawn-hs: hs-source

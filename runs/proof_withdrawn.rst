@@ -147,3 +147,42 @@ What is not covered
   clock gate cell. It holds ``scan_en`` at 0 and runs ``core_clk`` at two
   steps a period with ``reg_clk`` free, since the bus path has no
   ``reg_clk`` flip-flop.
+
+Speed grade
+-----------
+
+The speed grade keeps the frozen register port, but its ``reg_clk`` is 7.5
+core periods (50 ns against 6.666 ns), where the runs above take exactly
+six. ``make prove-withdrawn-hs`` (run ``proof-withdrawn-hs``) repeats the
+proof at the grade's ratio. A step is a quarter of the core period (1.667
+ns), ``core_clk`` has 4 steps and ``reg_clk`` 30, and the 400 steps cover
+667 ns (100 core cycles). The return latency proof runs again on the
+grade's own tree, since the B revision's framer registers and the grade's
+framer differ from the frozen ones. It gives 11 core edges, as before, and
+at 6.666 ns the return comes after 73.3 ns, so the margin of the argument
+above grows to at least 26.7 ns::
+
+    prove-withdrawn-hs: return latency on the grade's tree
+      PASS 0 10
+    prove-withdrawn-hs: hs_func
+      PASS 0 970
+    prove-withdrawn-hs: hs_test
+      PASS 0 1171
+    prove-withdrawn-hs: hs_switch
+      PASS 0 1818
+    hs_late_return: FAIL 2 434    (assertion failed at step 299)
+    hs_fast_reg: FAIL 2 13        (assertion failed at step 75)
+
+The three proofs pass to 400 steps with ``scan_mode`` at 0, at 1 and
+switching. The two controls must fail, and do: 40 return stages (273 ns),
+and ``reg_clk`` as fast as ``core_clk``. The first try of the late return
+used 32 stages, as at 120 MHz. At the grade's period that return comes
+after about 220 ns, within a synchronizer's delay of the earliest new
+request in functional mode (200 ns), and that run passed and showed
+nothing. The task now uses 40 stages. The two controls were run alone after
+that change, side by side, with the same sby file that the target uses.
+
+The limits listed above hold here too, with the grade's grid: the ratio
+50 / 6.666 = 7.5008 is taken as exactly 7.5, and 400 steps hold one cut
+access and the next from the power-up reset. The unbounded proof was not
+run for the grade.
