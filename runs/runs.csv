@@ -31,3 +31,4 @@ hs-baseline,"synthesis and placement of the unchanged B tree at 6.666 ns (HS_BAS
 hs-trial,"synthesis and placement of the grade's RTL of fc67443 at 6.666 ns (make hs-place; 8 threads)",0.561 (func slow; placement; ideal clocks),0.000 (same),not judged (ideal clocks),not run,not run,die 3738660; cells 44245 after synthesis,hs_trial.rst
 hs-assertions,"make hs-assertion-faults: three readers and framers that break the two-cycle read, each must fail the bench at its assertion (RTL of fc67443)",not run,not run,not run,not run,not run,"3 of 3 faults fail at the expected assertion",hs_assertions.rst
 proof-withdrawn-hs,"make prove-withdrawn-hs: bounded proof of the register port mutant at reg_clk = 7.5 core periods (400 steps of 1.667 ns), return latency on the grade's tree",not run,not run,not run,not run,not run,"3 of 3 proofs pass to 400 steps, 2 of 2 controls fail",proof_withdrawn.rst
+hs-1,"GDS and whole sign-off of the speed grade: 29 passed, record failed (no row for the new level); RTL and flow of fc67443; 8 threads",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),"0 router violations",0 (sign-off: kit main and extra rules; density not checked),die 3738660; cells 44237 after synthesis,hs_1.rst
