@@ -483,3 +483,94 @@ Free spare gates and flip-flops    2,256                2,253
 The views in ``build/views/lp_c/`` hold the same files as the derivative's,
 and ``make views`` or ``make lp-c-views`` checks that the two abstracts are
 equal.
+
+150 MHz speed grade
+-------------------
+
+``bloedite_pkt_hs`` is the block for front ends whose ADCs sample at 12.5
+MS/s. It runs its core at 150 MHz (6.666 ns), twelve times the sample rate,
+and codes as the derivative does, with the B revision's frames. Its ports,
+pin edges and pin order, modes and port budgets in nanoseconds are the
+derivative's, and its outline is its own, so you place it from its own
+abstract. It reads ``ID`` 0x2420. Its figures below come from run hs-1
+(``runs/hs_1.rst``).
+
+.. figure:: images/layout_hs.png
+   :width: 100%
+
+   Routed layout of the speed grade, run hs-1, written by ``make hs-image``
+
+========================  ==========================================  =====
+Item                      Value                                       Run
+========================  ==========================================  =====
+Die                       3059.36 x 1222.04 um, 3,738,660 um2         hs-1
+Standard cells            44,237 after synthesis, 63,793 placed       hs-1
+Power, workload run       68.72 mW at the typical corner              hs-1
+Signal routing            Metal2 to Metal5, as the base revision      hs-1
+========================  ==========================================  =====
+
+The pins keep the derivative's edges, layers and order. The die is 2.88 um
+wider than the derivative's, so the ADC pins run from x = 84.48 um
+(``adc_data[0]``) to 2969.28 um (``adc_data[319]``), and the link pins stand
+at x = 3059.0 um. Every other pin place is the derivative's. The supply
+straps are 2.2 um wide on TopMetal1, VDD first at the west, 41 of each:
+VDD at 58.98 um and then every 73.34 um, VSS at 95.65 um and then every
+73.34 um.
+
+Clocks and link
+  ``core_clk`` runs at 150 MHz and ``reg_clk`` stays at 20 MHz, 7.5 core
+  periods, asynchronous to it. Scan shift stays at 25 MHz on both. The link
+  carries 16 bits at 150 MHz, 2.4 Gb/s, so the chip's six serializers must
+  run at 400 Mb/s for this grade, against 320 Mb/s for the others. The
+  bench's saturation run moves 2400.2 Mb/s over the link and its workload
+  run codes 400.04 MS/s (run hs-1), against the goals of 2375 Mb/s and 400
+  MS/s.
+
+=================  ==================  ==================  =====
+``core_clk``       Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
+=================  ==================  ==================  =====
+Insertion          2.677 ns            1.132 ns            hs-1
+Skew, 13,271 sinks 0.265 ns            0.107 ns            hs-1
+Mean arrival       2.574 ns            1.090 ns            hs-1
+Port registers     375, 2.525 to       375, 1.070 to       hs-1
+                   2.652 ns            1.114 ns
+=================  ==================  ==================  =====
+
+The insertion delay is 23 ps inside the 2.7 ns limit, so budget your tree
+for the block's 2.677 ns at the slow corner. The ``reg_clk`` port registers
+lie between 0.385 and 0.390 ns at the slow corner.
+
+IR drop
+  The block's own static drop on the workload run is 1.54 mV on VDD and
+  1.49 mV on VSS (run hs-1), which leaves 30.9 mV of the
+  specification's 32.4 mV on each rail for the chip. The block draws a
+  quarter more current than the derivative, so check your grid's share at
+  68.72 mW.
+
+Test
+  The nine scan chains hold 13,300 flip-flops (``make hs-check-scan``), and
+  the test sequence is the derivative's. The spares near each lane's
+  running-mean enable (30 to 42 free gates against 28) and near the framer
+  (42 gates and 14 flip-flops against 29 and 3) leave room to revert the B
+  revision's change 1 in metal in every lane (``make hs-spare-cover``).
+
+Views
+  ``make hs-views`` writes the grade's views into ``build/views/hs/`` with
+  the same files as the derivative's, from the grade's own constraints: the
+  SDC of ``func`` holds the 6.666 ns period and the SRAM read's multicycle
+  path. Each corner's Liberty model and SPEF come from a session of their
+  own, as for the other blocks.
+
+=================================  ===================  ===================
+Figure                             Derivative           Speed grade
+                                   (release-1.1)        (hs-1)
+=================================  ===================  ===================
+Core period                        8.333 ns             6.666 ns
+Setup slack, slow corner           +0.615 ns            +0.479 ns
+Hold slack, fast corner            +0.075 ns            +0.063 ns
+Insertion and skew, slow corner    2.642 ns, 0.259 ns   2.677 ns, 0.265 ns
+Clock-pin slew                     135.1 ps             141.4 ps
+Power, workload run, typical       54.81 mW             68.72 mW
+Static IR drop, VDD and VSS        1.27 mV, 1.40 mV     1.54 mV, 1.49 mV
+Die                                3,735,141 um2        3,738,660 um2
+=================================  ===================  ===================

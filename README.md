@@ -11,6 +11,16 @@ port on its own 20 MHz clock.
 
 ![Routed layout of the base revision, release 1.0](doc/images/layout_routed.png)
 
+**Speed grade `bloedite_pkt_hs`, toward release 1.3.** The 150 MHz speed
+grade is the derivative at a 6.666 ns core period for ADCs that sample at
+12.5 MS/s, with two-cycle SRAM reads and the CRC-32 taken from registered
+link words (specification, section "150 MHz speed grade"). Its first full
+pass, run hs-1 (`runs/hs_1.rst`), passed every sign-off check but the
+record, which had no row yet, and every project check of the grade. **The
+grade's RTL is frozen at commit `fc67443`** (the modules in `hs/rtl/` over
+the B tree). By the outline rule its die is 3059.36 x 1222.04 um, 3,738,660
+um2. The grade is not signed off until its release run records and passes.
+
 **Status: release 1.2, commit `0a54eab` (tag `v1.2`).** Release 1.2 adds
 the C revision `bloedite_pkt_lp_c`, a prepared metal-only respin of the
 derivative that takes the B revision's change 1 out again (the code
@@ -54,36 +64,44 @@ verdict, 0 faults. The RTL is frozen at commit `450407d`. The record is
 `runs/release_1_0.rst`.
 
 Every figure below comes from run release-1.0 for the base and B revisions,
-from run release-1.1 for the derivative and from run release-1.2 for the C
-revision, unless the cell says otherwise.
+from run release-1.1 for the derivative, from run release-1.2 for the C
+revision and from run hs-1 for the speed grade, unless the cell says
+otherwise.
 
 ## Targets and results
 
-| Target | Specification | Base and B, release 1.0 | Derivative, release 1.1 | C revision, release 1.2 |
-|---|---|---|---|---|
-| Core clock, setup | 8.333 ns, slow corner, 5% derates, 250 ps | +0.856 ns worst slack (sign-off) | +0.615 ns (sign-off) | +0.615 ns (sign-off) |
-| Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.075 ns, fast (sign-off) |
-| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed (sign-off) | the same (sign-off) | the same (sign-off) |
-| Scan shift | 40 ns on both clocks | +7.165 ns setup, +0.065 ns hold (sign-off) | +7.331 ns, +0.075 ns (sign-off) | +7.331 ns, +0.075 ns (sign-off) |
-| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | `sdc` passes, port registers within 0.090 ns of their mean (clock script) | `sdc` passes, within 0.126 ns (clock script) | `sdc` passes, within 0.126 ns (clock script) |
-| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.642 ns (clock script) | 2.642 ns (clock script) |
-| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over 13,247 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over the same sinks; clock wiring equal to the derivative's (ECO script) |
-| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% (layout check) | 3056.5 x 1222.0 um die, 46.26% (layout check) | the derivative's (frozen, layout check) |
-| Die area | release 1.0: frozen at RTL freeze; derivative and C: at most 3,736,000 um2 (the derivative's release 1.1 outline; 3,920,744 um2 before) | 3,918,334 um2 drawn (sign-off) | 3,735,141 um2 (sign-off) | 3,735,141 um2 (sign-off) |
-| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 (sign-off) | the same (sign-off) | the same (sign-off); equal to the derivative's through Contact (layer comparison) |
-| Static IR drop | 3% per rail, shared with the chip | 2.06 mV VDD, 3.11 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) |
-| Power, workload run, typical corner | derivative: at most 60 mW | 109.0 mW (sign-off) | 54.81 mW (sign-off) | 54.82 mW (sign-off) |
-| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond (layout check) | 4.24%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) | 3 used, 2,253 free, 0 cells beyond 75 um (spare count, layout check) |
-| Samples | at least 320 MS/s | 320.01 MS/s (bench workload run) | 320.01 MS/s (B bench) | 320.01 MS/s (C bench) |
-| Link | at least 1900 Mb/s | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) | 1920.1 Mb/s (C bench) |
-| Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis | the derivative's cells, 20 of them tied |
-| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable |
-| C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 31 checks with the record compared; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized |
+| Target | Specification | Base and B, release 1.0 | Derivative, release 1.1 | C revision, release 1.2 | Speed grade, run hs-1 |
+|---|---|---|---|---|---|
+| Core clock, setup | 8.333 ns (grade: 6.666 ns), slow corner, 5% derates, 250 ps | +0.856 ns worst slack (sign-off) | +0.615 ns (sign-off) | +0.615 ns (sign-off) | +0.479 ns at 6.666 ns (sign-off) |
+| Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.063 ns, fast (sign-off) |
+| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed (sign-off) | the same (sign-off) | the same (sign-off) | the same, at 7.5 core periods (sign-off) |
+| Scan shift | 40 ns on both clocks | +7.165 ns setup, +0.065 ns hold (sign-off) | +7.331 ns, +0.075 ns (sign-off) | +7.331 ns, +0.075 ns (sign-off) | +5.611 ns, +0.063 ns (sign-off) |
+| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | `sdc` passes, port registers within 0.090 ns of their mean (clock script) | `sdc` passes, within 0.126 ns (clock script) | `sdc` passes, within 0.126 ns (clock script) | `sdc` passes, within 0.069 ns (clock script) |
+| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.642 ns (clock script) | 2.642 ns (clock script) | 2.677 ns (clock script) |
+| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over 13,247 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over the same sinks; clock wiring equal to the derivative's (ECO script) | 0.265 ns over 13,271 sinks, 16 SRAM pins among them (clock script) |
+| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% (layout check) | 3056.5 x 1222.0 um die, 46.26% (layout check) | the derivative's (frozen, layout check) | 3059.4 x 1222.0 um die, 46.32% (layout check) |
+| Die area | release 1.0: frozen at RTL freeze; derivative and C: at most 3,736,000 um2 (the derivative's release 1.1 outline; 3,920,744 um2 before); grade: at most 3,920,744 um2 until its RTL freeze | 3,918,334 um2 drawn (sign-off) | 3,735,141 um2 (sign-off) | 3,735,141 um2 (sign-off) | 3,738,660 um2 (sign-off) |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 (sign-off) | the same (sign-off) | the same (sign-off); equal to the derivative's through Contact (layer comparison) | the same (sign-off) |
+| Static IR drop | 3% per rail, shared with the chip | 2.06 mV VDD, 3.11 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.54 mV VDD, 1.49 mV VSS (sign-off) |
+| Power, workload run, typical corner | derivative: at most 60 mW; grade: at most 75 mW | 109.0 mW (sign-off) | 54.81 mW (sign-off) | 54.82 mW (sign-off) | 68.72 mW (sign-off) |
+| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond (layout check) | 4.24%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) | 3 used, 2,253 free, 0 cells beyond 75 um (spare count, layout check) | 4.64%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) |
+| Samples | at least 320 MS/s (grade: 400 MS/s) | 320.01 MS/s (bench workload run) | 320.01 MS/s (B bench) | 320.01 MS/s (C bench) | 400.04 MS/s (B bench at 6.666 ns) |
+| Link | at least 1900 Mb/s (grade: 2375 Mb/s) | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) | 1920.1 Mb/s (C bench) | 2400.2 Mb/s (B bench at 6.666 ns) |
+| Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis | the derivative's cells, 20 of them tied | 44,237 after synthesis (plan: about 47,000) |
+| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable | not applicable |
+| C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 31 checks with the record compared; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized | not applicable |
 
 ## What is closed and what is open
 
 Closed:
 
+* Speed grade, up to its release run: the baseline trial of the B tree at
+  6.666 ns (`runs/hs_baseline.rst`), which failed only on the SRAM reads and
+  the CRC update; the two RTL changes for them; the trial to placement
+  (+0.561 ns, `runs/hs_trial.rst`); the reader's assertions, each seen to
+  fail on a planted fault (`runs/hs_assertions.rst`); the proof of the
+  changed modules that keep their behaviour (`make hs-eq-modules`); and the
+  first full pass, run hs-1, with every project check passing.
 * Release 1.2: one `make lp-c-signoff` call from an empty build folder
   rebuilds the derivative (its DEF and netlist byte for byte those of
   release 1.1), applies the C revision's ECO and signs it off, and passes
@@ -130,6 +148,12 @@ Closed:
 
 Open:
 
+* The speed grade is not signed off yet. Its first full pass (run hs-1)
+  failed only the record check, for want of a row, and its release run
+  with `RECORD=1` is what records and signs it off.
+* The speed grade's clock insertion delay is 2.677 ns against the limit of
+  2.7 ns (run hs-1), 23 ps of margin, with the derivative's clock
+  structure on a die of nearly the same size.
 * Base, B and derivative chips read the same `ID` (0x1420), although B and
   the derivative code differently from the base. Their masks through
   Contact are fixed, so this stays a known limitation; only the C revision
@@ -161,10 +185,11 @@ Open:
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model, decoder and case generator |
 | `tests/cases/` | test inputs written by `model/make_cases.py` |
-| `formal/` | bounded proof of the register port's withdrawn-access logic (`make prove-withdrawn`, outside CI) |
-| `constraints/` | SDC by mode (`func`, `shift`), the layout flow's own SDC, and the derivative's synthesis SDC (`lp/`) |
-| `flow/` | floorplan, pins, macros, power grid, scan, spares, clock tree and routing hooks; the derivative's variant in `flow/lp/` |
+| `formal/` | bounded proof of the register port's withdrawn-access logic (`make prove-withdrawn` and, at the speed grade's clock ratio, `make prove-withdrawn-hs`, outside CI) |
+| `constraints/` | SDC by mode (`func`, `shift`), the layout flow's own SDC, the derivative's synthesis SDC (`lp/`) and the speed grade's SDC files (`hs/`) |
+| `flow/` | floorplan, pins, macros, power grid, scan, spares, clock tree and routing hooks; the derivative's variant in `flow/lp/` and the speed grade's in `flow/hs/` |
 | `lp/` | the derivative's design description |
+| `hs/` | the speed grade's design description, its changed modules (`hs/rtl/`) and its test patch |
 | `scripts/` | the project's own layout, clock and picture scripts |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table (`runs.csv`) and a record of each deciding run |
@@ -197,12 +222,21 @@ verdict SIGNOFF PASS counts as signed off.
 | `make lp-trial` | the bank-width trial of the derivative's synthesis |
 | `make lp-equivalence` | proves the derivative's placed netlist equal to its RTL through the gates |
 | `make lp-views` | the derivative's views alone, into `build/views/lp/` |
-| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/` and the derivative's with release 1.1's in `runs/release_1_1_stamps/` |
+| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/`, the derivative's with release 1.1's in `runs/release_1_1_stamps/` and the C revision's synthesis and ECO stamps with release 1.2's in `runs/release_1_2_stamps/` |
 | `make lp-c-source`, `lp-c-synth` | the C revision's tree in `build/lp_c/src` (the B tree with `eco/lp_c_revision/*.patch`) and its synthesis, the reference netlist of its sign-off |
 | `make lp-c-layout` | the C revision's ECO on the derivative's routed `6_final.odb`, then its final report and GDS as layout variant `lp_c` in `build/lp_c/` |
 | `make lp-c-compare` | compares the C GDS with the derivative's on every layer through Contact |
 | `make lp-c-signoff` | rebuilds the derivative's layout, builds the C revision's sources, synthesis and ECO layout, and runs its sign-off and project checks (layer comparison, layout, clock, scan, reset, spare count and cover, power breakdown, equivalence, stage stamps) |
 | `make lp-c-views` | the C revision's views into `build/views/lp_c/`, after `make lp-views` |
+| `make hs-source` | the speed grade's tree in `build/hs/src`: the B tree, the modules of `hs/rtl/` laid over it and `hs/tests.patch` |
+| `make hs-place`, `hs-final` | the speed grade's synthesis at 6.666 ns with inferred gates, then the layout variant `hs` in `build/hs/` |
+| `make hs-signoff` | the speed grade's sources, layout to GDS, sign-off and project checks (layout, clock at both corners with the clock-gating setup slack, scan, reset, spare cover, power breakdown, equivalence, stage stamps); `RECORD=1` records the run |
+| `make hs-views` | the speed grade's views into `build/views/hs/`, from its own constraints |
+| `make hs-baseline-bench`, `make hs-place HS_BASELINE=1` | the baseline trial: the locked B bench and the B tree's layout at 6.666 ns, in `build/hs_baseline/` |
+| `make hs-path-groups` | failing setup paths of a placement grouped by unit and register (`PATH_SLACK_MAX` widens the bound) |
+| `make hs-eq-modules` | proves the speed grade's changed modules against the B revision's |
+| `make hs-assertion-faults` | plants three faults that the reader's assertions must catch, and fails unless each does |
+| `make prove-withdrawn-hs` | the register port's bounded proof at 7.5 core periods (about 30 minutes, outside CI) |
 | `make eco-b-source` | copies the frozen tree to `build/eco/b/src` and applies the B revision's patches |
 | `make eco-b-layout` | the B revision: rewires the spares of the base layout's `6_final.odb` in metal and writes the B layout to GDS as layout variant `b` |
 | `make eco-b-synth` | synthesizes the B revision's RTL, the reference netlist of `signoff/bloedite_pkt_b.toml` |
