@@ -370,6 +370,10 @@ multicycle path's hold check at the launching edge is right (2.39 ns of
 minimum clock to data at the fast corner), the register port's return of 13
 core cycles (86.7 ns) stays inside the 100 ns before a new request, and
 power scales to about 68.5 mW. H1 is serious, H2 minor and H3 a correction.
+The bench runs, gate simulations and sign-off timing named below passed in
+runs hs-1 and release-1.3, with the reader's assertions evaluated in every
+bench run on the RTL (the netlists hold no assertions), and the planted
+faults of H1 failed at their assertions in run hs-assertions.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +400,7 @@ power scales to about 68.5 mW. H1 is serious, H2 minor and H3 a correction.
        a passing word, and that every capture comes three cycles after its
        read.
      - the locked bench's twelve runs on the grade's RTL and netlists at
-       6.666 ns, the assertions included; ``make hs-assertion-faults``, in
+       6.666 ns, with the assertions on the RTL; ``make hs-assertion-faults``, in
        which a reader that captures after one cycle, a framer that requests
        back to back and a lane 1 reader without its delay each fail at
        their assertion (run hs-assertions)

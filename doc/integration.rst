@@ -492,22 +492,24 @@ MS/s. It runs its core at 150 MHz (6.666 ns), twelve times the sample rate,
 and codes as the derivative does, with the B revision's frames. Its ports,
 pin edges and pin order, modes and port budgets in nanoseconds are the
 derivative's, and its outline is its own, so you place it from its own
-abstract. It reads ``ID`` 0x2420. Its figures below come from run hs-1
-(``runs/hs_1.rst``).
+abstract. It reads ``ID`` 0x2420. Its figures below come from run
+release-1.3 (``runs/release_1_3.rst``), whose figures equal those of the
+first full pass, run hs-1.
 
 .. figure:: images/layout_hs.png
    :width: 100%
 
-   Routed layout of the speed grade, run hs-1, written by ``make hs-image``
+   Routed layout of the speed grade, run release-1.3, written by ``make
+   hs-image``
 
-========================  ==========================================  =====
+========================  ==========================================  ===========
 Item                      Value                                       Run
-========================  ==========================================  =====
-Die                       3059.36 x 1222.04 um, 3,738,660 um2         hs-1
-Standard cells            44,237 after synthesis, 63,793 placed       hs-1
-Power, workload run       68.72 mW at the typical corner              hs-1
-Signal routing            Metal2 to Metal5, as the base revision      hs-1
-========================  ==========================================  =====
+========================  ==========================================  ===========
+Die                       3059.36 x 1222.04 um, 3,738,660 um2         release-1.3
+Standard cells            44,237 after synthesis, 63,793 placed       release-1.3
+Power, workload run       68.72 mW at the typical corner              release-1.3
+Signal routing            Metal2 to Metal5, as the base revision      release-1.3
+========================  ==========================================  ===========
 
 The pins keep the derivative's edges, layers and order. The die is 2.88 um
 wider than the derivative's, so the ADC pins run from x = 84.48 um
@@ -523,18 +525,18 @@ Clocks and link
   carries 16 bits at 150 MHz, 2.4 Gb/s, so the chip's six serializers must
   run at 400 Mb/s for this grade, against 320 Mb/s for the others. The
   bench's saturation run moves 2400.2 Mb/s over the link and its workload
-  run codes 400.04 MS/s (run hs-1), against the goals of 2375 Mb/s and 400
-  MS/s.
+  run codes 400.04 MS/s (run release-1.3), against the goals of 2375 Mb/s
+  and 400 MS/s.
 
-=================  ==================  ==================  =====
-``core_clk``       Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
-=================  ==================  ==================  =====
-Insertion          2.677 ns            1.132 ns            hs-1
-Skew, 13,271 sinks 0.265 ns            0.107 ns            hs-1
-Mean arrival       2.574 ns            1.090 ns            hs-1
-Port registers     375, 2.525 to       375, 1.070 to       hs-1
-                   2.652 ns            1.114 ns
-=================  ==================  ==================  =====
+===================  ==================  ==================  ===========
+``core_clk``         Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
+===================  ==================  ==================  ===========
+Insertion            2.677 ns            1.132 ns            release-1.3
+Skew, 13,271 sinks   0.265 ns            0.107 ns            release-1.3
+Mean arrival         2.574 ns            1.090 ns            release-1.3
+Port registers       375, 2.525 to       375, 1.070 to       release-1.3
+                     2.652 ns            1.114 ns
+===================  ==================  ==================  ===========
 
 The insertion delay is 23 ps inside the 2.7 ns limit, so budget your tree
 for the block's 2.677 ns at the slow corner. The ``reg_clk`` port registers
@@ -542,7 +544,7 @@ lie between 0.385 and 0.390 ns at the slow corner.
 
 IR drop
   The block's own static drop on the workload run is 1.54 mV on VDD and
-  1.49 mV on VSS (run hs-1), which leaves 30.9 mV of the
+  1.49 mV on VSS (run release-1.3), which leaves 30.9 mV of the
   specification's 32.4 mV on each rail for the chip. The block draws a
   quarter more current than the derivative, so check your grid's share at
   68.72 mW.
@@ -563,7 +565,7 @@ Views
 
 =================================  ===================  ===================
 Figure                             Derivative           Speed grade
-                                   (release-1.1)        (hs-1)
+                                   (release-1.1)        (release-1.3)
 =================================  ===================  ===================
 Core period                        8.333 ns             6.666 ns
 Setup slack, slow corner           +0.615 ns            +0.479 ns

@@ -32,3 +32,4 @@ hs-trial,"synthesis and placement of the grade's RTL of fc67443 at 6.666 ns (mak
 hs-assertions,"make hs-assertion-faults: three readers and framers that break the two-cycle read, each must fail the bench at its assertion (RTL of fc67443)",not run,not run,not run,not run,not run,"3 of 3 faults fail at the expected assertion",hs_assertions.rst
 proof-withdrawn-hs,"make prove-withdrawn-hs: bounded proof of the register port mutant at reg_clk = 7.5 core periods (400 steps of 1.667 ns), return latency on the grade's tree",not run,not run,not run,not run,not run,"3 of 3 proofs pass to 400 steps, 2 of 2 controls fail",proof_withdrawn.rst
 hs-1,"GDS and whole sign-off of the speed grade: 29 passed, record failed (no row for the new level); RTL and flow of fc67443; 8 threads",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),"0 router violations",0 (sign-off: kit main and extra rules; density not checked),die 3738660; cells 44237 after synthesis,hs_1.rst
+release-1.3,"GDS and whole sign-off of the speed grade in one make hs-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_hs, 29 passed with the record written, every project check passed (fresh clone of 9aa6d96; empty build folder; 8 threads; 103 min 50 s; then make hs-views)",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3738660; cells 44237 after synthesis; figures equal to hs-1,release_1_3.rst

@@ -11,17 +11,23 @@ port on its own 20 MHz clock.
 
 ![Routed layout of the base revision, release 1.0](doc/images/layout_routed.png)
 
-**Speed grade `bloedite_pkt_hs`, toward release 1.3.** The 150 MHz speed
-grade is the derivative at a 6.666 ns core period for ADCs that sample at
-12.5 MS/s, with two-cycle SRAM reads and the CRC-32 taken from registered
-link words (specification, section "150 MHz speed grade"). Its first full
-pass, run hs-1 (`runs/hs_1.rst`), passed every sign-off check but the
-record, which had no row yet, and every project check of the grade. **The
-grade's RTL is frozen at commit `fc67443`** (the modules in `hs/rtl/` over
-the B tree). By the outline rule its die is 3059.36 x 1222.04 um, 3,738,660
-um2. The grade is not signed off until its release run records and passes.
+**Status: release 1.3, the commit that holds run release-1.3's rows of
+`runs/signoff.csv`.** Release 1.3 adds the 150 MHz speed grade
+`bloedite_pkt_hs`, the derivative at a 6.666 ns core period for ADCs that
+sample at 12.5 MS/s, with two-cycle SRAM reads and the CRC-32 taken from
+registered link words (specification, section "150 MHz speed grade"). It
+reads its own `ID`, 0x2420. Its RTL is frozen at commit `fc67443` (the
+modules in `hs/rtl/` over the B tree), and by the outline rule its die is
+3059.36 x 1222.04 um, 3,738,660 um2. One `make hs-signoff RECORD=1` call on
+a fresh clone of `9aa6d96`, whose build inputs are those of `fc67443`, in
+an empty build folder, built the grade to GDS, ended with `SIGNOFF PASS
+bloedite_pkt_hs: 29 passed` and passed every project check of the grade,
+in 103 min 50 s at eight threads. It meets 6.666 ns with +0.479 ns of setup
+slack and draws 68.72 mW on the workload run, against the goal of 75 mW.
+Its record is `runs/release_1_3.rst`, and its first full pass is run hs-1
+(`runs/hs_1.rst`), with the same figures.
 
-**Status: release 1.2, commit `0a54eab` (tag `v1.2`).** Release 1.2 adds
+**Release 1.2, commit `0a54eab` (tag `v1.2`),** adds
 the C revision `bloedite_pkt_lp_c`, a prepared metal-only respin of the
 derivative that takes the B revision's change 1 out again (the code
 parameter follows every difference) and reads its own `ID`, 0x3420. It is
@@ -65,12 +71,12 @@ verdict, 0 faults. The RTL is frozen at commit `450407d`. The record is
 
 Every figure below comes from run release-1.0 for the base and B revisions,
 from run release-1.1 for the derivative, from run release-1.2 for the C
-revision and from run hs-1 for the speed grade, unless the cell says
+revision and from run release-1.3 for the speed grade, unless the cell says
 otherwise.
 
 ## Targets and results
 
-| Target | Specification | Base and B, release 1.0 | Derivative, release 1.1 | C revision, release 1.2 | Speed grade, run hs-1 |
+| Target | Specification | Base and B, release 1.0 | Derivative, release 1.1 | C revision, release 1.2 | Speed grade, release 1.3 |
 |---|---|---|---|---|---|
 | Core clock, setup | 8.333 ns (grade: 6.666 ns), slow corner, 5% derates, 250 ps | +0.856 ns worst slack (sign-off) | +0.615 ns (sign-off) | +0.615 ns (sign-off) | +0.479 ns at 6.666 ns (sign-off) |
 | Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.063 ns, fast (sign-off) |
@@ -84,24 +90,32 @@ otherwise.
 | Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 (sign-off) | the same (sign-off) | the same (sign-off); equal to the derivative's through Contact (layer comparison) | the same (sign-off) |
 | Static IR drop | 3% per rail, shared with the chip | 2.06 mV VDD, 3.11 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.54 mV VDD, 1.49 mV VSS (sign-off) |
 | Power, workload run, typical corner | derivative: at most 60 mW; grade: at most 75 mW | 109.0 mW (sign-off) | 54.81 mW (sign-off) | 54.82 mW (sign-off) | 68.72 mW (sign-off) |
-| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond (layout check) | 4.24%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) | 3 used, 2,253 free, 0 cells beyond 75 um (spare count, layout check) | 4.64%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) |
+| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond (layout check) | 4.24%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) | 3 used, 2,253 free, 0 cells beyond 75 um (spare count, layout check) | 4.22% of the final cell area (4.64% at placement), 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) |
 | Samples | at least 320 MS/s (grade: 400 MS/s) | 320.01 MS/s (bench workload run) | 320.01 MS/s (B bench) | 320.01 MS/s (C bench) | 400.04 MS/s (B bench at 6.666 ns) |
 | Link | at least 1900 Mb/s (grade: 2375 Mb/s) | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) | 1920.1 Mb/s (C bench) | 2400.2 Mb/s (B bench at 6.666 ns) |
 | Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis | the derivative's cells, 20 of them tied | 44,237 after synthesis (plan: about 47,000) |
 | B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable | not applicable |
 | C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 31 checks with the record compared; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized | not applicable |
+| Speed grade | sign-off at the grade's limits, 6.666 ns | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written; clock-gating setup +0.512 ns worst of 383 gates (gating report) |
 
 ## What is closed and what is open
 
 Closed:
 
-* Speed grade, up to its release run: the baseline trial of the B tree at
-  6.666 ns (`runs/hs_baseline.rst`), which failed only on the SRAM reads and
-  the CRC update; the two RTL changes for them; the trial to placement
-  (+0.561 ns, `runs/hs_trial.rst`); the reader's assertions, each seen to
-  fail on a planted fault (`runs/hs_assertions.rst`); the proof of the
-  changed modules that keep their behaviour (`make hs-eq-modules`); and the
-  first full pass, run hs-1, with every project check passing.
+* Release 1.3: one `make hs-signoff` call from an empty build folder
+  signs off the speed grade and passes its project checks: layout
+  (outline, pins, SRAMs, chains, spares), clock at both corners with the
+  clock-gating setup slack, scan shift and reset simulations on the final
+  netlist, the spare cover for reverting change 1 in every lane, the power
+  breakdown, equivalence of the final netlist with the grade's RTL through
+  the inferred gates, and every base, derivative and C stage stamp against
+  its release's copy. Before it: the baseline trial of the B tree at 6.666
+  ns (`runs/hs_baseline.rst`), which failed only on the SRAM reads and the
+  CRC update; the two RTL changes for them; the trial to placement (+0.561
+  ns, `runs/hs_trial.rst`); the reader's assertions, each seen to fail on a
+  planted fault (`runs/hs_assertions.rst`); and the proof of the changed
+  modules that keep their behaviour (`make hs-eq-modules`). `make
+  hs-views` then wrote `build/views/hs/` (not committed).
 * Release 1.2: one `make lp-c-signoff` call from an empty build folder
   rebuilds the derivative (its DEF and netlist byte for byte those of
   release 1.1), applies the C revision's ECO and signs it off, and passes
@@ -138,21 +152,20 @@ Closed:
   pass their bars. CI runs the bench, coverage and mutants, both flows
   through placement with their checks, the base equivalence, the early
   sign-offs of the base and derivative on their placements and of the C
-  revision on its synthesized netlist, the C bench, and the base and
-  derivative stage stamps, with the base steps and the derivatives' steps
-  side by side; it passed on `9923f29` from a fresh clone with an empty
-  HOME in 17 min 12 s (25 min 5 s with every step in one row).
+  revision on its synthesized netlist, the C bench, the base and
+  derivative stage stamps, and the speed grade's sources, synthesis and
+  placement with its layout check, early sign-off on its placement and
+  bench, in three groups side by side. It passed on `9aa6d96` from a fresh
+  clone with an empty HOME in 13 min 56 s, while the release run of the
+  speed grade ran its sign-off on the same machine.
 * The integration notes (`doc/integration.rst`) give the abstract, clocks,
   IR drop share, test and views of all four blocks, the free spares that
   the B and C revisions leave, and each revision's `ID` and coding.
 
 Open:
 
-* The speed grade is not signed off yet. Its first full pass (run hs-1)
-  failed only the record check, for want of a row, and its release run
-  with `RECORD=1` is what records and signs it off.
 * The speed grade's clock insertion delay is 2.677 ns against the limit of
-  2.7 ns (run hs-1), 23 ps of margin, with the derivative's clock
+  2.7 ns (run release-1.3), 23 ps of margin, with the derivative's clock
   structure on a die of nearly the same size.
 * Base, B and derivative chips read the same `ID` (0x1420), although B and
   the derivative code differently from the base. Their masks through
@@ -163,17 +176,19 @@ Open:
   lp-c-spare-count`, which the same make call runs on the script's report.
 * One mutant survives the bench of the frozen RTL and of the B tree:
   `core_busy` held at 0 in the logic of the register port's
-  `core_withdrawn` (and of the C tree, which has the same register port).
-  It is argued to be equivalent under the specified
+  `core_withdrawn` (and of the C tree and the speed grade, which have the
+  same register port). It is argued to be equivalent under the specified
   clocks, and `make prove-withdrawn` proves it only to a bound of 400 steps
-  (555 ns); the unbounded proof did not finish (`signoff/pending`,
-  `runs/proof_withdrawn.rst`).
+  (555 ns). At the speed grade's 7.5 core periods per register period, `make
+  prove-withdrawn-hs` proves it to 400 steps (667 ns). The unbounded proof
+  did not finish at 120 MHz and was not run for the grade
+  (`signoff/pending`, `runs/proof_withdrawn.rst`).
 * DRC does not check density, and DRC and LVS treat the SRAMs as black
   boxes. The blocks' GDS hold no density fill, so density is left to the
   chip.
-* The derivative's clock check after the tree step reads the placement
-  estimate (2.753 ns of insertion) and only prints; the judged figure is the
-  routed, extracted one above.
+* The clock check after the tree step reads the placement estimate (2.753
+  ns of insertion on the derivative, 2.766 ns on the speed grade) and only
+  prints; the judged figure is the routed, extracted one above.
 * The power activity comes from the workload run without cell delays, so
   glitch power is not counted.
 
