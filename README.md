@@ -11,9 +11,9 @@ port on its own 20 MHz clock.
 
 ![Routed layout of the base revision, release 1.0](doc/images/layout_routed.png)
 
-**Status: release 1.3, the commit that holds run release-1.3's rows of
-`runs/signoff.csv`.** Release 1.3 adds the 150 MHz speed grade
-`bloedite_pkt_hs`, the derivative at a 6.666 ns core period for ADCs that
+**Status: release 1.3, commit `a193554` (tag `v1.3`), the first commit
+that holds the speed grade's rows of `runs/signoff.csv`.** Release 1.3 adds
+the 150 MHz speed grade `bloedite_pkt_hs`, the derivative at a 6.666 ns core period for ADCs that
 sample at 12.5 MS/s, with two-cycle SRAM reads and the CRC-32 taken from
 registered link words (specification, section "150 MHz speed grade"). It
 reads its own `ID`, 0x2420. Its RTL is frozen at commit `fc67443` (the
@@ -164,6 +164,10 @@ Closed:
 
 Open:
 
+* `make hs-signoff` without `RECORD`, on a fresh clone of the release
+  commit `a193554` in an empty build folder, has not yet been run to its
+  end, so the comparison of a rebuilt grade with its record rows is still
+  to be seen.
 * The speed grade's clock insertion delay is 2.677 ns against the limit of
   2.7 ns (run release-1.3), 23 ps of margin, with the derivative's clock
   structure on a die of nearly the same size.
