@@ -23,8 +23,28 @@ in 103 min 50 s::
     SIGNOFF PASS bloedite_pkt_hs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     hs-signoff: every step passed
 
-The run wrote the grade's 18 rows of ``runs/signoff.csv``. A later call of
-the same target without ``RECORD`` compares its figures with them.
+The run wrote the grade's 18 rows of ``runs/signoff.csv``, which commit
+``a193554`` holds, and the release is named at that commit.
+
+Make call without ``RECORD`` on the release commit
+--------------------------------------------------
+
+``make hs-signoff`` without ``RECORD`` then ran on a fresh clone of
+``a193554``, in another empty build folder, at the same thread counts. Its
+sign-off compared its figures with the committed rows, and every step
+passed, in 117 min 20 s (DRC took 6,310 s of it, against 5,486 s in the
+record run)::
+
+    PASS  drc          3 of 3 items passed, 6310 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bloedite_pkt_hs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    hs-signoff: every step passed
+
+Its final DEF and netlist are byte for byte those of the record run, its
+97 sign-off figures equal the record run's but the seconds of the RTL
+simulation, and every line of the project's checks quoted below is the
+same, the equivalence verdict and the 12 stamp comparisons included.
 
 The multicycle path that the exceptions check leaves to the project is the
 SRAM capture. Its proof is the reader's assertions, which the bench check

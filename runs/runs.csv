@@ -33,3 +33,4 @@ hs-assertions,"make hs-assertion-faults: three readers and framers that break th
 proof-withdrawn-hs,"make prove-withdrawn-hs: bounded proof of the register port mutant at reg_clk = 7.5 core periods (400 steps of 1.667 ns), return latency on the grade's tree",not run,not run,not run,not run,not run,"3 of 3 proofs pass to 400 steps, 2 of 2 controls fail",proof_withdrawn.rst
 hs-1,"GDS and whole sign-off of the speed grade: 29 passed, record failed (no row for the new level); RTL and flow of fc67443; 8 threads",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),"0 router violations",0 (sign-off: kit main and extra rules; density not checked),die 3738660; cells 44237 after synthesis,hs_1.rst
 release-1.3,"GDS and whole sign-off of the speed grade in one make hs-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_hs, 29 passed with the record written, every project check passed (fresh clone of 9aa6d96; empty build folder; 8 threads; 103 min 50 s; then make hs-views)",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3738660; cells 44237 after synthesis; figures equal to hs-1,release_1_3.rst
+release-1.3-check,"make hs-signoff without RECORD on a fresh clone of the release commit a193554: SIGNOFF PASS bloedite_pkt_hs, 30 passed with the record compared, every project check passed (empty build folder; 8 threads; 117 min 20 s)",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3738660; DEF and netlist equal to release-1.3,release_1_3.rst

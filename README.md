@@ -24,7 +24,11 @@ an empty build folder, built the grade to GDS, ended with `SIGNOFF PASS
 bloedite_pkt_hs: 29 passed` and passed every project check of the grade,
 in 103 min 50 s at eight threads. It meets 6.666 ns with +0.479 ns of setup
 slack and draws 68.72 mW on the workload run, against the goal of 75 mW.
-Its record is `runs/release_1_3.rst`, and its first full pass is run hs-1
+`make hs-signoff` without `RECORD`, on a fresh clone of `a193554` in an
+empty build folder, ended with `SIGNOFF PASS bloedite_pkt_hs: 30 passed`,
+the record compared, and `hs-signoff: every step passed` in 117 min 20 s,
+with a DEF and netlist byte for byte those of the record run. Its record is
+`runs/release_1_3.rst`, and its first full pass is run hs-1
 (`runs/hs_1.rst`), with the same figures.
 
 **Release 1.2, commit `0a54eab` (tag `v1.2`),** adds
@@ -96,7 +100,7 @@ otherwise.
 | Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis | the derivative's cells, 20 of them tied | 44,237 after synthesis (plan: about 47,000) |
 | B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable | not applicable |
 | C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 31 checks with the record compared; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized | not applicable |
-| Speed grade | sign-off at the grade's limits, 6.666 ns | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written; clock-gating setup +0.512 ns worst of 383 gates (gating report) |
+| Speed grade | sign-off at the grade's limits, 6.666 ns | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written (30 with it compared, on a fresh clone of `a193554`); clock-gating setup +0.512 ns worst of 383 gates (gating report) |
 
 ## What is closed and what is open
 
@@ -164,10 +168,6 @@ Closed:
 
 Open:
 
-* `make hs-signoff` without `RECORD`, on a fresh clone of the release
-  commit `a193554` in an empty build folder, has not yet been run to its
-  end, so the comparison of a rebuilt grade with its record rows is still
-  to be seen.
 * The speed grade's clock insertion delay is 2.677 ns against the limit of
   2.7 ns (run release-1.3), 23 ps of margin, with the derivative's clock
   structure on a die of nearly the same size.
