@@ -90,12 +90,11 @@ min = 400
 figure = "bench_link_mbps"
 min = 2375
 
-# Outline: at most release 1.0's until the grade's RTL freeze, when the
-# rule (46% starting utilization at 2.5:1 on the grade's own cell area)
-# fixes its own
+# Outline, fixed at the grade's RTL freeze by the rule (46% starting
+# utilization at 2.5:1 on the grade's own cell area): 3059.36 x 1222.04 um
 [[goal]]
 figure = "die_area_um2"
-max = 3920744
+max = 3739000
 
 # Power on the bench's sustained workload run, at the typical corner: the
 # derivative's energy per sample at 400 MS/s
