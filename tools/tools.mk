@@ -83,3 +83,16 @@ endef
 # Equivalence of the speed grade's changed modules with the B revision's
 # (tools/hs_eq_modules.sh, on the trees that eco-b-source and hs-source write)
 EQUIVALENCE_HS_MODULES = tools/hs_eq_modules.sh
+
+# Equivalence of the single-port derivative's final netlist with its RTL,
+# through the inferred gates, with the hints that its synthesis wrote
+SP_EQ_DIR = $(realpath build)/sp/eqcheck
+define EQUIVALENCE_SP
+	rm -rf $(SP_EQ_DIR) && mkdir -p $(SP_EQ_DIR)/ref $(SP_EQ_DIR)/net
+	gatesyn ref --top bloedite_pkt --lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --remove-port scan_out -o $(SP_EQ_DIR)/ref/ref.v $(SP_RTL) 2>&1 | tee $(SP_EQ_DIR)/ref.log
+	cp -r build/sp/synth/hints $(SP_EQ_DIR)/stages
+	EQ_NETLIST=$(SP_EQ_DIR)/net/net.v EQ_DB=$(SP_EQ_DB) $(LAYOUT_SCRIPT) tools/eqcheck_netlist.tcl
+	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck_lp.yaml > $(SP_EQ_DIR)/job.yaml
+	cd $(SP_EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
+endef
