@@ -690,21 +690,24 @@ lp-c-views:
 	ls -l $(VIEWS)/lp_c
 
 # Stage stamps against their releases': the base revision's against release
-# 1.0's, the derivative's against release 1.1's and the C revision's against
-# release 1.2's, so that later work leaves the inputs of the released
-# layouts unchanged. The derivatives' synthesis stamps hash their sources, so
-# they are copied first.
+# 1.0's, the derivative's against release 1.1's, the C revision's against
+# release 1.2's and the speed grade's against release 1.3's, so that later
+# work leaves the inputs of the released layouts unchanged. The other levels'
+# synthesis stamps hash their sources, so they are copied first.
 STAMPS_1_0 = runs/release_1_0_stamps
 STAMPS_1_1 = runs/release_1_1_stamps
 STAMPS_1_2 = runs/release_1_2_stamps
+STAMPS_1_3 = runs/release_1_3_stamps
 BASE_STAMPS = $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
 LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
 LP_C_STAMPS = $(LP_C_BUILD)/synth.inputs $(LP_C_BUILD)/eco.inputs
+HS_STAMPS = build/hs/synth.inputs $(addprefix build/hs/flow/results/ihp-sg13g2/bloedite_pkt/hs/,floorplan.inputs \
+  place.inputs cts.inputs route.inputs)
 .PHONY: check-stamps
-check-stamps: lp-source lp-c-source $(BASE_STAMPS) $(LP_STAMPS) $(LP_C_STAMPS)
+check-stamps: lp-source lp-c-source hs-source $(BASE_STAMPS) $(LP_STAMPS) $(LP_C_STAMPS) $(HS_STAMPS)
 	@failed=""; \
 	for entry in $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) $(addprefix 1.1:$(STAMPS_1_1):,$(LP_STAMPS)) \
-	  $(addprefix 1.2:$(STAMPS_1_2):,$(LP_C_STAMPS)); do \
+	  $(addprefix 1.2:$(STAMPS_1_2):,$(LP_C_STAMPS)) $(addprefix 1.3:$(STAMPS_1_3):,$(HS_STAMPS)); do \
 	  IFS=: read -r release copies stamp <<< "$$entry"; \
 	  name="$$(basename $$stamp)"; \
 	  if cmp -s $$stamp $$copies/$$name; then echo "stamps: $$stamp equals release $$release's"; \
@@ -978,3 +981,223 @@ hs-views:
 	$(call revision_views,hs,$(HS_RESULTS),$(SIGNOFF_HS_OUT))
 	$(call views_manifest,hs)
 	ls -l $(VIEWS)/hs
+
+# Single-port derivative bloedite_pkt_sp: the B tree with the block's changed
+# modules laid over it, one single-port SRAM a lane, synthesized with
+# inferred gates at 8.333 ns, and laid out as the flow variant sp in a build
+# folder of its own
+SP_BUILD = build/sp
+SP_SOURCE = $(SP_BUILD)/src
+
+.PHONY: sp-source sp-function
+
+# Sources: the B tree from the frozen tree and the B patches, then the
+# block's modules over it and its test patch
+sp-source:
+	rm -rf $(SP_SOURCE)
+	mkdir -p $(SP_SOURCE)
+	cp -r rtl tb model tests design.json $(SP_SOURCE)/
+	for patch in eco/b_revision/*.patch; do \
+	  echo "sp-source: applying $$patch"; \
+	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(SP_SOURCE) < $$patch || exit 1; \
+	done
+	for module in $(wildcard sp/rtl/*.sv); do \
+	  echo "sp-source: laying $$module over the B tree"; \
+	  cp $$module $(SP_SOURCE)/rtl/ || exit 1; \
+	done
+	for patch in $(wildcard sp/*.patch); do \
+	  echo "sp-source: applying $$patch"; \
+	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(SP_SOURCE) < $$patch || exit 1; \
+	done
+
+# Testbench checks of the block, for CI
+sp-function:
+	signoff run signoff/bloedite_pkt_sp.toml --only lock,design,bench --out build/signoff/sp_function -j 4
+
+# Views of the block's single-port SRAM
+SP_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SP_SRAM_SLOW_LIB = $(SRAM_VIEWS)/lib/$(SP_SRAM)_slow_1p08V_125C.lib
+SP_SRAM_FAST_LIB = $(SRAM_VIEWS)/lib/$(SP_SRAM)_fast_1p32V_m55C.lib
+SP_SRAM_TYP_LIB = $(SRAM_VIEWS)/lib/$(SP_SRAM)_typ_1p20V_25C.lib
+SP_SRAM_LEF = $(SRAM_VIEWS)/lef/$(SP_SRAM).lef
+
+# Synthesis with the derivative's settings and constraints
+SP_FLOW_BUILD = $(SP_BUILD)/flow
+SP_RESULTS = $(SP_FLOW_BUILD)/results/ihp-sg13g2/bloedite_pkt/sp
+SP_REPORTS = $(SP_FLOW_BUILD)/reports/ihp-sg13g2/bloedite_pkt/sp
+SP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("sp/design.json"))["files"]))')
+
+.PHONY: sp-synth
+
+SP_SYNTH_INPUTS = $(SP_RTL) sp/design.json constraints/environment.sdc constraints/crossings.sdc constraints/lp/synth.sdc \
+  tools/synth_lp.tcl
+
+$(SP_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(SP_SYNTH_INPUTS),N_LANES=$(N_LANES) LP_MIN_BITS=$(LP_MIN_BITS) LP_MAX_BITS=$(LP_MAX_BITS) SP_SRAM=$(SP_SRAM))
+
+$(SP_BUILD)/synth/netlist.v: $(SP_BUILD)/synth.inputs
+	mkdir -p $(SP_BUILD)/synth
+	SRAM_SLOW_LIB=$(SP_SRAM_SLOW_LIB) SRAM_LEF=$(SP_SRAM_LEF) \
+	  $(SYNTHESIZE_LP) $(SP_BUILD)/synth $(N_LANES) $(LP_MIN_BITS) $(LP_MAX_BITS) $(SP_RTL) 2>&1 \
+	  | tee $(SP_BUILD)/synth.log; exit $${PIPESTATUS[0]}
+	mkdir -p $(SP_RESULTS)
+	rm -f $(SP_RESULTS)/1_synth.odb $(SP_RESULTS)/1_synth.sdc
+	cp $(SP_BUILD)/synth/netlist.v $(SP_RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(SP_RESULTS)/1_2_yosys.sdc
+
+sp-synth: $(SP_BUILD)/synth/netlist.v
+
+# Every step of the block reads the single-port SRAM's views
+sp-%: export SRAM_SLOW_LIB = $(SP_SRAM_SLOW_LIB)
+sp-%: export SRAM_LEF = $(SP_SRAM_LEF)
+SP_CLOCK_LIBS = CLOCK_SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SP_SRAM_SLOW_LIB)" \
+  CLOCK_FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SP_SRAM_FAST_LIB)" CLOCK_SDC=constraints/func.sdc
+
+# Layout of the block: the derivative's flow with the single-port floorplan
+SP_HOOKS = $(LP_HOOKS) flow/sp/pins.tcl flow/sp/macro_place.tcl flow/sp/rows.tcl flow/sp/pdn.tcl \
+  flow/sp/pre_global_route.tcl
+SP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/sp/config.mk \
+  WORK_HOME=$(SP_FLOW_BUILD) SYNTH_NETLIST_FILES=$(SP_BUILD)/synth/netlist.v \
+  -o $(SP_RESULTS)/1_2_yosys.v -o $(SP_RESULTS)/1_2_yosys.sdc $(addprefix -o $(CURDIR)/,$(SP_HOOKS))
+
+SP_FLOORPLAN_INPUTS = $(LP_FLOORPLAN_INPUTS) flow/sp/config.mk flow/sp/settings.tcl flow/sp/pins.tcl \
+  flow/sp/macro_place.tcl flow/sp/macro_check.tcl flow/sp/rows.tcl flow/sp/pdn.tcl
+SP_PLACE_INPUTS = $(LP_PLACE_INPUTS) flow/sp/post_global_place.tcl flow/sp/spares.tcl
+SP_CTS_INPUTS = $(LP_CTS_INPUTS)
+SP_ROUTE_INPUTS = $(LP_ROUTE_INPUTS) flow/sp/pre_global_route.tcl flow/sp/sram_antennas.tcl
+
+.PHONY: sp-floorplan sp-place sp-cts sp-route sp-final
+
+$(SP_RESULTS)/floorplan.inputs: FORCE
+	$(call stamp,$(SP_FLOORPLAN_INPUTS),,$(SP_RESULTS)/2_* $(SP_RESULTS)/3_*)
+
+$(SP_RESULTS)/place.inputs: FORCE
+	$(call stamp,$(SP_PLACE_INPUTS),,$(SP_RESULTS)/3_3_* $(SP_RESULTS)/3_4_* $(SP_RESULTS)/3_5_* $(SP_RESULTS)/3_place*)
+
+$(SP_RESULTS)/cts.inputs: FORCE
+	$(call stamp,$(SP_CTS_INPUTS),,$(SP_RESULTS)/4_* $(SP_RESULTS)/5_* $(SP_RESULTS)/6_*)
+
+$(SP_RESULTS)/route.inputs: FORCE
+	$(call stamp,$(SP_ROUTE_INPUTS),,$(SP_RESULTS)/5_* $(SP_RESULTS)/6_*)
+
+sp-floorplan: sp-synth $(SP_RESULTS)/floorplan.inputs
+	$(SP_FLOW) floorplan
+	CHECK_DB=$(SP_RESULTS)/2_floorplan.odb CHECK_SDC=constraints/flow.sdc $(LAYOUT_SCRIPT) flow/check_constraints.tcl
+	STAGE_DB=$(SP_RESULTS)/2_floorplan.odb STAGE_DEF=$(SP_RESULTS)/2_floorplan.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+sp-place: sp-floorplan $(SP_RESULTS)/place.inputs
+	$(SP_FLOW) place
+	CHECK_DB=$(SP_RESULTS)/3_place.odb CHECK_SDC=constraints/flow.sdc $(LAYOUT_SCRIPT) flow/check_constraints.tcl
+	STAGE_DB=$(SP_RESULTS)/3_3_place_gp.odb STAGE_DEF=$(SP_RESULTS)/3_3_place_gp.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	STAGE_DB=$(SP_RESULTS)/3_place.odb STAGE_DEF=$(SP_RESULTS)/3_place.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	for mode in func shift; do \
+	  STAGE_DB=$(SP_RESULTS)/3_place.odb TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(SP_REPORTS)/3_place_$$mode.rpt \
+	    $(LAYOUT_SCRIPT) flow/report_timing.tcl || exit 1; \
+	done
+
+sp-cts: sp-place $(SP_RESULTS)/cts.inputs
+	$(SP_FLOW) cts
+	STAGE_DB=$(SP_RESULTS)/4_cts.odb STAGE_DEF=$(SP_RESULTS)/4_cts.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	for mode in func shift; do \
+	  STAGE_DB=$(SP_RESULTS)/4_cts.odb TIMING_SDC=constraints/$$mode.sdc TIMING_REPORT=$(SP_REPORTS)/4_cts_$$mode.rpt \
+	    $(LAYOUT_SCRIPT) flow/report_timing.tcl || exit 1; \
+	done
+	-$(MAKE) --no-print-directory check-clock CLOCK_DB=$(SP_RESULTS)/4_cts.odb CLOCK_REPORT=$(SP_REPORTS)/4_clock.rpt $(SP_CLOCK_LIBS)
+
+sp-route: sp-cts $(SP_RESULTS)/route.inputs
+	$(SP_FLOW) route
+	STAGE_DB=$(SP_RESULTS)/5_route.odb STAGE_DEF=$(SP_RESULTS)/5_route.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+sp-final: sp-route
+	$(SP_FLOW) finish
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(SP_RESULTS)/6_final.odb CLOCK_REPORT=$(SP_REPORTS)/6_clock.rpt $(SP_CLOCK_LIBS)
+	$(MAKE) --no-print-directory sp-check-layout SP_LAYOUT_DEF=$(SP_RESULTS)/6_final.def
+
+SP_LAYOUT_DEF ?= $(SP_RESULTS)/3_place.def
+.PHONY: sp-check-layout
+sp-check-layout:
+	python3 scripts/check_layout.py --def $(SP_LAYOUT_DEF) --start-def $(SP_RESULTS)/2_floorplan.def \
+	  --config flow/sp/config.mk --sram $(SP_SRAM)
+
+# Failing or near setup paths of the block's placement at the slow corner,
+# grouped by unit and by start and end
+SP_PATH_DB ?= $(SP_RESULTS)/3_place.odb
+SP_PATH_REPORT ?= $(SP_REPORTS)/3_place_path_groups$(if $(PATH_SLACK_MAX),_$(PATH_SLACK_MAX)).rpt
+.PHONY: sp-path-groups
+sp-path-groups:
+	STAGE_DB=$(SP_PATH_DB) TIMING_SDC=constraints/func.sdc PATH_REPORT=$(SP_PATH_REPORT) \
+	  $(LAYOUT_SCRIPT) scripts/path_groups.tcl
+	cat $(SP_PATH_REPORT)
+
+.PHONY: sp-check-clock sp-check-scan sp-check-reset sp-equivalence sp-early sp-spare-cover sp-gating-report
+.PHONY: sp-power-breakdown
+
+sp-check-clock:
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(SP_RESULTS)/6_final.odb CLOCK_REPORT=$(SP_REPORTS)/6_clock.rpt \
+	  $(SP_CLOCK_LIBS)
+
+sp-check-scan:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SP_RESULTS)/6_final.v
+
+sp-check-reset:
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(SP_RESULTS)/6_final.v RESET_DESIGN=sp/design.json
+
+# Equivalence of the final netlist with the block's RTL through the gates
+# (SP_EQ_DB=.../3_place.odb proves the placed netlist)
+SP_EQ_DB ?= $(SP_RESULTS)/6_final.odb
+sp-equivalence:
+	$(EQUIVALENCE_SP)
+
+# Early sign-off on the block's placement
+sp-early:
+	signoff run signoff/bloedite_pkt_sp.toml --early $(SP_RESULTS)/3_place.def
+
+# Free spares near each lane's running-mean enable and near the framer
+sp-spare-cover:
+	python3 scripts/spare_cover.py --def $(SP_RESULTS)/6_final.def --output $(SP_REPORTS)/spare_cover.rpt
+
+# Clock-gating setup slack of every gate, on the extracted layout at the slow corner
+sp-gating-report:
+	GATING_DB=$(SP_RESULTS)/6_final.odb GATING_SPEF=$(SP_RESULTS)/6_final.spef GATING_SDC=constraints/func.sdc \
+	  $(LAYOUT_SCRIPT) scripts/gating_report.tcl
+
+SIGNOFF_SP_OUT = build/signoff/bloedite_pkt_sp
+
+sp-power-breakdown:
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_SP_OUT)/power/instances.tsv --def $(SP_RESULTS)/6_final.def
+
+# Whole sign-off of the block: its sources, the layout to GDS, the sign-off
+# command and the project's checks. Every step runs even when an earlier one
+# fails.
+SP_SIGNOFF_STEPS = sp-source sp-final sp-signoff-run sp-check-layout sp-check-clock sp-gating-report sp-check-scan \
+  sp-check-reset sp-spare-cover sp-power-breakdown sp-equivalence check-stamps
+
+.PHONY: sp-signoff sp-signoff-run
+sp-signoff-run:
+	signoff run signoff/bloedite_pkt_sp.toml --out $(SIGNOFF_SP_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
+
+sp-signoff:
+	@failed=""; \
+	for step in $(SP_SIGNOFF_STEPS); do \
+	  echo "sp-signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step SP_LAYOUT_DEF=$(SP_RESULTS)/6_final.def || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sp-signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "sp-signoff: every step passed"
+
+# Pictures of the block's placed and routed layouts for the documents
+.PHONY: sp-image sp-place-image
+sp-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SP_RESULTS)/6_final.def IMAGE_WIDTH=800 IMAGE_PNG=doc/images/layout_sp.png \
+	  openroad -no_init -exit scripts/layout_image.tcl
+
+sp-place-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SP_RESULTS)/3_place.def IMAGE_WIDTH=1200 IMAGE_PNG=doc/images/layout_sp_place.png \
+	  openroad -no_init -exit scripts/layout_image.tcl
+
+# Global route of the block's placement, its overflow and congestion map
+.PHONY: sp-congestion
+sp-congestion:
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(SP_RESULTS)/3_place.def CONGESTION_SRAM=$(SP_SRAM) \
+	  CONGESTION_REPORT=$(SP_REPORTS)/3_place_congestion.rpt CONGESTION_CSV=$(SP_REPORTS)/3_place_congestion.csv IMAGE_WIDTH=1200 IMAGE_PNG=doc/images/congestion_sp_place.png \
+	  $(ROUTING_LAYERS) openroad -no_init -gui scripts/congestion_map.tcl 2>&1 | tee $(SP_REPORTS)/3_place_congestion.log

@@ -425,3 +425,75 @@ faults of H1 failed at their assertions in run hs-assertions.
        both exceed the 6.1 ns of a cycle.
      - sign-off timing of the grade, with the SRAM capture under its
        multicycle path
+
+Single-port derivative
+----------------------
+
+The plan's section on the single-port derivative was reviewed against the
+requirements, the whole plan, the sources of the derivative and the speed
+grade, and the kit's views of both SRAMs. A heartbeat pad during a run of
+reads, a segment whose last word is still queued, the framer's credits and
+the read-out order, ``OCCUPANCY`` and the full-buffer rule at 511 words, a
+disabled lane, a core reset and scan shift were worked through the block.
+The write queue peaks at two words, every lane's round trip stays fixed,
+and a word accepted at 511 words is written only after the read of its
+address. S1 is serious, S2 and S3 are minor. The table names what covers
+each finding, and no result of those tests and runs is recorded here yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - With the 784 um SRAM at the north edge of its slice, the south strip
+       is about 303 um tall (about 506 um in the derivative) and holds
+       about 35% of a 666 um slice's placeable area. Its 202,000 um2 take
+       about 93,000 um2 of cells at 46%, while capture, bunch finder, coder
+       and codeword FIFO need at least 180,000 um2 of a lane's 267,000 um2.
+       About 85,000 um2 of them must then sit beside the SRAM, where the
+       plan placed only a pin-edge column of about 25,000 um2, and the
+       gated leaf trees climb about 1.1 mm instead of 0.5 mm against the
+       derivative's 58 ps of insertion margin (run release-1.1).
+     - serious
+     - The lane's logic fills the slice beside the SRAM as well as the
+       strip. The pin-edge column holds the read-capture flip-flops, the
+       port and its queue, the tie cells and the hold-delay cells. The
+       packer sits beside the SRAM's southern half, with coder, FIFO and
+       bunch finder between it and the strip. The split follows the trial
+       placement's measured area of each unit, and each lane's taps leave
+       the trunk for the middle of the logic that they drive, with the
+       climb budgeted before the trial's clock tree is built.
+     - trial placement run ``sp-trial``, with its layout picture and
+       congestion map; the clock script over every sink, SRAM clock pins
+       included, at the slow and fast corners
+   * - S2
+     - The plan allowed the packer three words in eight cycles. A word
+       completes in cycle c, a heartbeat pads one in c+1, and words
+       complete in c+4 and c+7, which makes four. With reads in c, c+2,
+       c+4 and c+6 the port reads or writes in every cycle from c+2 to
+       c+7, and the queue reaches two words.
+     - minor
+     - The rate is the bound of ``floor((63 + 24n)/64) + 1`` words in n
+       cycles, with this case named, and the specification derives the
+       queue depth of two from it.
+     - the port's queue-overflow assertion, evaluated in every bench run;
+       run ``sp-assertions``, in which a one-word queue must fail at that
+       assertion
+   * - S3
+     - The plan put the SRAM's signal pins at 3 to 774 um along its edge.
+       The kit's LEF has them from 3.3 to 780.9 um (777.6 um), and
+       ``A_CLK`` at 386.4 um, about 700 um above the core's south edge
+       rather than 784 um from the strip. 207 of the edge's 348 pins are
+       tied off, which the congestion estimate left out. The plan also
+       gave the two-port SRAM's obstruction as Metal1 to Metal3, where its
+       LEF obstructs Metal1 to Metal4.
+     - minor
+     - Figures corrected, and the tie cells counted in the pin-edge
+       column.
+     - layout check of the trial placement and the global route's overflow
+       at the pin edge, both in run ``sp-trial``

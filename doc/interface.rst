@@ -155,6 +155,9 @@ Address    Name                Access  Reset      Content
 =========  ==================  ======  =========  =============================================
 
 ``OCCUPANCY`` is the number of buffer words written and not yet read.
+In the single-port derivative a word counts as written from the moment it
+enters the write queue in front of the SRAM, so ``OCCUPANCY`` includes the
+queued words.
 ``TRUNCATING`` is 1 while the lane is truncating. ``TRUNCATED`` is set when
 the lane writes an end marker with trunc 1. ``OVERFLOW`` is set if a word
 was dropped because the buffer was full, which the water marks prevent.
@@ -171,7 +174,8 @@ Revision ID
 
 ``ID`` holds a constant for each revision. The lane and channel fields read
 4 and 32 in every revision. The format field reads 2 in the 150 MHz speed
-grade and 3 in the C revision, and 1 in the others.
+grade, 3 in the C revision, 4 in the single-port derivative, and 1 in the
+others.
 
 ===========  ======  ==================================  ======================================
 Revision     ID      Code parameter                      Flag bit 15 and ``TRUNC_SENT``
@@ -181,12 +185,14 @@ B            0x1420  held for the first two differences  any lane truncated, sti
 derivative   0x1420  held for the first two differences  any lane truncated, sticky status bit
 C            0x3420  follows every difference            any lane truncated, sticky status bit
 speed grade  0x2420  held for the first two differences  any lane truncated, sticky status bit
+single-port  0x4420  held for the first two differences  any lane truncated, sticky status bit
 ===========  ======  ==================================  ======================================
 
 The C revision is a prepared metal respin of the derivative, to be made
 only if the collaboration's beam-test review turns down the held parameter.
 The speed grade codes as the derivative does, on its own masks, at a core
-clock of 150 MHz.
+clock of 150 MHz. The single-port derivative codes as the derivative does,
+on its own masks, with one single-port SRAM per lane.
 
 Base, B and derivative chips read the same ``ID``, although B and the
 derivative code differently from the base. This is a known limitation, as

@@ -829,3 +829,175 @@ Sources
   without its request spacing equal to the B framer. The reader and the
   framer change their cycle behaviour, so the bench holds them on the RTL
   and on the netlists.
+
+Single-port derivative
+----------------------
+
+``bloedite_pkt_sp`` is a full-mask block for the production run beside the
+low-power derivative. It has the derivative's function (the B revision's
+frames and inferred clock gates) at 120 MHz, with a period of 8.333 ns, and
+keeps its ports, pin edges and pin order, scan chains, register port and
+modes. Each lane's buffer of 512 x 64-bit words is one single-port SRAM
+instead of two two-port SRAMs, so the block holds four SRAMs in place of
+eight. It is a sign-off level of its own with the derivative's limits, the
+throughput goals and the 60 mW power goal included, and the derivative's
+die-area goal of 3,736,000 um2 is its ceiling until its RTL freeze.
+
+Revision ID
+  ``ID`` reads 0x4420 (format 4, four lanes, 32 channels). The block codes
+  as the derivative does, on masks of its own, and no other revision reads
+  this value.
+
+SRAM
+  Each lane has one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x
+  191.34 um) behind the wrapper ``sram_512x64``. Its single port A reads and
+  writes whole 64-bit words, and its 348 signal pins lie on one long edge.
+  The bit masks are tied on, the BIST inputs are tied inactive and
+  ``A_DLY`` is tied to 1, which ties off 207 of those pins. ``A_REN`` is
+  high only for a read and stays low on a write. In the kit's model a write
+  with ``A_REN`` low leaves ``A_DOUT`` unchanged, so a write in the cycle
+  after a read keeps the word read on ``A_DOUT`` for its capture. The kit's
+  Liberty view gives 6.31 to 6.73 ns from ``A_CLK`` to ``A_DOUT`` at the
+  slow corner, against 6.45 to 6.86 ns for the two-port SRAM. The reader is
+  the derivative's. It captures each word one cycle after the read, in
+  flip-flops at the SRAM's outputs, and every lane's round trip stays as in
+  the derivative.
+
+Buffer port
+  The port ``buffer_port`` stands between the lane's writer, its reader and
+  the SRAM. A read always wins the cycle, because the read-out bus keeps its
+  order only through every lane's fixed round trip, so a read must never
+  wait. In every cycle without a read the port writes the oldest queued
+  word. The reader's registered read enable selects the SRAM's address,
+  either the read address or the address of the oldest queued word, so the
+  address pins see one multiplexer after a flip-flop. ``A_MEN`` is high
+  for a read and whenever the queue holds a word. The framer sends a fetch
+  request at most every other cycle, with the speed grade's spacing, and
+  each reader delays its own requests by a fixed number of cycles, so a
+  lane's port reads in at most one cycle of two.
+
+Write queue
+  A word that the writer accepts from the packer takes the write pointer as
+  its address and enters the queue at the edge that ends that cycle. The
+  write pointer advances at the same edge, so the word counts as written
+  from then on, for ``OCCUPANCY``, for the water marks and for the rule
+  that drops a word rather than write over the oldest unread one.
+  Truncation and the frames therefore behave as in the derivative. The
+  queue holds ``QUEUE_DEPTH`` (2) words, derived below, and writes them in
+  the order in which they came.
+
+  A word accepted while 511 words are unread takes the address of the word
+  read last. The reader advances the read pointer at the edge that
+  registers its read enable, so the writer can accept a word for that
+  address at the earliest in the cycle in which the SRAM reads it. The word
+  enters the queue at the end of that cycle and is written in a later one,
+  after the read of its address.
+
+Segment descriptor
+  The writer closes a segment with its pad word, and the end address counts
+  that word. The port holds the descriptor until the queue is empty and
+  only then sends it toward the framer, so the framer never fetches a word
+  that is still queued. By then the queue may also have held the first word
+  of the next segment. The descriptor waits at most five cycles (see
+  below), so it reaches the framer at most five cycles later than in the
+  derivative.
+
+Assertions
+  The port's RTL asserts that the queue never overflows, that no read
+  addresses a queued word, that the SRAM never reads and writes in one
+  cycle, and that no segment closes while a descriptor waits.
+
+Clocks
+  The SRAM's clock pin, the writer, the port and its queue are on the
+  lane's always-enabled branch, beside the reader and its capture
+  flip-flops, since reads go on while a lane is stopped and a queued word
+  must still reach the SRAM. Capture, bunch finder, coder, FIFO and packer
+  stay on the gated branch. The writer takes the packer's output register
+  across the two branches. The packer's busy signal includes its output
+  flags, so the gated branch clocks once more and clears them, and the
+  writer sees each word for exactly one cycle.
+
+  The gated branch's enable includes the port's busy signal, which is high
+  while a descriptor waits or a word is queued. A lane that is disabled at
+  a heartbeat closes its segment as in the derivative, and its gated
+  branch stops only once the queue is empty and the descriptor has gone. A
+  core reset clears the queue and a waiting descriptor with the rest of the
+  buffer state.
+
+Queue depth
+~~~~~~~~~~~
+
+The queue must hold the words that the packer delivers while reads keep
+the port busy. Two rates bound it.
+
+The packer takes one codeword of at most 24 bits a cycle and starts from a
+fill position of at most 63, so in n cycles it completes at most
+``floor((63 + 24n)/64)`` words from codewords. A heartbeat's pad command
+completes one more word, so at most ``floor((63 + 24n)/64) + 1`` words
+complete in n cycles, and never more than one in a cycle. Heartbeats are at
+least 768 cycles apart, and over a window long enough to hold two pads the
+writes outpace the packer by far. Reads take at most one cycle in two.
+
+Let the queue hold q words at the start of a cycle. A word enters at the
+end of the cycle in which the writer accepts it, and every cycle without a
+read writes the oldest queued word, so the next cycle starts with q words,
+less one for a write, plus one for an accepted word. Take cycle a as the
+last one that starts with the queue empty, and count over the n cycles
+from a. Cycle a writes nothing, and each of the n - 1 cycles after it
+starts with a word queued, so each of them that does not read writes one.
+At most ``ceil((n - 1)/2)`` of them read, so at least ``floor((n - 1)/2)``
+words are written, and cycle a + n starts with at most
+``min(n, floor((63 + 24n)/64) + 1) - floor((n - 1)/2)`` words queued.
+
+====  ==================  =================  ================
+n     Accepted, at most   Written, at least  Queued, at most
+====  ==================  =================  ================
+1     1                   0                  1
+2     2                   0                  2
+3     3                   1                  2
+4     3                   1                  2
+5     3                   2                  1
+6     4                   2                  2
+7     4                   3                  1
+8     4                   3                  1
+====  ==================  =================  ================
+
+From n = 8 on the bound stays below ``3 - n/8``, so it is at most 1. The
+queue therefore never starts a cycle with more than two words, and
+``QUEUE_DEPTH`` is 2.
+
+Two words are reached. In the cycles below, a word completes in the cycle
+in which the packer's second stage builds it, and the writer accepts it
+one cycle later from the packer's output register. Word A completes in
+cycle c, a heartbeat pads word B in c+1, and words C and D complete in c+4
+and c+7, four words in eight cycles. The port reads in c, c+2, c+4 and
+c+6.
+
+=====  =============  ========  =======  ====================
+Cycle  Completes      Accepted  Port     Queued at the start
+=====  =============  ========  =======  ====================
+c      A                        read     0
+c+1    B (pad)        A         idle     0
+c+2                   B         read     1
+c+3                             write A  2
+c+4    C                        read     1
+c+5                   C         write B  1
+c+6                             read     1
+c+7    D                        write C  1
+c+8                   D         idle     0
+=====  =============  ========  =======  ====================
+
+The queue holds two words at the start of c+3, and from c+2 to c+7 the port
+reads or writes in every cycle. A one-word queue has no room for B in c+2,
+where A still waits behind the read.
+
+The segment closes with B in c+2. B is written in c+5, but C entered the
+queue in the same cycle, so the queue is first empty at the start of c+8,
+and the descriptor waits five cycles, c+3 to c+7, before it goes to the
+framer in c+8. No descriptor waits longer. At most two words are queued
+when a segment closes, the pad word included, and with a read in every
+other cycle both are written within three cycles. After a pad the packer's
+fill position is 0, so its next word is accepted three cycles after the pad
+word at the earliest and is written at most two cycles later, and the word
+after it comes six cycles after the pad word at the earliest, in a cycle
+that starts with the queue empty.

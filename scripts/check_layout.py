@@ -11,6 +11,8 @@ SOUTH = re.compile(r"^(core_clk|core_rst_n|adc_valid|adc_data\[\d+\])$")
 WEST = re.compile(r"^(hb_strobe|reg_\w+(\[\d+\])?|scan_\w+(\[\d+\])?)$")
 EAST = re.compile(r"^link_\w+(\[\d+\])?$")
 SRAM_NAME = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.u_ram_(hi|lo)\.u_macro$")
+SINGLE_PORT_NAME = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.u_ram\.u_macro$")
+TWO_PORT_SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\$|$)")
 SKIPPED_CELLS = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
@@ -153,16 +155,18 @@ def settings(flow_dir):
         return found
 
     for line in open(settings_file):
-        source = re.match(r"source \[file join \[file dirname \[info script\]\] \.\. settings\.tcl\]$", line.strip())
+        source = re.match(r"source \[file join \[file dirname \[info script\]\] \.\.( \w+)? settings\.tcl\]$", line.strip())
         if source:
-            found.update({k: v for k, v in settings(os.path.dirname(flow_dir)).items() if not k.isupper()})
+            sourced = os.path.join(os.path.dirname(flow_dir), (source.group(1) or "").strip())
+            found.update({k: v for k, v in settings(sourced.rstrip(os.sep)).items() if not k.isupper()})
         match = re.match(r"set ::(\w+) ([\d.]+)$", line.strip())
         if match:
             found[match.group(1)] = float(match.group(2))
     for line in open(os.path.join(flow_dir, "config.mk")):
-        include = re.match(r"include \$\(LP_DIR\)/\.\./config\.mk$", line.strip())
+        include = re.match(r"include \$\((LP|SP)_DIR\)/\.\./(\w+/)?config\.mk$", line.strip())
         if include:
-            found.update({k: v for k, v in settings(os.path.dirname(flow_dir)).items() if k.isupper()})
+            included = os.path.join(os.path.dirname(flow_dir), (include.group(2) or "").rstrip("/"))
+            found.update({k: v for k, v in settings(included.rstrip(os.sep)).items() if k.isupper()})
         match = re.match(r"export (\w+) \??= (.*)$", line.strip())
         if match:
             found[match.group(1)] = match.group(2).strip()
@@ -203,11 +207,12 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk, beside its settings.tcl")
     parser.add_argument("--start-def", required=True, help="the floorplan's DEF, as placement starts from it")
     parser.add_argument("--tolerance", type=float, default=0.5, help="utilization tolerance, in points")
+    parser.add_argument("--sram", default=TWO_PORT_SRAM, help="the lanes' SRAM master: two per lane, or one single-port one")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
-                            "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
+                            f"{args.sram}.lef")
     print(f"check_layout: reading {args.def_file}")
     lef = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
     design = read_def(args.def_file)
@@ -256,38 +261,76 @@ def main():
                  f"{utilization:.2f}% at the start of placement ({start_area:.0f} of {region:.0f} um2), "
                  f"target {target:.0f}% within {args.tolerance} points; {100.0 * cell_area / region:.2f}% placed")
 
-    # SRAMs: rotated, at the north edge, pin edges facing across the channel, lanes west to east
-    lanes = {}
-    for name, entry in srams.items():
-        match = SRAM_NAME.match(name)
-        check.report(f"sram {name}", bool(match), "named as a lane SRAM" if match else "not a lane SRAM")
-        if match:
-            lanes.setdefault(int(match.group(1)), {})[match.group(2)] = name
-    order = sorted(lanes)
-    check.report("lanes", order == list(range(len(order))) and all(len(lanes[l]) == 2 for l in order),
-                 f"{len(order)} lanes with two SRAMs each")
-    previous = None
-    for lane in order:
-        pair = sorted(lanes[lane].values(), key=lambda n: boxes[n][0])
-        sides = []
-        for name in pair:
+    def pin_side(name):
+        entry = srams[name]
+        master = lef[entry["master"]]
+        points = [transform((p["rect"][0] * dbu, p["rect"][1] * dbu), (master["size"][0] * dbu, master["size"][1] * dbu), entry["orient"])
+                  for p in master["pins"].values() if p["use"] == "SIGNAL" and p["rect"]]
+        width = boxes[name][2] - boxes[name][0]
+        mean = sum(x for x, _ in points) / len(points)
+        return "east" if mean > width - dbu else "west" if mean < dbu else "other"
+
+    if args.sram == TWO_PORT_SRAM:
+        # SRAMs: rotated, at the north edge, pin edges facing across the channel, lanes west to east
+        lanes = {}
+        for name, entry in srams.items():
+            match = SRAM_NAME.match(name)
+            check.report(f"sram {name}", bool(match), "named as a lane SRAM" if match else "not a lane SRAM")
+            if match:
+                lanes.setdefault(int(match.group(1)), {})[match.group(2)] = name
+        order = sorted(lanes)
+        check.report("lanes", order == list(range(len(order))) and all(len(lanes[l]) == 2 for l in order),
+                     f"{len(order)} lanes with two SRAMs each")
+        previous = None
+        for lane in order:
+            pair = sorted(lanes[lane].values(), key=lambda n: boxes[n][0])
+            sides = []
+            for name in pair:
+                entry = srams[name]
+                master = lef[entry["master"]]
+                rotated = entry["orient"] in ("W", "E", "FW", "FE")
+                points = [transform((p["rect"][0] * dbu, p["rect"][1] * dbu), (master["size"][0] * dbu, master["size"][1] * dbu), entry["orient"])
+                          for p in master["pins"].values() if p["use"] == "SIGNAL" and p["rect"]]
+                width = boxes[name][2] - boxes[name][0]
+                mean = sum(x for x, _ in points) / len(points)
+                side = "east" if mean > width - dbu else "west" if mean < dbu else "other"
+                sides.append(side)
+                check.report(f"sram {name}", rotated and boxes[name][3] == core[3],
+                             f"orient {entry['orient']}, top at {boxes[name][3] / dbu:.2f} um, core top {core[3] / dbu:.2f} um")
+            channel = (boxes[pair[1]][0] - boxes[pair[0]][2]) / dbu
+            check.report(f"lane {lane} pair", sides == ["east", "west"] and 80.0 <= channel <= 120.0,
+                         f"pins face {sides[0]} and {sides[1]}, channel {channel:.1f} um")
+            if previous is not None:
+                check.report(f"lane {lane} order", boxes[pair[0]][0] > previous, "east of the lane before")
+            previous = boxes[pair[1]][2]
+
+    else:
+        # One SRAM a lane: rotated, at the north edge, each pair back to back
+        # across one keep-out, every pin edge facing its own lane's logic
+        lanes = {}
+        for name in srams:
+            match = SINGLE_PORT_NAME.match(name)
+            check.report(f"sram {name}", bool(match), "named as a lane SRAM" if match else "not a lane SRAM")
+            if match:
+                lanes[int(match.group(1))] = name
+        order = sorted(lanes)
+        check.report("lanes", order == list(range(len(order))) and len(order) > 0, f"{len(order)} lanes with one SRAM each")
+        previous = None
+        for lane in order:
+            name = lanes[lane]
             entry = srams[name]
-            master = lef[entry["master"]]
             rotated = entry["orient"] in ("W", "E", "FW", "FE")
-            points = [transform((p["rect"][0] * dbu, p["rect"][1] * dbu), (master["size"][0] * dbu, master["size"][1] * dbu), entry["orient"])
-                      for p in master["pins"].values() if p["use"] == "SIGNAL" and p["rect"]]
-            width = boxes[name][2] - boxes[name][0]
-            mean = sum(x for x, _ in points) / len(points)
-            side = "east" if mean > width - dbu else "west" if mean < dbu else "other"
-            sides.append(side)
             check.report(f"sram {name}", rotated and boxes[name][3] == core[3],
                          f"orient {entry['orient']}, top at {boxes[name][3] / dbu:.2f} um, core top {core[3] / dbu:.2f} um")
-        channel = (boxes[pair[1]][0] - boxes[pair[0]][2]) / dbu
-        check.report(f"lane {lane} pair", sides == ["east", "west"] and 80.0 <= channel <= 120.0,
-                     f"pins face {sides[0]} and {sides[1]}, channel {channel:.1f} um")
-        if previous is not None:
-            check.report(f"lane {lane} order", boxes[pair[0]][0] > previous, "east of the lane before")
-        previous = boxes[pair[1]][2]
+            wanted = "east" if lane % 2 == 1 else "west"
+            check.report(f"lane {lane} pins", pin_side(name) == wanted, f"pins face {pin_side(name)}, wanted {wanted}")
+            if lane % 2 == 1:
+                gap = (boxes[name][0] - boxes[lanes[lane - 1]][2]) / dbu
+                check.report(f"lane {lane - 1} and {lane} pair", abs(gap - flow["macro_halo"]) < 0.01,
+                             f"back to back, {gap:.2f} um apart, keep-out {flow['macro_halo']:.1f} um")
+            if previous is not None:
+                check.report(f"lane {lane} order", boxes[name][0] > previous, "east of the lane before")
+            previous = boxes[name][2]
 
     # Keep-outs: no cell inside the halo round an SRAM
     halo = flow["macro_halo"] * dbu
