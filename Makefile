@@ -1061,7 +1061,7 @@ SP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
   -o $(SP_RESULTS)/1_2_yosys.v -o $(SP_RESULTS)/1_2_yosys.sdc $(addprefix -o $(CURDIR)/,$(SP_HOOKS))
 
 SP_FLOORPLAN_INPUTS = $(LP_FLOORPLAN_INPUTS) flow/sp/config.mk flow/sp/settings.tcl flow/sp/pins.tcl \
-  flow/sp/macro_place.tcl flow/sp/macro_check.tcl flow/sp/rows.tcl flow/sp/pdn.tcl
+  flow/sp/macro_place.tcl flow/sp/macro_check.tcl flow/sp/rows.tcl flow/sp/regions.tcl flow/sp/pdn.tcl
 SP_PLACE_INPUTS = $(LP_PLACE_INPUTS) flow/sp/post_global_place.tcl flow/sp/spares.tcl
 SP_CTS_INPUTS = $(LP_CTS_INPUTS)
 SP_ROUTE_INPUTS = $(LP_ROUTE_INPUTS) flow/sp/pre_global_route.tcl flow/sp/sram_antennas.tcl

@@ -34,3 +34,5 @@ proof-withdrawn-hs,"make prove-withdrawn-hs: bounded proof of the register port 
 hs-1,"GDS and whole sign-off of the speed grade: 29 passed, record failed (no row for the new level); RTL and flow of fc67443; 8 threads",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),"0 router violations",0 (sign-off: kit main and extra rules; density not checked),die 3738660; cells 44237 after synthesis,hs_1.rst
 release-1.3,"GDS and whole sign-off of the speed grade in one make hs-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_hs, 29 passed with the record written, every project check passed (fresh clone of 9aa6d96; empty build folder; 8 threads; 103 min 50 s; then make hs-views)",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3738660; cells 44237 after synthesis; figures equal to hs-1,release_1_3.rst
 release-1.3-check,"make hs-signoff without RECORD on a fresh clone of the release commit a193554: SIGNOFF PASS bloedite_pkt_hs, 30 passed with the record compared, every project check passed (empty build folder; 8 threads; 117 min 20 s)",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3738660; DEF and netlist equal to release-1.3,release_1_3.rst
+sp-trial,"placement and global route of the single-port derivative without regions, then through the flow to GDS (RTL and flow of a710a67; 8 threads)",+0.874 (placed func slow; +0.77 after the flow),0.000,-0.691 (placed; before the tree),0 (global route of the placement),0 router violations,die 3174476; cells 46497 after synthesis,sp_trial.rst
+sp-trial-regions,"the same with placement regions: lane units fenced (three attempts: GPL-0303; -3.490; -2.604), ends with the core reset synchronizer (-9.056), ends without it (kept); through the flow to GDS",+0.335 (placed func slow; +0.76 after the flow),0.000,not judged,0 (global route of the placement),0 router violations,die 3174476,sp_trial.rst

@@ -3,6 +3,16 @@
 source [file join [file dirname [info script]] settings.tcl]
 set block [ord::get_db_block]
 
+# Drop the regions, which have served global placement. Legalization would
+# keep every cell outside a region that is not its own, and the spare groups
+# go wherever the grid and the cover need them.
+set regions [$block getRegions]
+foreach region $regions {
+  foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+  odb::dbRegion_destroy $region
+}
+puts "regions: [llength $regions] regions dropped after global placement"
+
 source [file join [file dirname [info script]] spares.tcl]
 
 # Move every spare flip-flop to the nearest always enabled leaf, since the

@@ -52,16 +52,17 @@ proc lane_geometry {block} {
   set master [[ord::get_db] findMaster $::sram_master]
   set macro_width [um [$master getHeight]]
 
-  # Give each end the width that its share of the registers needs
+  # Give each end the width that its share of the cells needs
   set sram_area 0.0
   foreach inst [$block getInsts] {
     set master_of [$inst getMaster]
     if {[$master_of isBlock]} { set sram_area [expr {$sram_area + [um [$master_of getWidth]] * [um [$master_of getHeight]]}] }
   }
-  lassign [register_shares $block] west_share lane_share east_share
+  set areas [part_areas [cell_parts $block]]
+  set cell_area [tcl::mathop::+ {*}[dict values $areas]]
   set region [expr {$core_width * $core_height - $sram_area}]
-  set west_width [expr {max(50.0, $west_share * $region / $core_height)}]
-  set east_width [expr {max(50.0, $east_share * $region / $core_height)}]
+  set west_width [expr {max(50.0, [dict get $areas west] / $cell_area * $region / $core_height)}]
+  set east_width [expr {max(50.0, [dict get $areas framer] / $cell_area * $region / $core_height)}]
   set slice_pitch [expr {($core_width - $west_width - $east_width) / $lane_count}]
 
   # Repeat the straps exactly in every pair of slices, at about 72 um
@@ -89,4 +90,70 @@ proc lane_geometry {block} {
   puts [format "lanes: %d slices of %.1f um from x %.1f, ends %.1f and %.1f um, straps every %.2f um, VDD %.2f um into the pin edges" \
     $lane_count $slice_pitch $slice_x0 $west_width [expr {$core_width - $west_width - $lane_count * $slice_pitch}] $strap_pitch $depth]
   return $result
+}
+
+# Part of the block that each cell belongs to, as a dict of instance to
+# part: west, "lane N" or framer, from the cell's name. Synthesis leaves
+# many cells without a hierarchical name, so each of those joins the part
+# of most of the named cells that it shares a net with, in a few passes so
+# that chains of such cells join too. Wide nets count only in the last
+# pass, for cells such as the gates that reach their flip-flops only
+# through a clock net. The core reset synchronizer joins no part, since its
+# tree reaches the recovery pins of every lane.
+proc cell_parts {block} {
+  set parts {}
+  set unnamed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_lane\[(\d+)\]\.u_lane\.} $name -> lane]} {
+      dict set parts $inst "lane $lane"
+    } elseif {[string match u_framer* $name]} {
+      dict set parts $inst framer
+    } elseif {[regexp {^u_(west|regport|reg_reset)} $name]} {
+      dict set parts $inst west
+    } elseif {[string match u_core_reset* $name]} {
+      continue
+    } else {
+      lappend unnamed $inst
+    }
+  }
+
+  for {set pass 0} {$pass < 5 && [llength $unnamed]} {incr pass} {
+    set widest [expr {$pass < 4 ? 40 : 1000}]
+    set left {}
+    foreach inst $unnamed {
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > $widest} continue
+        foreach other $pins {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [dict exists $parts $neighbour]} { dict incr votes [dict get $parts $neighbour] }
+        }
+      }
+      if {![dict size $votes]} {
+        lappend left $inst
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      dict set parts $inst $best
+    }
+    set unnamed $left
+  }
+  return $parts
+}
+
+# Cell area of each part, as a dict of part to um2
+proc part_areas {parts} {
+  set areas {}
+  dict for {inst key} $parts {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[dict exists $areas $key]} { set area [expr {$area + [dict get $areas $key]}] }
+    dict set areas $key $area
+  }
+  return $areas
 }
