@@ -219,16 +219,20 @@ function:
 lp-function:
 	signoff run signoff/bloedite_pkt_lp.toml --only lock,design --out build/signoff/lp_function
 
-# CI runs the base revision's steps, the derivatives' steps and the speed
-# grade's steps side by side, each group in order, since they share no build
-# folder. The stamps go with the derivatives, whose sources they hash.
+# CI compares the stage stamps first, since they write the derivatives' and
+# the speed grade's sources, then runs the base revision's steps, the
+# derivatives' steps, the speed grade's steps and the single-port
+# derivative's steps side by side, each group in order, since they share no
+# build folder.
 CI_BASE_STEPS = model-test function place check-layout equivalence early
-CI_DERIVATIVE_STEPS = check-stamps lp-place lp-check-layout lp-early lp-function lp-c-source lp-c-synth lp-c-early lp-c-function
+CI_DERIVATIVE_STEPS = lp-place lp-check-layout lp-early lp-function lp-c-source lp-c-synth lp-c-early lp-c-function
 CI_GRADE_STEPS = hs-source hs-place hs-check-layout hs-early hs-function
+CI_SINGLE_PORT_STEPS = sp-source sp-place sp-check-layout sp-early sp-function
 
-.PHONY: model-test function lp-function ci ci-base ci-derivatives ci-grade
+.PHONY: model-test function lp-function ci ci-base ci-derivatives ci-grade ci-single-port
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-base ci-derivatives ci-grade
+	$(MAKE) --no-print-directory check-stamps
+	$(MAKE) --no-print-directory -j 4 ci-base ci-derivatives ci-grade ci-single-port
 
 ci-base:
 	$(MAKE) --no-print-directory -j 1 $(CI_BASE_STEPS)
@@ -238,6 +242,9 @@ ci-derivatives:
 
 ci-grade:
 	$(MAKE) --no-print-directory -j 1 $(CI_GRADE_STEPS)
+
+ci-single-port:
+	$(MAKE) --no-print-directory -j 1 $(CI_SINGLE_PORT_STEPS)
 
 # Hand-off views of both revisions, each in a folder of its own. Each
 # corner's SPEF and Liberty are written in a session of their own with only
@@ -1201,3 +1208,15 @@ sp-congestion:
 	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(SP_RESULTS)/3_place.def CONGESTION_SRAM=$(SP_SRAM) \
 	  CONGESTION_REPORT=$(SP_REPORTS)/3_place_congestion.rpt CONGESTION_CSV=$(SP_REPORTS)/3_place_congestion.csv IMAGE_WIDTH=1200 IMAGE_PNG=doc/images/congestion_sp_place.png \
 	  $(ROUTING_LAYERS) openroad -no_init -gui scripts/congestion_map.tcl 2>&1 | tee $(SP_REPORTS)/3_place_congestion.log
+
+# The block's views alone, each corner with the single-port SRAM's own Liberty
+.PHONY: sp-views
+sp-views: TYPICAL_VIEW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SP_SRAM_TYP_LIB)
+sp-views: FAST_VIEW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SP_SRAM_FAST_LIB)
+sp-views:
+	$(call require_views_input,$(addprefix $(SP_RESULTS)/6_final.,odb v def gds),sp-final)
+	$(call require_views_input,$(SIGNOFF_SP_OUT)/report.json,sp-signoff-run)
+	rm -rf $(VIEWS)/sp
+	$(call revision_views,sp,$(SP_RESULTS),$(SIGNOFF_SP_OUT))
+	$(call views_manifest,sp)
+	ls -l $(VIEWS)/sp
