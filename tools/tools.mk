@@ -96,3 +96,7 @@ define EQUIVALENCE_SP
 	sed -e 's|@LIBS@|$(STDCELL_SLOW_LIB), $(SRAM_SLOW_LIB)|' tools/eqcheck_lp.yaml > $(SP_EQ_DIR)/job.yaml
 	cd $(SP_EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log; exit $${PIPESTATUS[0]}
 endef
+
+# Equivalence of the single-port derivative's west end with the B revision's
+# (tools/sp_eq_modules.sh, on the trees that eco-b-source and sp-source write)
+EQUIVALENCE_SP_MODULES = tools/sp_eq_modules.sh
