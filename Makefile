@@ -1017,6 +1017,39 @@ sp-source:
 	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(SP_SOURCE) < $$patch || exit 1; \
 	done
 
+# The block's west end against the B revision's, by the equivalence
+# checker, and the faults that the buffer port's assertions must catch
+.PHONY: sp-eq-modules sp-assertion-faults
+sp-eq-modules: eco-b-source sp-source
+	$(EQUIVALENCE_SP_MODULES)
+
+sp-assertion-faults: sp-source
+	scripts/sp_assertion_faults.sh
+
+# Withdrawn-access proof for the single-port derivative. Its register port,
+# the package and synchronizers of the miter and its clock periods are the
+# base's, so the miter runs of prove-withdrawn hold for it unchanged. Only
+# the return latency is proved again, on its own tree.
+FORMAL_SP = build/formal_sp
+WITHDRAWN_MITER_RTL = reg_port.sv bloedite_pkg.sv reset_sync.sv sync_2ff.sv
+
+.PHONY: prove-withdrawn-sp
+prove-withdrawn-sp: sp-source
+	mkdir -p $(FORMAL_SP)
+	for file in $(WITHDRAWN_MITER_RTL); do \
+	  echo "prove-withdrawn-sp: comparing $$file with the frozen tree"; \
+	  cmp rtl/$$file $(SP_SOURCE)/rtl/$$file || exit 1; \
+	done
+	python3 -c 'import json, sys; periods = lambda name: {clock["port"]: clock["period_ns"] for clock in json.load(open(name))["clocks"]}; sys.exit(periods("design.json") != periods("sp/design.json"))' \
+	  || { echo "prove-withdrawn-sp: clock periods differ from the base's"; exit 1; }
+	@failed=""; \
+	echo "prove-withdrawn-sp: return latency on the single-port tree"; \
+	(cd formal && sby -f -d ../$(FORMAL_SP)/return_latency return_latency_sp.sby > /dev/null); \
+	echo "  $$(cat $(FORMAL_SP)/return_latency/status)"; \
+	grep -q '^PASS' $(FORMAL_SP)/return_latency/status || failed="$$failed return_latency"; \
+	if [ -n "$$failed" ]; then echo "prove-withdrawn-sp: FAIL in$$failed"; exit 1; fi; \
+	echo "prove-withdrawn-sp: the miter runs of prove-withdrawn apply unchanged, with the same port and a reg_clk of exactly six core periods"
+
 # Testbench checks of the block, for CI
 sp-function:
 	signoff run signoff/bloedite_pkt_sp.toml --only lock,design,bench --out build/signoff/sp_function -j 4

@@ -1001,3 +1001,38 @@ fill position is 0, so its next word is accepted three cycles after the pad
 word at the earliest and is written at most two cycles later, and the word
 after it comes six cycles after the pad word at the earliest, in a cycle
 that starts with the queue empty.
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The outline follows the derivative's rule with the block's own cell area:
+46% starting utilization at 2.5:1 and the 10 um pin margin. On the trial
+netlist of 46,497 cells the core is 2795.5 x 1107.5 um and the die 2815.5 x
+1127.5 um (3.17 mm2, 15% less than the derivative's 3.74 mm2).
+
+Each lane's SRAM stands rotated at the north edge of its slice, 191 um wide
+and 784 um tall. Lanes 0 and 1, and lanes 2 and 3, stand their SRAMs back to
+back across one keep-out of 10 um, each pin edge facing its own lane's
+logic. The strip under the SRAMs is 303 um tall, so the lane's logic fills
+the slice beside the SRAM as well as the strip. Capture and bunch finder lie
+in the strip over the lane's ADC pins, the coder above them, and the port,
+its queue and the read-capture flip-flops in a column along the pin edge,
+with the packer and codeword FIFO beside the SRAM. The register port,
+heartbeat logic and register reset synchronizer stand in the west end and
+the framer and link logic in the east end, each end as wide as its share of
+the cells needs (50.0 and 167.4 um). The core reset synchronizer has no
+place of its own, so that its tree can reach every lane. The slices share
+the rest (644.4 um each), rounded to the strap pitch.
+
+The TopMetal1 straps repeat every two slices. Their pitch (71.60 um) puts a
+VDD strap 17.3 um into the 38.8 um deep ``VDD!`` pins at all four pin
+edges, and the other straps cross the SRAMs' Metal4 supply pins.
+
+The clock structure is the derivative's, balanced at the flip-flops through
+both gate levels, with one SRAM clock pin a lane. The trunk is about 240 um
+shorter than the derivative's, but each tap's copies of its gate stand in
+the middle of the logic that they drive, so the gated branch climbs up to
+1.1 mm from the trunk, about 0.6 mm more than in the derivative. The budget
+takes the derivative's measured 2.64 ns, less 0.08 ns for the trunk and plus
+0.10 ns for the climb, which gives 2.66 ns of insertion against the 2.7 ns
+limit, and keeps the derivative's skew budget of 0.4 ns against 0.6 ns.

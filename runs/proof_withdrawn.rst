@@ -186,3 +186,56 @@ The limits listed above hold here too, with the grade's grid: the ratio
 50 / 6.666 = 7.5008 is taken as exactly 7.5, and 400 steps hold one cut
 access and the next from the power-up reset. The unbounded proof was not
 run for the grade.
+
+Single-port derivative
+----------------------
+
+The single-port derivative keeps the frozen register port and the clocks of
+release 1.0, with ``reg_clk`` at exactly six core periods (50 ns against
+8.333 ns). The miter runs above therefore apply to it unchanged, and only
+the return latency is proved again on its own tree. ``make
+prove-withdrawn-sp`` (run ``proof-withdrawn-sp``) first compares
+``reg_port.sv``, the package, ``reset_sync.sv`` and ``sync_2ff.sv``, which
+are all the RTL that the miter reads, byte for byte with the frozen tree. It
+then checks that the level's clock periods equal the base's, and stops if
+either check fails.
+
+The return latency proof is ``return_latency_sp.sby``. It reads the tree
+that ``make sp-source`` writes, with the same probe, clock gate model and
+harness as the base proof. In that tree each lane holds ``buffer_port`` and
+one ``sram_512x64`` in place of the two ``sram_512x32``. The port is cut
+like the writer and the reader, and the single-port wrapper is replaced by
+its ports alone, like the two-port one. The lanes' return registers, the
+west end and the framer with its request spacing and truncation flag stay in
+the model::
+
+    prove-withdrawn-sp: comparing reg_port.sv with the frozen tree
+    prove-withdrawn-sp: comparing bloedite_pkg.sv with the frozen tree
+    prove-withdrawn-sp: comparing reset_sync.sv with the frozen tree
+    prove-withdrawn-sp: comparing sync_2ff.sv with the frozen tree
+    prove-withdrawn-sp: return latency on the single-port tree
+      PASS 0 10
+    prove-withdrawn-sp: the miter runs of prove-withdrawn apply unchanged, with the same port and a reg_clk of exactly six core periods
+
+The return comes 11 core edges after the issue, as in the base, so the
+margin of at least 8.3 ns above holds for the derivative.
+
+=================================  ==========================================
+Check seen to fail                 Result
+=================================  ==========================================
+probe with 9 return stages         FAIL at step 20 of the base case
+probe with 11 return stages        FAIL at step 22 of the base case
+tree with the mutant's port        stops at the comparison of ``reg_port.sv``
+``reg_clk`` at 8.333 ns            stops at the clock check
+tree without ``buffer_port.sv``    the proof cannot run, FAIL in return_latency
+=================================  ==========================================
+
+These ran on copies outside the checkout. The run itself used the tree in
+place, without rewriting it first, because a sign-off run of the level was
+reading it at the time. Its ``rtl`` folder was compared with a fresh copy
+made by the steps of ``make sp-source`` and was identical.
+
+The miter runs were not repeated for the derivative. Their inputs and
+parameters are exactly those of the base runs, so a repeat would solve the
+same problem again. The limits listed above hold as they stand, and the
+return latency proof also cuts the buffer port and the single-port SRAM.

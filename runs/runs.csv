@@ -36,3 +36,6 @@ release-1.3,"GDS and whole sign-off of the speed grade in one make hs-signoff RE
 release-1.3-check,"make hs-signoff without RECORD on a fresh clone of the release commit a193554: SIGNOFF PASS bloedite_pkt_hs, 30 passed with the record compared, every project check passed (empty build folder; 8 threads; 117 min 20 s)",0.479 (sign-off func slow),0.000 (sign-off),0.063 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3738660; DEF and netlist equal to release-1.3,release_1_3.rst
 sp-trial,"placement and global route of the single-port derivative without regions, then through the flow to GDS (RTL and flow of a710a67; 8 threads)",+0.874 (placed func slow; +0.77 after the flow),0.000,-0.691 (placed; before the tree),0 (global route of the placement),0 router violations,die 3174476; cells 46497 after synthesis,sp_trial.rst
 sp-trial-regions,"the same with placement regions: lane units fenced (three attempts: GPL-0303; -3.490; -2.604), ends with the core reset synchronizer (-9.056), ends without it (kept); through the flow to GDS",+0.335 (placed func slow; +0.76 after the flow),0.000,not judged,0 (global route of the placement),0 router violations,die 3174476,sp_trial.rst
+sp-assertions,"make sp-assertion-faults: four broken ports, each must fail the bench at its assertion (RTL of a710a67); a descriptor sent before the queue drains passes all twelve runs and is listed",not run,not run,not run,not run,not run,"4 of 4 faults fail at the expected assertion",sp_assertions.rst
+sp-eq-modules,"make sp-eq-modules: the west end against the B module with format 4 (equivalent) and unchanged (not equivalent, as a control)",not run,not run,not run,not run,not run,"equivalent; control not equivalent",sp_eq_modules.rst
+proof-withdrawn-sp,"make prove-withdrawn-sp: register bus return latency on the single-port tree, the miter's RTL and clock periods compared with the base's",not run,not run,not run,not run,not run,"return latency proved (11 core edges); miter runs not run again",proof_withdrawn.rst
