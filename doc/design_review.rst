@@ -438,7 +438,7 @@ disabled lane, a core reset and scan shift were worked through the block.
 The write queue peaks at two words, every lane's round trip stays fixed,
 and a word accepted at 511 words is written only after the read of its
 address. S1 is serious, S2 and S3 are minor. The table names what covers
-each finding, and no result of those tests and runs is recorded here yet.
+each finding and what it gave.
 
 .. list-table::
    :header-rows: 1
@@ -467,10 +467,20 @@ each finding, and no result of those tests and runs is recorded here yet.
        bunch finder between it and the strip. The split follows the trial
        placement's measured area of each unit, and each lane's taps leave
        the trunk for the middle of the logic that they drive, with the
-       climb budgeted before the trial's clock tree is built.
-     - trial placement run ``sp-trial``, with its layout picture and
-       congestion map; the clock script over every sink, SRAM clock pins
-       included, at the slow and fast corners
+       climb budgeted before the trial's clock tree is built. Placement
+       regions round the column and the packer left reset chains of up to
+       60 buffers (-2.6 to -3.5 ns), so only the ends stand in regions,
+       sized by their measured share of the cells, and the lanes' units
+       take their places by their nets. The packer then stands beside the
+       SRAM's middle and upper half, with the FIFO beside it, and the other
+       units as planned.
+     - trial placement runs ``sp-trial`` and ``sp-trial-regions``: the lane
+       logic beside the SRAM and in the strip, +0.335 ns of setup slack
+       placed, no global route overflow, layout picture and congestion map
+       committed. The clock script over every sink, SRAM clock pins
+       included, gives 2.485 ns of insertion and 0.224 ns of skew at the
+       slow corner on the trial's routed layout, and the release run's
+       figures stand in the integration notes
    * - S2
      - The plan allowed the packer three words in eight cycles. A word
        completes in cycle c, a heartbeat pads one in c+1, and words
@@ -481,9 +491,10 @@ each finding, and no result of those tests and runs is recorded here yet.
      - The rate is the bound of ``floor((63 + 24n)/64) + 1`` words in n
        cycles, with this case named, and the specification derives the
        queue depth of two from it.
-     - the port's queue-overflow assertion, evaluated in every bench run;
-       run ``sp-assertions``, in which a one-word queue must fail at that
-       assertion
+     - the port's queue-overflow assertion, evaluated in every bench run,
+       holds in all twelve; in run ``sp-assertions`` a one-word queue fails
+       at it in the heartbeats and core-reset runs (the ten others never
+       fill two words, and pass)
    * - S3
      - The plan put the SRAM's signal pins at 3 to 774 um along its edge.
        The kit's LEF has them from 3.3 to 780.9 um (777.6 um), and
@@ -495,5 +506,7 @@ each finding, and no result of those tests and runs is recorded here yet.
      - minor
      - Figures corrected, and the tie cells counted in the pin-edge
        column.
-     - layout check of the trial placement and the global route's overflow
-       at the pin edge, both in run ``sp-trial``
+     - layout check of the trial placement (0 faults) and its global
+       route (no overflow; 69 to 76% mean use in the 40 um beside each pin
+       edge, at most 100% in single routing cells), in runs ``sp-trial``
+       and ``sp-trial-regions``

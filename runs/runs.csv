@@ -39,3 +39,4 @@ sp-trial-regions,"the same with placement regions: lane units fenced (three atte
 sp-assertions,"make sp-assertion-faults: four broken ports, each must fail the bench at its assertion (RTL of a710a67); a descriptor sent before the queue drains passes all twelve runs and is listed",not run,not run,not run,not run,not run,"4 of 4 faults fail at the expected assertion",sp_assertions.rst
 sp-eq-modules,"make sp-eq-modules: the west end against the B module with format 4 (equivalent) and unchanged (not equivalent, as a control)",not run,not run,not run,not run,not run,"equivalent; control not equivalent",sp_eq_modules.rst
 proof-withdrawn-sp,"make prove-withdrawn-sp: register bus return latency on the single-port tree, the miter's RTL and clock periods compared with the base's",not run,not run,not run,not run,not run,"return latency proved (11 core edges); miter runs not run again",proof_withdrawn.rst
+sp-1,"make sp-signoff on the layout without regions (RTL and flow of a710a67; 8 threads): every check of the sign-off command passed but drc, which was stopped after 44 minutes to start the release run; goals, record and the project's checks not run",not printed (slack check passed),not printed,not printed (slack check passed),0 router violations,not finished (stopped),die 3174611; power 53.41 mW,sp_1.rst
