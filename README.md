@@ -11,6 +11,19 @@ port on its own 20 MHz clock.
 
 ![Routed layout of the base revision, release 1.0](doc/images/layout_routed.png)
 
+**In progress: release 1.4, the single-port derivative `bloedite_pkt_sp`**
+(specification, section "Single-port derivative"): the derivative's function
+at 120 MHz with one 512x64 single-port SRAM per lane instead of two 512x32
+two-port SRAMs, a port in front of each SRAM in which reads always win and
+a two-word queue holds the packer's words, and its own `ID`, 0x4420. Its
+RTL is frozen at commit `a710a67` (the modules in `sp/rtl/` over the B
+tree). By the outline rule its die is 2815.52 x 1127.54 um, 3,174,611 um2,
+560,529 um2 (15.0%) less than the derivative's. Its first full pass (run
+sp-1, `runs/sp_1.rst`) passed every check of the sign-off command before it
+was stopped in DRC, and draws 53.41 mW on the workload run. The release
+run, `make sp-signoff RECORD=1` on a fresh clone of `454de42`, has not
+finished at this commit; until it does, the block is not signed off.
+
 **Status: release 1.3, commit `a193554` (tag `v1.3`), the first commit
 that holds the speed grade's rows of `runs/signoff.csv`.** Release 1.3 adds
 the 150 MHz speed grade `bloedite_pkt_hs`, the derivative at a 6.666 ns core period for ADCs that
