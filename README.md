@@ -11,20 +11,27 @@ port on its own 20 MHz clock.
 
 ![Routed layout of the base revision, release 1.0](doc/images/layout_routed.png)
 
-**In progress: release 1.4, the single-port derivative `bloedite_pkt_sp`**
-(specification, section "Single-port derivative"): the derivative's function
-at 120 MHz with one 512x64 single-port SRAM per lane instead of two 512x32
-two-port SRAMs, a port in front of each SRAM in which reads always win and
-a two-word queue holds the packer's words, and its own `ID`, 0x4420. Its
-RTL is frozen at commit `a710a67` (the modules in `sp/rtl/` over the B
-tree). By the outline rule its die is 2815.52 x 1127.54 um, 3,174,611 um2,
-560,529 um2 (15.0%) less than the derivative's. Its first full pass (run
-sp-1, `runs/sp_1.rst`) passed every check of the sign-off command before it
-was stopped in DRC, and draws 53.41 mW on the workload run. The release
-run, `make sp-signoff RECORD=1` on a fresh clone of `454de42`, has not
-finished at this commit; until it does, the block is not signed off.
+**Status: release 1.4, the commit that adds the single-port derivative's
+rows of `runs/signoff.csv`.** Release 1.4 adds the single-port derivative
+`bloedite_pkt_sp` (specification, section "Single-port derivative"): the
+derivative's function at 120 MHz with one 512x64 single-port SRAM per lane
+instead of two 512x32 two-port SRAMs, a port in front of each SRAM in which
+reads always win and a two-word queue holds the packer's words, and its own
+`ID`, 0x4420. Its RTL is frozen at commit `a710a67` (the modules in
+`sp/rtl/` over the B tree), and by the outline rule its die is 2815.52 x
+1127.54 um, 3,174,611 um2, 560,529 um2 (15.0%) less than the derivative's.
+One `make sp-signoff RECORD=1` call on a fresh clone of `454de42`, whose
+build inputs are those of the freeze and of the flow of `9543aaf`, in an
+empty build folder with an empty HOME, built the block to GDS, ended with
+`SIGNOFF PASS bloedite_pkt_sp: 29 passed` and passed every project check of
+the block, in 85 min 15 s at eight threads. It meets 8.333 ns with +0.746
+ns of setup slack and draws 52.86 mW on the workload run, against the goal
+of 60 mW. Its record is `runs/release_1_4.rst`; its first full pass (run
+sp-1, `runs/sp_1.rst`, on the layout without placement regions) passed every
+check before it was stopped in DRC. `make sp-signoff` without `RECORD` on a
+fresh clone of the release commit has not been run at this commit.
 
-**Status: release 1.3, commit `a193554` (tag `v1.3`), the first commit
+**Release 1.3, commit `a193554` (tag `v1.3`), the first commit
 that holds the speed grade's rows of `runs/signoff.csv`.** Release 1.3 adds
 the 150 MHz speed grade `bloedite_pkt_hs`, the derivative at a 6.666 ns core period for ADCs that
 sample at 12.5 MS/s, with two-cycle SRAM reads and the CRC-32 taken from
@@ -88,37 +95,55 @@ verdict, 0 faults. The RTL is frozen at commit `450407d`. The record is
 
 Every figure below comes from run release-1.0 for the base and B revisions,
 from run release-1.1 for the derivative, from run release-1.2 for the C
-revision and from run release-1.3 for the speed grade, unless the cell says
-otherwise.
+revision, from run release-1.3 for the speed grade and from run release-1.4
+for the single-port derivative, unless the cell says otherwise.
 
 ## Targets and results
 
-| Target | Specification | Base and B, release 1.0 | Derivative, release 1.1 | C revision, release 1.2 | Speed grade, release 1.3 |
-|---|---|---|---|---|---|
-| Core clock, setup | 8.333 ns (grade: 6.666 ns), slow corner, 5% derates, 250 ps | +0.856 ns worst slack (sign-off) | +0.615 ns (sign-off) | +0.615 ns (sign-off) | +0.479 ns at 6.666 ns (sign-off) |
-| Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.063 ns, fast (sign-off) |
-| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed (sign-off) | the same (sign-off) | the same (sign-off) | the same, at 7.5 core periods (sign-off) |
-| Scan shift | 40 ns on both clocks | +7.165 ns setup, +0.065 ns hold (sign-off) | +7.331 ns, +0.075 ns (sign-off) | +7.331 ns, +0.075 ns (sign-off) | +5.611 ns, +0.063 ns (sign-off) |
-| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | `sdc` passes, port registers within 0.090 ns of their mean (clock script) | `sdc` passes, within 0.126 ns (clock script) | `sdc` passes, within 0.126 ns (clock script) | `sdc` passes, within 0.069 ns (clock script) |
-| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.642 ns (clock script) | 2.642 ns (clock script) | 2.677 ns (clock script) |
-| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over 13,247 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over the same sinks; clock wiring equal to the derivative's (ECO script) | 0.265 ns over 13,271 sinks, 16 SRAM pins among them (clock script) |
-| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% (layout check) | 3056.5 x 1222.0 um die, 46.26% (layout check) | the derivative's (frozen, layout check) | 3059.4 x 1222.0 um die, 46.32% (layout check) |
-| Die area | release 1.0: frozen at RTL freeze; derivative and C: at most 3,736,000 um2 (the derivative's release 1.1 outline; 3,920,744 um2 before); grade: at most 3,920,744 um2 until its RTL freeze | 3,918,334 um2 drawn (sign-off) | 3,735,141 um2 (sign-off) | 3,735,141 um2 (sign-off) | 3,738,660 um2 (sign-off) |
-| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 (sign-off) | the same (sign-off) | the same (sign-off); equal to the derivative's through Contact (layer comparison) | the same (sign-off) |
-| Static IR drop | 3% per rail, shared with the chip | 2.06 mV VDD, 3.11 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.54 mV VDD, 1.49 mV VSS (sign-off) |
-| Power, workload run, typical corner | derivative: at most 60 mW; grade: at most 75 mW | 109.0 mW (sign-off) | 54.81 mW (sign-off) | 54.82 mW (sign-off) | 68.72 mW (sign-off) |
-| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond (layout check) | 4.24%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) | 3 used, 2,253 free, 0 cells beyond 75 um (spare count, layout check) | 4.22% of the final cell area (4.64% at placement), 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) |
-| Samples | at least 320 MS/s (grade: 400 MS/s) | 320.01 MS/s (bench workload run) | 320.01 MS/s (B bench) | 320.01 MS/s (C bench) | 400.04 MS/s (B bench at 6.666 ns) |
-| Link | at least 1900 Mb/s (grade: 2375 Mb/s) | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) | 1920.1 Mb/s (C bench) | 2400.2 Mb/s (B bench at 6.666 ns) |
-| Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis | the derivative's cells, 20 of them tied | 44,237 after synthesis (plan: about 47,000) |
-| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable | not applicable |
-| C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 31 checks with the record compared; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized | not applicable |
-| Speed grade | sign-off at the grade's limits, 6.666 ns | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written (30 with it compared, on a fresh clone of `a193554`); clock-gating setup +0.512 ns worst of 383 gates (gating report) |
+| Target | Specification | Base and B, release 1.0 | Derivative, release 1.1 | C revision, release 1.2 | Speed grade, release 1.3 | Single-port derivative, release 1.4 |
+|---|---|---|---|---|---|---|
+| Core clock, setup | 8.333 ns (grade: 6.666 ns), slow corner, 5% derates, 250 ps | +0.856 ns worst slack (sign-off) | +0.615 ns (sign-off) | +0.615 ns (sign-off) | +0.479 ns at 6.666 ns (sign-off) | +0.746 ns (sign-off) |
+| Hold, slow and fast | 50 ps uncertainty | +0.065 ns worst slack, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.075 ns, fast (sign-off) | +0.063 ns, fast (sign-off) | +0.077 ns, fast (sign-off) |
+| Register port clock | 50 ns, asynchronous | crossings bounded, listed and passed (sign-off) | the same (sign-off) | the same (sign-off) | the same, at 7.5 core periods (sign-off) | the same (sign-off) |
+| Scan shift | 40 ns on both clocks | +7.165 ns setup, +0.065 ns hold (sign-off) | +7.331 ns, +0.075 ns (sign-off) | +7.331 ns, +0.075 ns (sign-off) | +5.611 ns, +0.063 ns (sign-off) | +7.377 ns, +0.077 ns (sign-off) |
+| Port budgets | ADC 3.0, heartbeat 4.5, link 3.7, register 20 ns | `sdc` passes, port registers within 0.090 ns of their mean (clock script) | `sdc` passes, within 0.126 ns (clock script) | `sdc` passes, within 0.126 ns (clock script) | `sdc` passes, within 0.069 ns (clock script) | `sdc` passes, within 0.113 ns (clock script) |
+| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.642 ns (clock script) | 2.642 ns (clock script) | 2.677 ns (clock script) | 2.485 ns (clock script) |
+| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over 13,247 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over the same sinks; clock wiring equal to the derivative's (ECO script) | 0.265 ns over 13,271 sinks, 16 SRAM pins among them (clock script) | 0.224 ns over 13,504 sinks, 4 SRAM pins among them (clock script) |
+| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% (layout check) | 3056.5 x 1222.0 um die, 46.26% (layout check) | the derivative's (frozen, layout check) | 3059.4 x 1222.0 um die, 46.32% (layout check) | 2815.5 x 1127.5 um die, 46.00% (layout check) |
+| Die area | release 1.0: frozen at RTL freeze; derivative and C: at most 3,736,000 um2 (the derivative's release 1.1 outline; 3,920,744 um2 before); grade: at most 3,739,000 um2 (its outline at its RTL freeze); single-port: at most 3,736,000 um2 until its RTL freeze | 3,918,334 um2 drawn (sign-off) | 3,735,141 um2 (sign-off) | 3,735,141 um2 (sign-off) | 3,738,660 um2 (sign-off) | 3,174,611 um2 (sign-off) |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 (sign-off) | the same (sign-off) | the same (sign-off); equal to the derivative's through Contact (layer comparison) | the same (sign-off) | the same (sign-off) |
+| Static IR drop | 3% per rail, shared with the chip | 2.06 mV VDD, 3.11 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.54 mV VDD, 1.49 mV VSS (sign-off) | 1.41 mV VDD, 0.85 mV VSS (sign-off) |
+| Power, workload run, typical corner | derivative and single-port: at most 60 mW; grade: at most 75 mW | 109.0 mW (sign-off) | 54.81 mW (sign-off) | 54.82 mW (sign-off) | 68.72 mW (sign-off) | 52.86 mW (sign-off) |
+| Spares | under 5% of cell area, every cell within 75 um | 4.50%, 0 cells beyond (layout check) | 4.24%, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) | 3 used, 2,253 free, 0 cells beyond 75 um (spare count, layout check) | 4.22% of the final cell area (4.64% at placement), 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) | 4.00% of the final cell area, 0 cells beyond (layout check); room for reverting change 1 in every lane (spare cover) |
+| Samples | at least 320 MS/s (grade: 400 MS/s) | 320.01 MS/s (bench workload run) | 320.01 MS/s (B bench) | 320.01 MS/s (C bench) | 400.04 MS/s (B bench at 6.666 ns) | 320.01 MS/s (B bench) |
+| Link | at least 1900 Mb/s (grade: 2375 Mb/s) | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) | 1920.1 Mb/s (C bench) | 2400.2 Mb/s (B bench at 6.666 ns) | 1920.1 Mb/s (B bench) |
+| Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis | the derivative's cells, 20 of them tied | 44,237 after synthesis (plan: about 47,000) | 46,493 after synthesis (plan: about 45,000) |
+| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable | not applicable | not applicable |
+| C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 31 checks with the record compared; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized | not applicable | not applicable |
+| Speed grade | sign-off at the grade's limits, 6.666 ns | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written (30 with it compared, on a fresh clone of `a193554`); clock-gating setup +0.512 ns worst of 383 gates (gating report) | not applicable |
+| Single-port derivative | sign-off at the derivative's limits, one single-port SRAM per lane | not applicable | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written; clock-gating setup +2.065 ns worst of 405 gates (gating report) |
 
 ## What is closed and what is open
 
 Closed:
 
+* Release 1.4: one `make sp-signoff` call from an empty build folder signs
+  off the single-port derivative and passes its project checks: layout
+  (outline, pins, the SRAMs back to back in pairs with every pin edge
+  toward its lane, chains, spares), clock at both corners with the
+  clock-gating setup slack, each read against the block's own constraints,
+  scan shift and reset simulations on the final netlist, the spare cover
+  for reverting change 1 in every lane, the power breakdown, equivalence of
+  the final netlist with the block's RTL through the inferred gates, and
+  every base, derivative, C and speed-grade stage stamp against its
+  release's copy (the speed grade's in `runs/release_1_3_stamps/`). Before
+  it: the port's four assertions, each seen to fail on a broken port
+  (`runs/sp_assertions.rst`); the west end proved equal to the B module
+  with format 4 (`make sp-eq-modules`); the register bus return latency
+  proved again on the block's tree (`make prove-withdrawn-sp`); and the
+  trial to placement with its placement regions, layout picture and
+  congestion map (`runs/sp_trial.rst`). `make sp-views` then wrote
+  `build/views/sp/` (not committed), 1,567 files with its manifest.
 * Release 1.3: one `make hs-signoff` call from an empty build folder
   signs off the speed grade and passes its project checks: layout
   (outline, pins, SRAMs, chains, spares), clock at both corners with the
@@ -172,15 +197,29 @@ Closed:
   revision on its synthesized netlist, the C bench, the base and
   derivative stage stamps, and the speed grade's sources, synthesis and
   placement with its layout check, early sign-off on its placement and
-  bench, in three groups side by side. It passed on `9aa6d96` from a fresh
-  clone with an empty HOME in 13 min 56 s, while the release run of the
-  speed grade ran its sign-off on the same machine.
+  bench, and the single-port derivative's sources, synthesis and placement
+  with its layout check, early sign-off on its placement and bench, in four
+  groups side by side after the stage stamps. It passed on `07ed95a` from a
+  fresh clone with an empty HOME in 17 min 23 s, while a whole sign-off
+  (run sp-1) and a bounded proof ran on the same 15-core machine (load
+  average about 12 when it started); it was not timed on an idle machine.
 * The integration notes (`doc/integration.rst`) give the abstract, clocks,
   IR drop share, test and views of all four blocks, the free spares that
   the B and C revisions leave, and each revision's `ID` and coding.
 
 Open:
 
+* The single-port derivative's release commit has not yet been checked by
+  `make sp-signoff` without `RECORD` on a fresh clone.
+* A buffer port that sends a segment's descriptor before its queue drains
+  passes all twelve bench runs (run sp-assertions): the framer's first read
+  of the segment comes at least 11 cycles after the descriptor leaves, so
+  the read-hazard assertion never sees it. The rule is held by the RTL
+  and the specification, not by a test.
+* The single-port derivative's packer stands beside the SRAM's middle and
+  upper half, not its southern half as the plan's review asked: placement
+  regions round the lanes' units left reset chains of up to 60 buffers
+  (`runs/sp_trial.rst`), so only the ends stand in regions.
 * The speed grade's clock insertion delay is 2.677 ns against the limit of
   2.7 ns (run release-1.3), 23 ps of margin, with the derivative's clock
   structure on a die of nearly the same size.
@@ -194,11 +233,13 @@ Open:
 * One mutant survives the bench of the frozen RTL and of the B tree:
   `core_busy` held at 0 in the logic of the register port's
   `core_withdrawn` (and of the C tree and the speed grade, which have the
-  same register port). It is argued to be equivalent under the specified
-  clocks, and `make prove-withdrawn` proves it only to a bound of 400 steps
-  (555 ns). At the speed grade's 7.5 core periods per register period, `make
-  prove-withdrawn-hs` proves it to 400 steps (667 ns). The unbounded proof
-  did not finish at 120 MHz and was not run for the grade
+  same register port, as the single-port derivative has). It is argued to
+  be equivalent under the specified clocks, and `make prove-withdrawn`
+  proves it only to a bound of 400 steps (555 ns). At the speed grade's 7.5
+  core periods per register period, `make prove-withdrawn-hs` proves it to
+  400 steps (667 ns), and `make prove-withdrawn-sp` proves the 11-cycle
+  return again on the single-port tree. The unbounded proof did not finish
+  at 120 MHz and was not run for the grade or the single-port derivative
   (`signoff/pending`, `runs/proof_withdrawn.rst`).
 * DRC does not check density, and DRC and LVS treat the SRAMs as black
   boxes. The blocks' GDS hold no density fill, so density is left to the
@@ -212,16 +253,17 @@ Open:
 ## Repository
 
 | Folder | Content |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog, one module per file, top `bloedite_pkt` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model, decoder and case generator |
 | `tests/cases/` | test inputs written by `model/make_cases.py` |
-| `formal/` | bounded proof of the register port's withdrawn-access logic (`make prove-withdrawn` and, at the speed grade's clock ratio, `make prove-withdrawn-hs`, outside CI) |
+| `formal/` | bounded proof of the register port's withdrawn-access logic (`make prove-withdrawn` and, at the speed grade's clock ratio, `make prove-withdrawn-hs`; the return latency on the single-port tree, `make prove-withdrawn-sp`; outside CI) |
 | `constraints/` | SDC by mode (`func`, `shift`), the layout flow's own SDC, the derivative's synthesis SDC (`lp/`) and the speed grade's SDC files (`hs/`) |
-| `flow/` | floorplan, pins, macros, power grid, scan, spares, clock tree and routing hooks; the derivative's variant in `flow/lp/` and the speed grade's in `flow/hs/` |
+| `flow/` | floorplan, pins, macros, power grid, scan, spares, clock tree and routing hooks; the derivative's variant in `flow/lp/`, the speed grade's in `flow/hs/` and the single-port derivative's in `flow/sp/` |
 | `lp/` | the derivative's design description |
 | `hs/` | the speed grade's design description, its changed modules (`hs/rtl/`) and its test patch |
+| `sp/` | the single-port derivative's design description, its changed modules (`sp/rtl/`) and its test patch |
 | `scripts/` | the project's own layout, clock and picture scripts |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table (`runs.csv`) and a record of each deciding run |
@@ -237,7 +279,7 @@ command `signoff` is required: it is the project's sign-off, and only its
 verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
-|---|---|
+|---|---|---|
 | `make synth` | synthesizes the RTL at the slow corner |
 | `make place` | floorplan, power grid, scan insertion, global and detailed placement |
 | `make final` | clock tree, routing, fill and GDS |
@@ -254,7 +296,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make lp-trial` | the bank-width trial of the derivative's synthesis |
 | `make lp-equivalence` | proves the derivative's placed netlist equal to its RTL through the gates |
 | `make lp-views` | the derivative's views alone, into `build/views/lp/` |
-| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/`, the derivative's with release 1.1's in `runs/release_1_1_stamps/` and the C revision's synthesis and ECO stamps with release 1.2's in `runs/release_1_2_stamps/` |
+| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/`, the derivative's with release 1.1's in `runs/release_1_1_stamps/`, the C revision's synthesis and ECO stamps with release 1.2's in `runs/release_1_2_stamps/` and the speed grade's with release 1.3's in `runs/release_1_3_stamps/` |
 | `make lp-c-source`, `lp-c-synth` | the C revision's tree in `build/lp_c/src` (the B tree with `eco/lp_c_revision/*.patch`) and its synthesis, the reference netlist of its sign-off |
 | `make lp-c-layout` | the C revision's ECO on the derivative's routed `6_final.odb`, then its final report and GDS as layout variant `lp_c` in `build/lp_c/` |
 | `make lp-c-compare` | compares the C GDS with the derivative's on every layer through Contact |
@@ -269,6 +311,13 @@ verdict SIGNOFF PASS counts as signed off.
 | `make hs-eq-modules` | proves the speed grade's changed modules against the B revision's |
 | `make hs-assertion-faults` | plants three faults that the reader's assertions must catch, and fails unless each does |
 | `make prove-withdrawn-hs` | the register port's bounded proof at 7.5 core periods (about 30 minutes, outside CI) |
+| `make sp-source` | the single-port derivative's tree in `build/sp/src`: the B tree, the modules of `sp/rtl/` laid over it and `sp/tests.patch` |
+| `make sp-place`, `sp-final` | the single-port derivative's synthesis with inferred gates, then the layout variant `sp` in `build/sp/` |
+| `make sp-congestion` | global route of the single-port derivative's placement with the router's congestion map; `scripts/congestion_image.py` draws it with the use beside each pin edge |
+| `make sp-signoff` | the single-port derivative's sources, layout to GDS, sign-off and project checks (layout, clock at both corners with the clock-gating setup slack, scan, reset, spare cover, power breakdown, equivalence, stage stamps); `RECORD=1` records the run |
+| `make sp-views` | the single-port derivative's views into `build/views/sp/` |
+| `make sp-eq-modules` | proves the single-port derivative's west end against the B revision's |
+| `make sp-assertion-faults` | plants four faults that the buffer port's assertions must catch, and fails unless each does |
 | `make eco-b-source` | copies the frozen tree to `build/eco/b/src` and applies the B revision's patches |
 | `make eco-b-layout` | the B revision: rewires the spares of the base layout's `6_final.odb` in metal and writes the B layout to GDS as layout variant `b` |
 | `make eco-b-synth` | synthesizes the B revision's RTL, the reference netlist of `signoff/bloedite_pkt_b.toml` |
