@@ -11,8 +11,8 @@ port on its own 20 MHz clock.
 
 ![Routed layout of the base revision, release 1.0](doc/images/layout_routed.png)
 
-**Status: release 1.4, the commit that adds the single-port derivative's
-rows of `runs/signoff.csv`.** Release 1.4 adds the single-port derivative
+**Status: release 1.4, commit `be5432a` (tag `v1.4`), the first commit
+that holds the single-port derivative's rows of `runs/signoff.csv`.** Release 1.4 adds the single-port derivative
 `bloedite_pkt_sp` (specification, section "Single-port derivative"): the
 derivative's function at 120 MHz with one 512x64 single-port SRAM per lane
 instead of two 512x32 two-port SRAMs, a port in front of each SRAM in which
@@ -29,7 +29,8 @@ ns of setup slack and draws 52.86 mW on the workload run, against the goal
 of 60 mW. Its record is `runs/release_1_4.rst`; its first full pass (run
 sp-1, `runs/sp_1.rst`, on the layout without placement regions) passed every
 check before it was stopped in DRC. `make sp-signoff` without `RECORD` on a
-fresh clone of the release commit has not been run at this commit.
+fresh clone of `be5432a`, in an empty build folder, is running at this
+commit and has given no verdict yet.
 
 **Release 1.3, commit `a193554` (tag `v1.3`), the first commit
 that holds the speed grade's rows of `runs/signoff.csv`.** Release 1.3 adds
