@@ -205,7 +205,8 @@ Closed:
   (run sp-1) and a bounded proof ran on the same 15-core machine (load
   average about 12 when it started); it was not timed on an idle machine.
 * The integration notes (`doc/integration.rst`) give the abstract, clocks,
-  IR drop share, test and views of all four blocks, the free spares that
+  IR drop share, test and views of every block, the single-port
+  derivative's die saving included, the free spares that
   the B and C revisions leave, and each revision's `ID` and coding.
 
 Open:
