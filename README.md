@@ -200,10 +200,12 @@ Closed:
   placement with its layout check, early sign-off on its placement and
   bench, and the single-port derivative's sources, synthesis and placement
   with its layout check, early sign-off on its placement and bench, in four
-  groups side by side after the stage stamps. It passed on `07ed95a` from a
-  fresh clone with an empty HOME in 17 min 23 s, while a whole sign-off
-  (run sp-1) and a bounded proof ran on the same 15-core machine (load
-  average about 12 when it started); it was not timed on an idle machine.
+  groups side by side after the stage stamps. It passed on `f9eb767` from a
+  fresh clone with an empty HOME in 14 min 47 s, while the single-port
+  derivative's make call without `RECORD` built its layout and ran its
+  sign-off on the same 15-core machine, and on `07ed95a` in 17 min 23 s
+  beside a whole sign-off (run sp-1) and a bounded proof. Neither was timed
+  on an idle machine.
 * The integration notes (`doc/integration.rst`) give the abstract, clocks,
   IR drop share, test and views of every block, the single-port
   derivative's die saving included, the free spares that
