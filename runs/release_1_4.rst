@@ -34,6 +34,26 @@ port (run sp-assertions). The netlists hold no assertions, and the gate
 simulation check ran the same twelve runs on them with the bench's own
 checks.
 
+Make call without ``RECORD`` on the release commit
+--------------------------------------------------
+
+``make sp-signoff`` without ``RECORD`` then ran on a fresh clone of
+``be5432a``, the commit that holds the rows, in another empty build folder
+with an empty HOME, at the same thread counts. Its sign-off compared its
+figures with the committed rows, and every step passed, in 87 min 48 s::
+
+    PASS  drc          3 of 3 items passed, 4636 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bloedite_pkt_sp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    sp-signoff: every step passed
+
+Its final DEF and netlist are byte for byte those of the record run, its
+96 sign-off figures equal the record run's but the seconds of the RTL
+simulation, and every line of the project's checks quoted below is the
+same but the seconds that the scan and reset simulations took, the
+equivalence verdict and the 17 stamp comparisons included.
+
 The project's checks
 --------------------
 

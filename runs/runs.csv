@@ -41,3 +41,4 @@ sp-eq-modules,"make sp-eq-modules: the west end against the B module with format
 proof-withdrawn-sp,"make prove-withdrawn-sp: register bus return latency on the single-port tree, the miter's RTL and clock periods compared with the base's",not run,not run,not run,not run,not run,"return latency proved (11 core edges); miter runs not run again",proof_withdrawn.rst
 sp-1,"make sp-signoff on the layout without regions (RTL and flow of a710a67; 8 threads): every check of the sign-off command passed but drc, which was stopped after 44 minutes to start the release run; goals, record and the project's checks not run",not printed (slack check passed),not printed,not printed (slack check passed),0 router violations,not finished (stopped),die 3174611; power 53.41 mW,sp_1.rst
 release-1.4,"GDS and whole sign-off of the single-port derivative in one make sp-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_sp, 29 passed with the record written, every project check passed (fresh clone of 454de42; empty build folder and HOME; 8 threads; 85 min 15 s; then make sp-views)",0.746 (sign-off func slow),0.000 (sign-off),0.077 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3174611; cells 46493 after synthesis; 52.86 mW,release_1_4.rst
+release-1.4-check,"make sp-signoff without RECORD on a fresh clone of the release commit be5432a: SIGNOFF PASS bloedite_pkt_sp, 30 passed with the record compared, every project check passed (empty build folder and HOME; 8 threads; 87 min 48 s)",0.746 (sign-off func slow),0.000 (sign-off),0.077 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3174611; DEF and netlist equal to release-1.4,release_1_4.rst

@@ -28,9 +28,11 @@ the block, in 85 min 15 s at eight threads. It meets 8.333 ns with +0.746
 ns of setup slack and draws 52.86 mW on the workload run, against the goal
 of 60 mW. Its record is `runs/release_1_4.rst`; its first full pass (run
 sp-1, `runs/sp_1.rst`, on the layout without placement regions) passed every
-check before it was stopped in DRC. `make sp-signoff` without `RECORD` on a
-fresh clone of `be5432a`, in an empty build folder, is running at this
-commit and has given no verdict yet.
+check before it was stopped in DRC. `make sp-signoff` without `RECORD`, on
+a fresh clone of `be5432a` in an empty build folder, ended with `SIGNOFF
+PASS bloedite_pkt_sp: 30 passed`, the record compared, and `sp-signoff:
+every step passed` in 87 min 48 s, with a DEF and netlist byte for byte
+those of the record run.
 
 **Release 1.3, commit `a193554` (tag `v1.3`), the first commit
 that holds the speed grade's rows of `runs/signoff.csv`.** Release 1.3 adds
@@ -122,7 +124,7 @@ for the single-port derivative, unless the cell says otherwise.
 | B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable | not applicable | not applicable |
 | C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 31 checks with the record compared; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized | not applicable | not applicable |
 | Speed grade | sign-off at the grade's limits, 6.666 ns | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written (30 with it compared, on a fresh clone of `a193554`); clock-gating setup +0.512 ns worst of 383 gates (gating report) | not applicable |
-| Single-port derivative | sign-off at the derivative's limits, one single-port SRAM per lane | not applicable | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written; clock-gating setup +2.065 ns worst of 405 gates (gating report) |
+| Single-port derivative | sign-off at the derivative's limits, one single-port SRAM per lane | not applicable | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written (30 with it compared, on a fresh clone of `be5432a`); clock-gating setup +2.065 ns worst of 405 gates (gating report) |
 
 ## What is closed and what is open
 
@@ -213,8 +215,6 @@ Closed:
 
 Open:
 
-* The single-port derivative's release commit has not yet been checked by
-  `make sp-signoff` without `RECORD` on a fresh clone.
 * A buffer port that sends a segment's descriptor before its queue drains
   passes all twelve bench runs (run sp-assertions): the framer's first read
   of the segment comes at least 11 cycles after the descriptor leaves, so
