@@ -698,23 +698,28 @@ lp-c-views:
 
 # Stage stamps against their releases': the base revision's against release
 # 1.0's, the derivative's against release 1.1's, the C revision's against
-# release 1.2's and the speed grade's against release 1.3's, so that later
-# work leaves the inputs of the released layouts unchanged. The other levels'
+# release 1.2's, the speed grade's against release 1.3's and the single-port
+# derivative's against release 1.4's, so that later work leaves the inputs
+# of the released layouts unchanged. The other levels'
 # synthesis stamps hash their sources, so they are copied first.
 STAMPS_1_0 = runs/release_1_0_stamps
 STAMPS_1_1 = runs/release_1_1_stamps
 STAMPS_1_2 = runs/release_1_2_stamps
 STAMPS_1_3 = runs/release_1_3_stamps
+STAMPS_1_4 = runs/release_1_4_stamps
 BASE_STAMPS = $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
 LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
 LP_C_STAMPS = $(LP_C_BUILD)/synth.inputs $(LP_C_BUILD)/eco.inputs
 HS_STAMPS = build/hs/synth.inputs $(addprefix build/hs/flow/results/ihp-sg13g2/bloedite_pkt/hs/,floorplan.inputs \
   place.inputs cts.inputs route.inputs)
+SP_STAMPS = build/sp/synth.inputs $(addprefix build/sp/flow/results/ihp-sg13g2/bloedite_pkt/sp/,floorplan.inputs \
+  place.inputs cts.inputs route.inputs)
 .PHONY: check-stamps
-check-stamps: lp-source lp-c-source hs-source $(BASE_STAMPS) $(LP_STAMPS) $(LP_C_STAMPS) $(HS_STAMPS)
+check-stamps: lp-source lp-c-source hs-source sp-source $(BASE_STAMPS) $(LP_STAMPS) $(LP_C_STAMPS) $(HS_STAMPS) $(SP_STAMPS)
 	@failed=""; \
 	for entry in $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) $(addprefix 1.1:$(STAMPS_1_1):,$(LP_STAMPS)) \
-	  $(addprefix 1.2:$(STAMPS_1_2):,$(LP_C_STAMPS)) $(addprefix 1.3:$(STAMPS_1_3):,$(HS_STAMPS)); do \
+	  $(addprefix 1.2:$(STAMPS_1_2):,$(LP_C_STAMPS)) $(addprefix 1.3:$(STAMPS_1_3):,$(HS_STAMPS)) \
+	  $(addprefix 1.4:$(STAMPS_1_4):,$(SP_STAMPS)); do \
 	  IFS=: read -r release copies stamp <<< "$$entry"; \
 	  name="$$(basename $$stamp)"; \
 	  if cmp -s $$stamp $$copies/$$name; then echo "stamps: $$stamp equals release $$release's"; \

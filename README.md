@@ -146,7 +146,10 @@ Closed:
   proved again on the block's tree (`make prove-withdrawn-sp`); and the
   trial to placement with its placement regions, layout picture and
   congestion map (`runs/sp_trial.rst`). `make sp-views` then wrote
-  `build/views/sp/` (not committed), 1,567 files with its manifest.
+  `build/views/sp/` (not committed), 1,567 files with its manifest. The
+  block's own stage stamps of release 1.4 are committed in
+  `runs/release_1_4_stamps/` and compared by `make check-stamps` since
+  that release.
 * Release 1.3: one `make hs-signoff` call from an empty build folder
   signs off the speed grade and passes its project checks: layout
   (outline, pins, SRAMs, chains, spares), clock at both corners with the
@@ -300,7 +303,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make lp-trial` | the bank-width trial of the derivative's synthesis |
 | `make lp-equivalence` | proves the derivative's placed netlist equal to its RTL through the gates |
 | `make lp-views` | the derivative's views alone, into `build/views/lp/` |
-| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/`, the derivative's with release 1.1's in `runs/release_1_1_stamps/`, the C revision's synthesis and ECO stamps with release 1.2's in `runs/release_1_2_stamps/` and the speed grade's with release 1.3's in `runs/release_1_3_stamps/` |
+| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/`, the derivative's with release 1.1's in `runs/release_1_1_stamps/`, the C revision's synthesis and ECO stamps with release 1.2's in `runs/release_1_2_stamps/`, the speed grade's with release 1.3's in `runs/release_1_3_stamps/` and the single-port derivative's with release 1.4's in `runs/release_1_4_stamps/` |
 | `make lp-c-source`, `lp-c-synth` | the C revision's tree in `build/lp_c/src` (the B tree with `eco/lp_c_revision/*.patch`) and its synthesis, the reference netlist of its sign-off |
 | `make lp-c-layout` | the C revision's ECO on the derivative's routed `6_final.odb`, then its final report and GDS as layout variant `lp_c` in `build/lp_c/` |
 | `make lp-c-compare` | compares the C GDS with the derivative's on every layer through Contact |
