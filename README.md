@@ -205,12 +205,12 @@ Closed:
   placement with its layout check, early sign-off on its placement and
   bench, and the single-port derivative's sources, synthesis and placement
   with its layout check, early sign-off on its placement and bench, in four
-  groups side by side after the stage stamps. It passed on `f9eb767` from a
-  fresh clone with an empty HOME in 14 min 47 s, while the single-port
-  derivative's make call without `RECORD` built its layout and ran its
-  sign-off on the same 15-core machine, and on `07ed95a` in 17 min 23 s
-  beside a whole sign-off (run sp-1) and a bounded proof. Neither was timed
-  on an idle machine.
+  groups side by side after the stage stamps. It passed on `46c69ff` from a
+  fresh clone with an empty HOME in 19 min 16 s on an otherwise idle
+  15-core machine (load average 0.97 when it started). Earlier it passed on
+  `f9eb767` in 14 min 47 s, beside the single-port derivative's make call
+  without `RECORD`, and on `07ed95a` in 17 min 23 s, beside a whole
+  sign-off and a bounded proof.
 * The integration notes (`doc/integration.rst`) give the abstract, clocks,
   IR drop share, test and views of every block, the single-port
   derivative's die saving included, the free spares that
