@@ -88,12 +88,11 @@ min = 320
 figure = "bench_link_mbps"
 min = 1900
 
-# Outline: at most the low-power derivative's until this block's RTL
-# freeze, when the rule (46% starting utilization at 2.5:1 on its own cell
-# area) fixes its own
+# Outline, fixed at the block's RTL freeze by the rule (46% starting
+# utilization at 2.5:1 on its own cell area): 2815.52 x 1127.54 um
 [[goal]]
 figure = "die_area_um2"
-max = 3736000
+max = 3175000
 
 # Power on the bench's sustained workload run, at the typical corner
 [[goal]]
