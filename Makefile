@@ -340,8 +340,8 @@ lp-views:
 # fails, and the target fails when any did. RECORD=1 records the run.
 SIGNOFF_OUT = build/signoff/bloedite_pkt
 SIGNOFF_B_OUT = build/signoff/bloedite_pkt_b
-SIGNOFF_STEPS = final signoff-run check-layout check-clock check-scan check-reset \
-  eco-b-source eco-b-synth eco-b-layout eco-b-compare spare-count signoff-run-b check-scan-b check-reset-b
+B_SIGNOFF_STEPS = eco-b-source eco-b-synth eco-b-layout eco-b-compare spare-count signoff-run-b check-scan-b check-reset-b
+SIGNOFF_STEPS = final signoff-run check-layout check-clock check-scan check-reset $(B_SIGNOFF_STEPS)
 
 signoff-run:
 	signoff run signoff/bloedite_pkt.toml --out $(SIGNOFF_OUT) -j 8 $(if $(filter 1,$(RECORD)),--record)
@@ -365,7 +365,17 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff signoff-run signoff-run-b check-scan-b check-reset-b
+# The B revision alone, on the base layout that make final rebuilds
+b-signoff:
+	@failed=""; \
+	for step in final $(B_SIGNOFF_STEPS); do \
+	  echo "b-signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step LAYOUT_DEF=$(RESULTS)/6_final.def || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "b-signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "b-signoff: every step passed"
+
+.PHONY: signoff b-signoff signoff-run signoff-run-b check-scan-b check-reset-b
 
 # Bounded proof that the surviving mutant of reg_port changes no output of the
 # port, outside CI. The mutant is built from the RTL by one substitution. The
@@ -697,29 +707,35 @@ lp-c-views:
 	ls -l $(VIEWS)/lp_c
 
 # Stage stamps against their releases': the base revision's against release
-# 1.0's, the derivative's against release 1.1's, the C revision's against
-# release 1.2's, the speed grade's against release 1.3's and the single-port
-# derivative's against release 1.4's, so that later work leaves the inputs
-# of the released layouts unchanged. The other levels'
-# synthesis stamps hash their sources, so they are copied first.
+# 1.0's, and the layout stages of the derivative, the C revision, the speed
+# grade and the single-port derivative against releases 1.1 to 1.4, so that
+# later work leaves the inputs of the released layouts unchanged. The
+# synthesis stamps of those four levels hash their sources, which the B tree
+# feeds, so they are held to the mended sources of release 1.5 instead. The
+# other levels' sources are written first.
 STAMPS_1_0 = runs/release_1_0_stamps
 STAMPS_1_1 = runs/release_1_1_stamps
 STAMPS_1_2 = runs/release_1_2_stamps
 STAMPS_1_3 = runs/release_1_3_stamps
 STAMPS_1_4 = runs/release_1_4_stamps
+STAMPS_1_5 = runs/release_1_5_stamps
 BASE_STAMPS = $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
-LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
+LP_LAYOUT_STAMPS = $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
+HS_LAYOUT_STAMPS = $(addprefix build/hs/flow/results/ihp-sg13g2/bloedite_pkt/hs/,floorplan.inputs place.inputs cts.inputs route.inputs)
+SP_LAYOUT_STAMPS = $(addprefix build/sp/flow/results/ihp-sg13g2/bloedite_pkt/sp/,floorplan.inputs place.inputs cts.inputs route.inputs)
+LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_LAYOUT_STAMPS)
 LP_C_STAMPS = $(LP_C_BUILD)/synth.inputs $(LP_C_BUILD)/eco.inputs
-HS_STAMPS = build/hs/synth.inputs $(addprefix build/hs/flow/results/ihp-sg13g2/bloedite_pkt/hs/,floorplan.inputs \
-  place.inputs cts.inputs route.inputs)
-SP_STAMPS = build/sp/synth.inputs $(addprefix build/sp/flow/results/ihp-sg13g2/bloedite_pkt/sp/,floorplan.inputs \
-  place.inputs cts.inputs route.inputs)
+HS_STAMPS = build/hs/synth.inputs $(HS_LAYOUT_STAMPS)
+SP_STAMPS = build/sp/synth.inputs $(SP_LAYOUT_STAMPS)
+STAMP_ENTRIES = $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) \
+  $(addprefix 1.1:$(STAMPS_1_1):,$(LP_LAYOUT_STAMPS)) 1.2:$(STAMPS_1_2):$(LP_C_BUILD)/eco.inputs \
+  $(addprefix 1.3:$(STAMPS_1_3):,$(HS_LAYOUT_STAMPS)) $(addprefix 1.4:$(STAMPS_1_4):,$(SP_LAYOUT_STAMPS)) \
+  1.5:$(STAMPS_1_5)/lp:$(LP_BUILD)/synth.inputs 1.5:$(STAMPS_1_5)/lp_c:$(LP_C_BUILD)/synth.inputs \
+  1.5:$(STAMPS_1_5)/hs:build/hs/synth.inputs 1.5:$(STAMPS_1_5)/sp:build/sp/synth.inputs
 .PHONY: check-stamps
 check-stamps: lp-source lp-c-source hs-source sp-source $(BASE_STAMPS) $(LP_STAMPS) $(LP_C_STAMPS) $(HS_STAMPS) $(SP_STAMPS)
 	@failed=""; \
-	for entry in $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) $(addprefix 1.1:$(STAMPS_1_1):,$(LP_STAMPS)) \
-	  $(addprefix 1.2:$(STAMPS_1_2):,$(LP_C_STAMPS)) $(addprefix 1.3:$(STAMPS_1_3):,$(HS_STAMPS)) \
-	  $(addprefix 1.4:$(STAMPS_1_4):,$(SP_STAMPS)); do \
+	for entry in $(STAMP_ENTRIES); do \
 	  IFS=: read -r release copies stamp <<< "$$entry"; \
 	  name="$$(basename $$stamp)"; \
 	  if cmp -s $$stamp $$copies/$$name; then echo "stamps: $$stamp equals release $$release's"; \

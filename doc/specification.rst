@@ -88,7 +88,10 @@ Sample ``u`` is in a bunch exactly when some sample from ``u - 3`` to
 with two pre-samples and ends with three samples below threshold, and a
 crossing inside the tail extends it. A crossing of one sample gives a bunch
 of six samples. Samples before the core reset, or from periods in which the
-lane was disabled, count as below threshold.
+lane was disabled, count as below threshold. A lane enabled again after a
+disabled heartbeat period counts every sample before that period as below
+threshold for the samples after it, while a sample before that period still
+counts the samples after it.
 
 The coder handles period ``p`` when period ``p + 2`` has been captured. A
 period is therefore coded only once two further ``adc_valid`` pulses have been
@@ -304,6 +307,11 @@ that is enabled at a heartbeat starts with cleared bunch state and a cleared
 running sum, and its first possible header has ``t = 0``. A lane that is
 disabled at a heartbeat first closes its bunches, writes its heartbeat
 marker and pushes its segment, exactly as for any other heartbeat.
+The empty descriptor of a disabled heartbeat period is pushed only after
+every segment that the lane still owes, because the segment of the enabled
+period before it leaves the writer only after that period's last sample has
+been coded, which can come after the next tag when the disabled period holds
+one or two sample periods.
 
 While a lane is disabled and idle, its gated clock branch (capture, bunch
 finder, coder, FIFO, packer, SRAM write port) stops. The read side, the
@@ -485,7 +493,7 @@ B revision
 
 The B revision is a metal-only respin of the base layout. Placement and every
 layer through Contact stay as taped out, and the changes are wired from spare
-cells. It changes two behaviours and nothing else.
+cells. It changes three behaviours and nothing else.
 
 Code parameter hold
   The first two differences after each bunch header, Rice codewords or
@@ -500,6 +508,19 @@ Truncated frame
   (any of flag bits 0 to 3). ``FRAMER_STATUS`` bit 15 (``TRUNC_SENT``) is set
   when a frame with flag bit 15 completes, and a write of 1 clears it, as
   for ``MERGED_SENT``.
+
+Short disabled period
+  A lane that is disabled for a heartbeat period of one or two sample
+  periods behaves as the sections on bunch finding and lane enable
+  describe. In the base revision it does not. The lane pushes the empty
+  descriptor of the disabled period when it captures the next tagged
+  period, before the segment of the enabled period before it, so the framer
+  sends that segment's data in the next frame under the disabled period's
+  flags. Its bunch finder also clears the flag history of the first period
+  after a disabled one before it judges the sample coded with that period,
+  so the last sample of an enabled heartbeat period that one disabled
+  sample period follows loses its own crossing and those of the three
+  samples before it.
 
 The stream does not say which revision sent it, and the first bunch with
 three or more differences already decodes differently, so a receiver must be
@@ -555,6 +576,28 @@ The framer's part is built from these pieces:
   so the base revision did not keep all that the change needs. The spare
   takes the lane before's register as its input.
 
+The short disabled period takes the same pieces in each lane:
+
+- The closing of a heartbeat period (accept AND ``tag_pending``) is the
+  input of the gate in front of ``empty_push`` that is not
+  ``current_active``. That flip-flop resets to 1, so it holds the
+  complement. A segment closing is the closing AND ``current_active``, and
+  the gate's output, the empty closing, stays as it is.
+- Two spare flip-flops count the owed segments modulo 4, up on a segment
+  closing and down on ``u_writer.desc_push``, with exclusive ORs built from
+  OR, AND and NAND gates. A third holds a waiting empty descriptor.
+  ``empty_push`` now loads the empty closing OR the waiting one when no
+  segment is owed, and the third flip-flop loads it while one is.
+- The five flags of the current slot are the outputs of the finder's slot
+  multiplexers, traced from the ``flags`` flip-flops as the count bits are.
+  The new D input of ``out_in_bunch`` is the old one OR (``fresh`` AND the
+  OR of the five flags), which is the OR of the unmasked flags and the
+  current comparison.
+
+The lanes' flip-flops stand on leaves of the lane's always-enabled clock
+gate, because an empty descriptor can wait while the gated branch is
+stopped.
+
 Four nets of the framer are named in the script by the numbers that
 synthesis gave them: the flags-word select, the complement of
 ``word_data[15]``, ``done_merged``'s enable and the ``FRAMER_STATUS``
@@ -585,6 +628,22 @@ Framer     29     3           99, 109, 114, 115, 118,   3933 um       4021 um
                               275, 299
 =========  =====  ==========  ========================  ============  ============
 
+The short disabled period reaches up to 300 um instead, since changes 1
+and 2 took most of the spares beside each lane's capture and finder. Its
+parts take these spares (run eco-b-2). Their new nets were not measured
+apart from the others; every net that the B revision touches comes to
+52,742 um of half perimeter before routing.
+
+======  =====  ==========  ================================================
+Lane    Gates  Flip-flops  Spare groups
+======  =====  ==========  ================================================
+0       26     3           18, 23, 24, 25, 27 to 30, 40 to 43, 46, 47
+1       27     3           86, 87, 98, 99, 101, 102, 104, 111, 272
+2       27     3           130, 132, 134 to 137, 140 to 142, 149, 150, 153,
+                           276 to 278
+3       27     3           140, 141, 151 to 153, 157, 193, 206, 279
+======  =====  ==========  ================================================
+
 Each lane takes 14 gates, within the estimate of about 20. The framer
 takes 29 gates and three flip-flops against the estimate of about 10 gates
 and two flip-flops. No net in the base layout holds ``frame_truncated``
@@ -598,7 +657,7 @@ RTL freeze
 
 The RTL is frozen at commit ``450407d``. From then on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit
-message, and the B revision changes the RTL only through its patch.
+message, and the B revision changes the RTL only through its patches.
 
 The outline is frozen with it. The SRAM area (1,205,201 um2) plus the
 start-of-placement cell area of final 11 (1,209,009 um2) over 0.46 gives a

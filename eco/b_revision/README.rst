@@ -10,17 +10,27 @@ cases are kept here as patches on it.
 Patches
 -------
 
-===============  ===========================================================
-Patch            Change
-===============  ===========================================================
-``rtl.patch``    The coder gates the running-sum update enable with
-                 ``count >= 3``. The framer sets flag bit 15 for a frame with
-                 a truncated lane, and ``FRAMER_STATUS`` gains ``TRUNC_SENT``.
-``tests.patch``  The frame checker decodes with the held parameter, checks
-                 flag bit 15 against flag bits 0 to 3, and follows
-                 ``TRUNC_SENT``. The model codes and decodes the same way, and
-                 the smoke, edges and lanes cases are regenerated from it.
-===============  ===========================================================
+==============================  ============================================
+Patch                           Change
+==============================  ============================================
+``disabled_period.patch``       The capture stage pushes the empty
+                                descriptor of a disabled heartbeat period
+                                only after every segment that the lane still
+                                owes. The bunch finder judges the sample
+                                coded with the first period after a disabled
+                                one by its flags as they stand.
+``rtl.patch``                   The coder gates the running-sum update
+                                enable with ``count >= 3``. The framer sets
+                                flag bit 15 for a frame with a truncated
+                                lane, and ``FRAMER_STATUS`` gains
+                                ``TRUNC_SENT``.
+``tests.patch``                 The frame checker decodes with the held
+                                parameter, checks flag bit 15 against flag
+                                bits 0 to 3, and follows ``TRUNC_SENT``. The
+                                model codes and decodes the same way, and
+                                the smoke, edges and lanes cases are
+                                regenerated from it.
+==============================  ============================================
 
 Run ``make eco-b-source`` to build the B tree. It copies ``rtl/``, ``tb/``,
 ``model/``, ``tests/`` and ``design.json`` to ``build/eco/b/src`` and applies

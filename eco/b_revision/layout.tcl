@@ -341,10 +341,9 @@ proc make_room {net point} {
   return $copy
 }
 
-# Trace the current slot's bunch count from the bunch_count flip-flops. The
-# count of slot s, bit b, is flip-flop bunch_count[13 s + b]. The slot
-# multiplexer's output is the first net that all eight slots of a bit reach,
-# and whose fan-in holds nothing else but the slot select (u_finder.out_slot).
+# Trace a slot multiplexer's output from its eight source flip-flops: the
+# first net that all eight slots reach and whose fan-in holds nothing else
+# but the allowed flip-flops (the sources and the slot select).
 proc inverting {master} {
   if {[regexp {^sg13g2_(inv|nand|nor|a\d+oi|o\d+ai)} $master]} { return 1 }
   if {[regexp {^sg13g2_(buf|and|or|a\d+o|o\d+a)} $master]} { return 0 }
@@ -372,19 +371,7 @@ proc fan_in_flops {net limit} {
   return [lsort -unique $flops]
 }
 
-proc count_bit {lane bit} {
-  set prefix "g_lane\[$lane\].u_lane"
-  set sources {}
-  set allowed {}
-  for {set slot 0} {$slot < 8} {incr slot} {
-    set flop [cell "$prefix.u_coder.bunch_count\[[expr {13 * $slot + $bit}]\]\$_DFFE_PP0P_"]
-    lappend sources [pin_net $flop Q]
-    lappend allowed [string map {\\ {}} [$flop getName]]
-  }
-  for {set i 0} {$i < 3} {incr i} {
-    lappend allowed [string map {\\ {}} [[cell "$prefix.u_finder.out_slot\[$i\]\$_DFF_PP0_"] getName]]
-  }
-
+proc slot_mux {sources allowed label} {
   # Walk forward a slot at a time, keeping each net's polarity from its flip-flop
   set reached {}
   set parity {}
@@ -431,8 +418,25 @@ proc count_bit {lane bit} {
     set best [list $net [expr {!$pols}]]
     set best_depth $depth
   }
-  if {$best eq ""} { error "lane $lane: no net carries bit $bit of the current slot's count" }
+  if {$best eq ""} { error "no net carries $label" }
   return $best
+}
+
+# The count of slot s, bit b, is flip-flop bunch_count[13 s + b], selected
+# by u_finder.out_slot
+proc count_bit {lane bit} {
+  set prefix "g_lane\[$lane\].u_lane"
+  set sources {}
+  set allowed {}
+  for {set slot 0} {$slot < 8} {incr slot} {
+    set flop [cell "$prefix.u_coder.bunch_count\[[expr {13 * $slot + $bit}]\]\$_DFFE_PP0P_"]
+    lappend sources [pin_net $flop Q]
+    lappend allowed [string map {\\ {}} [$flop getName]]
+  }
+  for {set i 0} {$i < 3} {incr i} {
+    lappend allowed [string map {\\ {}} [[cell "$prefix.u_finder.out_slot\[$i\]\$_DFF_PP0_"] getName]]
+  }
+  slot_mux $sources $allowed "lane $lane: bit $bit of the current slot's count"
 }
 
 # Open an incremental global route on the layers of the base run
@@ -581,6 +585,129 @@ set shown [gate_and $status_hit [list $sent_q 1] [centre $read]]
 set read_new [gate_or $read_old $shown [centre $read] 1]
 hook $read D [lindex $read_new 0]
 
+# Change 3: a lane disabled for one or two sample periods
+
+# Exclusive OR from plain gates: either input, and not both
+proc gate_xor {a b point {want ""}} {
+  set either [gate_or $a $b $point]
+  set both [gate_and $a $b $point]
+  gate_and $either [flip $both] $point $want
+}
+
+# The closing of a heartbeat period in the capture stage, accept and
+# tag_pending, as the gate in front of empty_push takes it. current_active
+# resets to 1, so its flip-flop holds the complement.
+proc close_signal {lane empty current_q} {
+  set gate [driver_of [pin_net $empty D]]
+  set master [[$gate getMaster] getName]
+  set current_copies [copies $current_q]
+  set close ""
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    switch -regexp -- $master {
+      {^sg13g2_and2_} { set taken 1 }
+      {^sg13g2_nor2_} { set taken 0 }
+      {^sg13g2_nor2b_} { set taken [expr {$pin eq "B_N"}] }
+      default { error "lane $lane: empty_push is fed by $master" }
+    }
+    set net [$iterm getNet]
+    set copy [lsearch -inline -index 0 $current_copies $net]
+    if {$copy ne ""} {
+      if {[lindex $copy 1] != $taken} { error "lane $lane: $master takes current_active, not its complement" }
+      continue
+    }
+    if {$close ne ""} { error "lane $lane: $master has no current_active input" }
+    set close [list $net $taken]
+  }
+  if {$close eq ""} { error "lane $lane: $master takes current_active twice" }
+  return $close
+}
+
+# Changes 1 and 2 have taken most spares beside each lane's capture and
+# finder, so this change reaches twice as far. Its paths start at flip-flops
+# or at adc_valid's accept and have most of a cycle to spare.
+set reach [dbu 300.0]
+
+for {set lane 0} {$lane < 4} {incr lane} {
+  set prefix "g_lane\[$lane\].u_lane"
+  set free_clock [list on_clock "$prefix.u_cg_free.u_cell"]
+  set first [llength $used]
+
+  # Segment and empty closings, and the writer's descriptor push
+  set empty [cell "$prefix.u_capture.empty_push\$_DFF_PP0_"]
+  set current_q [pin_net [cell "$prefix.u_capture.current_active\$_DFFE_PP1P_"] Q]
+  set close [close_signal $lane $empty $current_q]
+  set point [centre $empty]
+  set empty_close [list [pin_net $empty D] 1]
+  set segment_close [gate_and $close [list $current_q 0] $point]
+  set pushed [list [pin_net [cell "$prefix.u_writer.desc_push\$_DFF_PP0_"] Q] 1]
+  say "lane $lane: closing [expr {[lindex $close 1] ? {} : {~}}][[lindex $close 0] getName], current_active ~[$current_q getName], empty close [[lindex $empty_close 0] getName]"
+
+  # Count of owed segments and the waiting empty descriptor, on the lane's
+  # always-enabled branch beside empty_push
+  set flops {}
+  foreach name {owed_low owed_high waiting} {
+    set flop [take {flop\d} $point $free_clock]
+    hook $flop RESET_B [lindex [roomy [list [pin_net $empty RESET_B] 1] [centre $flop] 1] 0]
+    dict set flops $name $flop
+    lappend used [list flop $flop [pin_net $flop Q]]
+    say "lane $lane: $name is [$flop getName] on [[[$flop findITerm CLK] getNet] getName]"
+  }
+  set low [list [pin_net [dict get $flops owed_low] Q] 1]
+  set high [list [pin_net [dict get $flops owed_high] Q] 1]
+  set waiting [list [pin_net [dict get $flops waiting] Q] 1]
+
+  # Release the empty descriptor when no segment is owed
+  set ready [gate_or $empty_close $waiting $point]
+  set owed [gate_or $low $high $point]
+  set release [gate_and $ready [flip $owed] $point 1]
+  set hold [gate_and $ready $owed $point 1]
+  hook $empty D [lindex $release 0]
+  hook [dict get $flops waiting] D [lindex $hold 0]
+
+  # Count up on a segment closing and down on a push, modulo 4
+  set change [gate_xor $segment_close $pushed $point]
+  set low_next [gate_xor $change $low $point 1]
+  set carry [flip [gate_xor $segment_close $low $point]]
+  set high_toggle [gate_and $change $carry $point]
+  set high_next [gate_xor $high_toggle $high $point 1]
+  hook [dict get $flops owed_low] D [lindex $low_next 0]
+  hook [dict get $flops owed_high] D [lindex $high_next 0]
+
+  # The coded sample's window from the unmasked flags. Flag b of slot s is
+  # flip-flop flags[5 s + b], selected by subtract_info[17:15], and fresh
+  # is subtract_info[13].
+  set bunch [cell "$prefix.u_finder.out_in_bunch\$_DFF_PP0_"]
+  set selects {}
+  for {set i 15} {$i < 18} {incr i} {
+    lappend selects [string map {\\ {}} [[cell "$prefix.u_finder.subtract_info\[$i\]\$_DFF_PP0_"] getName]]
+  }
+  set flags {}
+  for {set bit 0} {$bit < 5} {incr bit} {
+    set sources {}
+    set allowed $selects
+    for {set slot 0} {$slot < 8} {incr slot} {
+      set flop [cell "$prefix.u_finder.flags\[[expr {5 * $slot + $bit}]\]\$_DFFE_PP0P_"]
+      lappend sources [pin_net $flop Q]
+      lappend allowed [string map {\\ {}} [$flop getName]]
+    }
+    lappend flags [slot_mux $sources $allowed "lane $lane: flag $bit of the current slot"]
+  }
+  say "lane $lane: flags [join [lmap signal $flags { format %s%s [expr {[lindex $signal 1] ? {} : {~}}] [[lindex $signal 0] getName] }]]"
+  set fresh [list [pin_net [cell "$prefix.u_finder.subtract_info\[13\]\$_DFF_PP0_"] Q] 1]
+  set any [or_tree $flags]
+  set restore [gate_and $fresh $any [centre $bunch]]
+  set in_bunch [gate_or [list [pin_net $bunch D] 1] $restore [centre $bunch] 1]
+  hook $bunch D [lindex $in_bunch 0]
+
+  # Sum up the lane's part
+  set taken [lrange $used $first end]
+  set groups [lsort -integer -unique [lmap entry $taken { group_of [lindex $entry 1] }]]
+  set gates [llength [lsearch -all -not -index 0 $taken flop]]
+  say "lane $lane: change 3 takes $gates gates and [expr {[llength $taken] - $gates}] flip-flops from groups [join $groups {, }]"
+}
+
 # List the spares used, with their groups and distances
 say "spares used:"
 foreach entry $used {
@@ -588,7 +715,8 @@ foreach entry $used {
   lassign [centre $inst] x y
   say [format "  %-16s %-8s group %-4s at (%7.1f, %6.1f) drives %s" [$inst getName] $label [group_of $inst] [um $x] [um $y] [$net getName]]
 }
-say "[expr {[llength $used] - 3}] gates and 3 flip-flops, $lane_gates of the gates for change 1"
+set flop_count [llength [lsearch -all -index 0 $used flop]]
+say "[expr {[llength $used] - $flop_count}] gates and $flop_count flip-flops, $lane_gates of the gates for change 1"
 
 # Expected wire length of each touched net, by half perimeter
 set touched [lsort -unique $touched]

@@ -11,6 +11,8 @@ read_spef $::env(TIMING_SPEF)
 set endpoints {}
 foreach pattern {
   g_lane*.u_lane.u_coder.mean_update$_DFF_PP0_/D
+  g_lane*.u_lane.u_capture.empty_push$_DFF_PP0_/D
+  g_lane*.u_lane.u_finder.out_in_bunch$_DFF_PP0_/D
   u_framer.u_regs.regreturn_out[15]$_DFF_PP0_/D
   u_framer.u_link.link_data[15]$_DFFE_PP0P_/D
   u_framer.u_link.skid_data[15]$_DFFE_PP0P_/D

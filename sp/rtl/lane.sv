@@ -166,6 +166,7 @@ module lane
     .adc_valid       (adc_valid),
     .beat_tag        (beat_in.tag),
     .beat_active     (beat_in.active[LANE]),
+    .segment_pushed  (port_push),
     .slot_valid      (slot_valid),
     .slot_end        (slot_end),
     .slot            (slot),
