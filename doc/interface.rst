@@ -42,8 +42,9 @@ Both resets are released through two flip-flops of their own clock. If edge
 1, the core samples its inputs from edge ``k + 2`` on, and that is the first
 cycle after the core reset ends. The same holds for ``reg_rst_n`` and
 ``reg_clk``. The register port sees ``core_rst_n`` through two ``reg_clk``
-flip-flops of its own, so it holds off requests until two ``reg_clk`` edges
-have sampled ``core_rst_n`` at 1.
+flip-flops of its own, and its acknowledge synchronizer then needs two more
+edges, so it takes no request before the fifth ``reg_clk`` edge after
+``core_rst_n`` rises (the third in test mode).
 
 In test mode (``scan_mode`` 1, ``scan_en`` 0) both synchronizers are
 bypassed, and edge ``k`` is itself the first cycle after the core reset
@@ -86,6 +87,10 @@ period has started since the last accepted one, are merged as the
 specification describes. A heartbeat during truncation is accepted by the
 same rule, and its marker is written.
 
+The core needs a low sample of ``hb_strobe`` after the reset, so a strobe
+that is high at edge ``k + 2`` (``k`` in test mode) is no heartbeat, whether
+it rose then or earlier.
+
 Link
 ----
 
@@ -96,6 +101,12 @@ may fall in any cycle, ``link_last`` included, and the word then waits. The
 block never withdraws a word once it has offered it, except at a core reset,
 which drops ``link_valid`` at once and cuts the frame. ``link_valid`` is 0
 during the core reset.
+
+Hold ``link_ready`` low for at most 12,283 cycles in any 20,475, so that a
+waiting frame completes in time. Heartbeats merge while three closed periods
+wait, and a longer hold stretches a heartbeat period past the 2048 sample
+periods that the time field allows. The specification derives these
+figures in its section "Heartbeats".
 
 Register port
 -------------
@@ -111,8 +122,12 @@ An access is a four-phase handshake on ``reg_clk``:
 #. Raise ``reg_req`` again for the next access only after ``reg_ack`` is 0.
 
 The port captures the address and data when it takes the request, so they
-may change once ``reg_ack`` is 1. An access takes about eight ``reg_clk``
-cycles, most of it in the two synchronizers.
+may change once ``reg_ack`` is 1. An access takes at most 7 ``reg_clk``
+cycles from the first edge that samples ``reg_req`` at 1 to the edge that
+sets ``reg_ack``, and so does the first access after a reset of either
+domain. The last 5 of them follow the edge at which the port takes the
+request. The port takes it at once unless the last access's handshake is
+still clearing inside it, or its acknowledge synchronizer after a reset.
 
 Resets and the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,7 +138,7 @@ Event                                      Outcome
 ``reg_req`` high during a register reset   ignored; ``reg_ack`` stays 0
 ``reg_req`` high during a core reset       held off; the access is performed once the core is out of reset
 register reset during an access            the access ends; a write takes effect whole or not at all, no other register changes; ``reg_ack`` is 0
-core reset during an access                the core's registers clear; if ``reg_req`` is still 1 when the core is out of reset, the access is performed then and acknowledged
+core reset during an access                the core's registers clear; if ``reg_req`` is still 1 at the fifth ``reg_clk`` edge after ``core_rst_n`` rises (the third in test mode), the access is performed then and acknowledged; lowered earlier, it is not performed, ``reg_ack`` stays 0 and the register keeps its reset value
 core reset during an access in test mode   as above, and ``reg_ack`` falls at once if it was 1
 request in the first cycle after a reset   accepted; it waits, if need be, until the last access's handshake has cleared inside the port
 =========================================  ============================================================
@@ -158,7 +173,9 @@ Address    Name                Access  Reset      Content
 In the single-port derivative a word counts as written from the moment it
 enters the write queue in front of the SRAM, so ``OCCUPANCY`` includes the
 queued words.
-``TRUNCATING`` is 1 while the lane is truncating. ``TRUNCATED`` is set when
+``TRUNCATING`` is 1 while the lane is truncating. A disabled lane keeps
+``TRUNCATING`` at its last value until the first sample period after it is
+enabled again. ``TRUNCATED`` is set when
 the lane writes an end marker with trunc 1. ``OVERFLOW`` is set if a word
 was dropped because the buffer was full, which the water marks prevent.
 ``MERGED_SENT`` is set when a frame with the merged flag completes.
@@ -199,19 +216,30 @@ derivative code differently from the base. This is a known limitation, as
 their masks through Contact are fixed, and you must know by other means
 which of the three a chip is before you decode its frames.
 
+In the base revision, a lane that is disabled for a heartbeat period of one
+or two sample periods can send the data of the enabled period before it in
+the next frame, under the disabled period's flags, and can drop the last
+samples of that enabled period. Base chips must therefore keep such lanes
+enabled or keep ``adc_valid`` regular across the change. The specification
+describes both faults in its section "B revision". Every later revision is
+free of them.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-===========================================================  ============================================
-Case                                                         Outcome
-===========================================================  ============================================
-``CTRL`` write in the cycle of an accepted heartbeat         the old value applies to the new heartbeat period
-``PEDESTAL`` or ``THRESHOLD`` write while the channel codes   the new value applies from the next slot of that channel after the write
-sticky bit set by hardware in the cycle of a clearing write   the bit stays 1
-``STATUS`` read in the cycle that a bit is set                the read may show either value; the bit stays 1
-heartbeat during truncation                                   accepted by the usual rule; its marker is written
-heartbeat during a lane-enable change                         the value in ``CTRL`` at the accepted heartbeat applies
-``adc_valid`` during the core reset                           ignored
-``adc_valid`` in the first cycle after the core reset         accepted as period 0
-``link_ready`` falling on ``link_last``                       the last word waits, and the frame completes when it is taken
-===========================================================  ============================================
+=========================================================================  ===================================================================================
+Case                                                                       Outcome
+=========================================================================  ===================================================================================
+``CTRL`` write in the cycle of an accepted heartbeat                       the old value applies to the new heartbeat period
+``PEDESTAL`` or ``THRESHOLD`` write while the channel codes                the new value applies from the next slot of that channel after the write
+sticky bit set by hardware in the cycle of a clearing write                the bit stays 1
+``STATUS`` read in the cycle that a bit is set                             the read may show either value; the bit stays 1
+heartbeat during truncation                                                accepted by the usual rule; its marker is written
+heartbeat during a lane-enable change                                      the value in ``CTRL`` at the accepted heartbeat applies
+``adc_valid`` during the core reset                                        ignored
+``adc_valid`` in the first cycle after the core reset                      accepted as period 0
+``link_ready`` falling on ``link_last``                                    the last word waits, and the frame completes when it is taken
+heartbeat within 5 cycles after a frame's last word is transferred         the frame still counts as waiting for the merge rule
+heartbeat sampled in the cycle of an accepted ``adc_valid``                that sample period counts for the rule on empty periods; one a cycle later does not
+heartbeat merged after an accepted one, before that one's tagged period    the frame of the period that the accepted heartbeat opens carries the merged flag
+=========================================================================  ===================================================================================

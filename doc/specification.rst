@@ -168,8 +168,9 @@ again in period ``p + 1`` with new headers at ``t = 0``, so a bunch that
 spans a heartbeat is sent as two bunches, one in each segment.
 
 While the lane is truncating (see below), an open bunch gets an end marker
-with trunc 1 in place of its next codeword, and no bunch opens. Heartbeat
-markers are always written.
+with trunc 1 in place of its next codeword, and no bunch opens. This holds
+also when that codeword would have been the bunch's own end marker.
+Heartbeat markers are always written.
 
 A receiver decodes a segment alone. It starts with no bunch open. A header
 opens a bunch at its channel and time, and the raw sample follows it. Every
@@ -287,7 +288,16 @@ one heartbeat period, in whole bunches.
 
 The supported heartbeat spacing is 768 to 4096 core cycles (6.4 us to 34.1
 us). A heartbeat period must not exceed 2048 sample periods, because the
-time field wraps there. The first heartbeat after the core reset must come
+time field wraps there. Heartbeats merge while three closed periods wait,
+so the link must not hold frames back long enough to stretch a period. A
+period of 2048 sample periods lasts 24,576 cycles. The heartbeat that
+closes it is the first one sampled 6 or more cycles after the last word of
+the oldest waiting frame (see "Requests that meet" in the interface
+description), which is at most 4101 cycles after that word. The oldest frame
+must therefore complete within 20,475 cycles of the heartbeat that leaves
+three periods waiting, and since it takes at most 8192 cycles with
+``link_ready`` high, ``link_ready`` may be low for at most 12,283 cycles in
+any 20,475. The first heartbeat after the core reset must come
 within 2048 sample periods too. The upper bound is half the time that the link needs to send every
 buffer full (``N_LANES x 512`` words of four link words each, 8192 cycles),
 so a saturated link never waits for a heartbeat. Longer spacings work, but
@@ -328,7 +338,7 @@ heartbeat period ``h``. A frame is a sequence of 16-bit link words:
 =============  ================================================================
 Word           Content
 =============  ================================================================
-0              ``HB_NUMBER``, the ``HB_COUNT`` value just after counting the heartbeat that closed the period (1 for the first frame after the core reset)
+0              ``HB_NUMBER``, the ``HB_COUNT`` value just after counting the heartbeat that closed the period (1 for the first frame after the core reset, unless a heartbeat merged into its period)
 1              flags: bit 15 any lane truncated (reserved and 0 in the base revision), bit 14 merged, bits ``8 + L`` lane L active, bits ``L`` lane L truncated
 2 .. 5         segment length of lane 0 to 3, in 64-bit words (0 to 511)
 6 ..           the segments in lane order, each 64-bit word as four link words, most significant first
@@ -345,6 +355,15 @@ covers every header and segment word, most significant bit first.
 Within a frame the link carries a word in every cycle in which
 ``link_ready`` is high, and the next frame follows at once when it is ready,
 so a saturated link runs at 16 bits a cycle, 1.92 Gb/s.
+
+On an idle link, the first word of frame ``h`` is offered at most 56 cycles
+after the capture of the period after the tag that closes heartbeat period
+``h``. Once that period is captured, the coder closes the last period of
+``h`` in 14 cycles, the pad command reaches the writer through at most 14
+FIFO entries ahead of it and the packer, and the descriptor, the framer's
+first fetch, the buffer read and the read-out each cross the four lanes'
+registers. The 150 MHz speed grade and the single-port derivative take one
+cycle more (see their sections).
 
 Clocks, resets and modes
 ------------------------
@@ -856,6 +875,9 @@ Two-cycle SRAM reads
   is still twice the drain rate, and the framer's eight credits cover the
   longer round trip. A word counts as read for the fill level when its read
   is issued, so the water marks, truncation and the frames stay as above.
+  On an idle link the first word of a frame comes one cycle later than in
+  the derivative, at most 57 cycles after the capture named under
+  "Frames".
 
 Multicycle path
   The constraints give every path through the SRAM's data outputs two
@@ -959,7 +981,10 @@ Segment descriptor
   that is still queued. By then the queue may also have held the first word
   of the next segment. The descriptor waits at most five cycles (see
   below), so it reaches the framer at most five cycles later than in the
-  derivative.
+  derivative. On an idle link no read competes with the queue, and the
+  descriptor waits one cycle, for the pad word to leave the queue, so the
+  first word of a frame comes at most 57 cycles after the capture named
+  under "Frames".
 
 Assertions
   The port's RTL asserts that the queue never overflows, that no read
