@@ -603,8 +603,11 @@ The short disabled period takes the same pieces in each lane:
   complement. A segment closing is the closing AND ``current_active``, and
   the gate's output, the empty closing, stays as it is.
 - Two spare flip-flops count the owed segments modulo 4, up on a segment
-  closing and down on ``u_writer.desc_push``, with exclusive ORs built from
-  OR, AND and NAND gates. A third holds a waiting empty descriptor.
+  closing and down on ``u_writer.desc_push``. The closing comes late from
+  ``adc_valid``, so a mux per bit takes it as its select, between the
+  next counts with and without it, which the flip-flops and the push give
+  through exclusive ORs of OR, AND and NAND gates. A third flip-flop holds
+  a waiting empty descriptor.
   ``empty_push`` now loads the empty closing OR the waiting one when no
   segment is owed, and the third flip-flop loads it while one is.
 - The five flags of the current slot are the outputs of the finder's slot
@@ -651,16 +654,16 @@ The short disabled period reaches up to 300 um instead, since changes 1
 and 2 took most of the spares beside each lane's capture and finder. Its
 parts take these spares (run eco-b-2). Their new nets were not measured
 apart from the others; every net that the B revision touches comes to
-52,742 um of half perimeter before routing.
+52,516 um of half perimeter before routing.
 
 ======  =====  ==========  ================================================
 Lane    Gates  Flip-flops  Spare groups
 ======  =====  ==========  ================================================
-0       26     3           18, 23, 24, 25, 27 to 30, 40 to 43, 46, 47
-1       27     3           86, 87, 98, 99, 101, 102, 104, 111, 272
-2       27     3           130, 132, 134 to 137, 140 to 142, 149, 150, 153,
+0       26     3           18, 23, 24, 27 to 30, 40 to 42, 46, 47
+1       27     3           86, 87, 97 to 99, 101 to 104, 111, 272
+2       27     3           130, 132, 134 to 137, 140 to 142, 149, 150,
                            276 to 278
-3       27     3           140, 141, 151 to 153, 157, 193, 206, 279
+3       26     3           139 to 141, 151 to 153, 157, 158, 193, 206, 279
 ======  =====  ==========  ================================================
 
 Each lane takes 14 gates, within the estimate of about 20. The framer

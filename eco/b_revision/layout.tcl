@@ -594,6 +594,14 @@ proc gate_xor {a b point {want ""}} {
   gate_and $either [flip $both] $point $want
 }
 
+# A spare mux that passes one of two signals, each of true polarity, as a
+# signal selects
+proc pick {select zero one point} {
+  lassign $select net pol
+  if {!$pol} { lassign [list $one $zero] zero one }
+  select_mux $net [lindex $zero 0] [lindex $one 0] $point
+}
+
 # The closing of a heartbeat period in the capture stage, accept and
 # tag_pending, as the gate in front of empty_push takes it. current_active
 # resets to 1, so its flip-flop holds the complement.
@@ -666,14 +674,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
   hook $empty D [lindex $release 0]
   hook [dict get $flops waiting] D [lindex $hold 0]
 
-  # Count up on a segment closing and down on a push, modulo 4
-  set change [gate_xor $segment_close $pushed $point]
-  set low_next [gate_xor $change $low $point 1]
-  set carry [flip [gate_xor $segment_close $low $point]]
-  set high_toggle [gate_and $change $carry $point]
-  set high_next [gate_xor $high_toggle $high $point 1]
-  hook [dict get $flops owed_low] D [lindex $low_next 0]
-  hook [dict get $flops owed_high] D [lindex $high_next 0]
+  # Count up on a segment closing and down on a push, modulo 4. The closing
+  # arrives late from adc_valid, so it only selects between the two next
+  # counts, which come from flip-flops alone.
+  set stay [gate_xor $low $pushed $point 1]
+  set turn [list [place_gate inv_1 $point [list A [lindex $stay 0]] inv_1] 1]
+  set borrow [gate_xor $high [gate_and $pushed [flip $low] $point] $point 1]
+  set carry [gate_xor $high [gate_and [flip $pushed] $low $point] $point 1]
+  set low_next [pick $segment_close $stay $turn $point]
+  set high_next [pick $segment_close $borrow $carry $point]
+  hook [dict get $flops owed_low] D $low_next
+  hook [dict get $flops owed_high] D $high_next
 
   # The coded sample's window from the unmasked flags. Flag b of slot s is
   # flip-flop flags[5 s + b], selected by subtract_info[17:15], and fresh
