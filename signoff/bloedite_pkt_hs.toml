@@ -27,6 +27,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted by the layout flow after the floorplan"
 
+# The bench has the twelve runs that a bench may hold, so the runs of a
+# lane disabled for one or two sample periods form a second bench of the
+# same top, which coverage and mutants run beside it
+[[extra_bench]]
+top = "bloedite_pkt_tb"
+files = ["build/hs/src/tb/bloedite_pkt_tb.sv"]
+inc = ["build/hs/src/tb"]
+plusargs = ["+test=disable_order +casedir=build/hs/src/tests/cases", "+test=disable_window +casedir=build/hs/src/tests/cases"]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.core_ack", "u_regport.held_req"]

@@ -26,6 +26,15 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "+test=workload +casedir=build/lp_c/src/tests/cases"
 
+# The bench has the twelve runs that a bench may hold, so the runs of a
+# lane disabled for one or two sample periods form a second bench of the
+# same top, which coverage and mutants run beside it
+[[extra_bench]]
+top = "bloedite_pkt_tb"
+files = ["build/lp_c/src/tb/bloedite_pkt_tb.sv"]
+inc = ["build/lp_c/src/tb"]
+plusargs = ["+test=disable_order +casedir=build/lp_c/src/tests/cases", "+test=disable_window +casedir=build/lp_c/src/tests/cases"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -30,6 +30,15 @@ Patch                           Change
                                 model codes and decodes the same way, and
                                 the smoke, edges and lanes cases are
                                 regenerated from it.
+``tests_disabled_period.patch`` Two runs of a lane disabled for a heartbeat
+                                period of one or two sample periods
+                                (``disable_order``, ``disable_window``).
+                                The frame checker applies the bunch rule
+                                across such a period, finds the lane enable
+                                of the period after a tag from the
+                                heartbeats, and fails a lane flagged
+                                inactive with a non-empty segment. The model
+                                follows the same rule and tests it.
 ==============================  ============================================
 
 Run ``make eco-b-source`` to build the B tree. It copies ``rtl/``, ``tb/``,
@@ -70,6 +79,16 @@ truncated frame completes during a read or a clearing write of
 ``FRAMER_STATUS``, the bench accepts either value for that access, because
 the core cycle of an access cannot be seen from the port.
 
+The two runs of ``tests_disabled_period.patch`` are a second bench of the
+same top in each sign-off configuration built on the B tree, because a bench
+holds at most twelve runs. The sign-off command runs them in its coverage
+and mutants checks, which fail if they fail. ``disable_order`` expects
+frame 0 with segment lengths 1 5 5 5 and frame 1 with 1 0 0 0, with one
+and with two sample periods in the disabled heartbeat period.
+``disable_window`` expects the bunches on both sides of a one-period and a
+two-period gap that the specification's bunch rule gives, and the escapes
+among them.
+
 Results
 -------
 
@@ -98,6 +117,19 @@ level. Verilator's lint (``--lint-only -Wall``) gives no error and the same
 warnings as for the base bench. The B bench simulates about 2% more time
 than the base bench (5134 us against 5021 us over the 12 runs), mostly in
 the edges run. The build that sign-off makes was not timed.
+
+The two runs of ``tests_disabled_period.patch`` pass on the B tree in the
+simulator and in the sign-off command's coverage check (run
+disabled-period, 3 of 3 items). With the base revision's ``adc_capture``,
+``bunch_finder`` and ``lane`` in the B tree, the coverage check fails on
+``disable_order`` ("frame HB_NUMBER 1: enabled lane 1 sends an empty
+segment"). In the simulator, ``disable_order`` fails on the base modules in
+both phases, and ``disable_window`` fails on them, and also with only the
+descriptor order mended ("channel 0 bunch at period 116 ends at 118 without
+trunc, but period 119 is in the bunch"). The twelve runs of ``design.json``
+pass with the new bench on both. The model's new test fails with the old
+model's bunch rule, and ``make_cases.py --check`` still finds the 13 case
+files equal, since no case holds a short disabled period.
 
 Limits
 ------

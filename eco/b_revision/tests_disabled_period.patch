@@ -1,0 +1,546 @@
+diff -ruN a/model/bunch_oracle.py b/model/bunch_oracle.py
+--- a/model/bunch_oracle.py
++++ b/model/bunch_oracle.py
+@@ -19,11 +19,19 @@
+     for channel in range(N_CHANNELS):
+         y = [max(samples[p][channel] - pedestals[channel], 0) for p in range(periods)]
+ 
+-        # Widen every crossing into its bunch
++        # Latest disabled period at or before each period
++        latest_disabled = []
++        for p in range(periods):
++            latest_disabled.append(p if not enabled(channel, p) else (latest_disabled[-1] if p else -1))
++
++        # Widen every crossing into its bunch, but not past a disabled period
++        # after it, since later samples count every sample before that period
++        # as below threshold
+         members = set()
+         for p in range(periods):
+             if enabled(channel, p) and y[p] > thresholds[channel]:
+-                members.update(range(p - 2, p + 4))
++                members.update(range(p - 2, p + 1))
++                members.update(u for u in range(p + 1, min(p + 4, periods)) if latest_disabled[u] < p)
+ 
+         # Keep what is coded, enabled and framed
+         for p in sorted(members):
+diff -ruN a/model/lane_coder.py b/model/lane_coder.py
+--- a/model/lane_coder.py
++++ b/model/lane_coder.py
+@@ -36,8 +36,14 @@
+     y = [[pedestal_subtract(samples[p][c], pedestals[c]) for c in range(N_CH)] for p in range(periods)]
+     above = [[enabled[p] and y[p][c] > thresholds[c] for c in range(N_CH)] for p in range(periods)]
+ 
++    # Latest disabled period at or before each period. A sample after a
++    # disabled heartbeat period counts every sample before it as below.
++    latest_disabled = []
++    for p in range(periods):
++        latest_disabled.append(p if not enabled[p] else (latest_disabled[-1] if p else -1))
++
+     def in_bunch(period, channel):
+-        first = max(period - 3, 0)
++        first = max(period - 3, latest_disabled[period] + 1, 0)
+         last = min(period + 2, periods - 1)
+         return any(above[u][channel] for u in range(first, last + 1))
+ 
+diff -ruN a/model/test_model.py b/model/test_model.py
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -344,6 +344,28 @@
+     assert [(b.start, b.count) for b in lane_bunches(decoded, 2, 1)] == [(0, 5)]
+ 
+ 
++def test_lane_disabled_for_one_or_two_periods():
++    samples = flat(200)
++    samples[118][0] = 500
++    samples[119][1] = 600
++    samples[121][2] = 700
++    config = configuration({0: 100, 1: 100, 2: 100})
++    result = run(Stimulus(samples, [50, 120, 121, 180]), config, lane_enable=[0xF, 0xF, 0xE, 0xF])
++    decoded, samples_out = round_trip(result)
++    assert samples_out == result.expected
++    assert [(b.channel, b.start, b.count) for b in lane_bunches(decoded, 1, 0)] == [(0, 66, 4), (1, 67, 3), (2, 69, 1)]
++    assert lane_bunches(decoded, 2, 0) == []
++    assert [(b.channel, b.start, b.count) for b in lane_bunches(decoded, 3, 0)] == [(2, 0, 4)]
++
++    # A gap of two periods hides the crossing at 119 from period 122
++    samples[121][2] = 20
++    result = run(Stimulus(samples, [50, 120, 122, 180]), config, lane_enable=[0xF, 0xF, 0xE, 0xF])
++    decoded, samples_out = round_trip(result)
++    assert samples_out == result.expected
++    assert [(b.channel, b.start, b.count) for b in lane_bunches(decoded, 1, 0)] == [(0, 66, 4), (1, 67, 3)]
++    assert lane_bunches(decoded, 3, 0) == []
++
++
+ def test_initial_period_uses_reset_enable():
+     samples = flat(200)
+     samples[20][16] = samples[100][16] = 400
+diff -ruN a/tb/bench_runs.svh b/tb/bench_runs.svh
+--- a/tb/bench_runs.svh
++++ b/tb/bench_runs.svh
+@@ -1137,3 +1137,289 @@
+     note($sformatf("%0d of %0d cut writes took effect", new_count, steps + 1));
+     if (new_count == 0 || new_count == steps + 1) fail("bench: the sweep did not reach both outcomes of a cut write");
+   endtask
++
++  // Check a frame header against its HB_NUMBER, flags and segment lengths. A length of
++  // -1 stands for any non-empty segment.
++  function automatic void expect_header(int index, int number, bit [15:0] flags, int lengths[N_LANES], string what);
++    bit [95:0] header;
++    bit agrees;
++    string seen;
++    string wanted;
++    wanted = $sformatf("HB_NUMBER %0d flags %04h lengths", number, flags);
++    foreach (lengths[lane]) wanted = {wanted, (lengths[lane] < 0) ? " >0" : $sformatf(" %0d", lengths[lane])};
++    if (index >= frame_headers.size()) begin
++      fail($sformatf("%s: no frame arrived where %s was expected", what, wanted));
++      return;
++    end
++    header = frame_headers[index];
++    seen = $sformatf("HB_NUMBER %0d flags %04h lengths %0d %0d %0d %0d", header[95:80], header[79:64], header[63:48], header[47:32],
++                     header[31:16], header[15:0]);
++    agrees = header[95:80] == 16'(number) && header[79:64] == flags;
++    for (int lane = 0; lane < N_LANES; lane++) begin
++      int length;
++      length = int'(header[63 - 16 * lane -: 16]);
++      if (lengths[lane] < 0 ? length == 0 : length != lengths[lane]) agrees = 1'b0;
++    end
++    if (agrees) note($sformatf("%s: %s", what, seen));
++    else fail($sformatf("%s: frame %s, expected %s", what, seen, wanted));
++  endfunction
++
++  // Compare a log from the given index on with the expected lines, in any order
++  function automatic void expect_lines(ref string lines[$], input int from, input string expected[$], input string what);
++    string seen[$];
++    for (int i = from; i < lines.size(); i++) seen.push_back(lines[i]);
++    foreach (expected[i]) begin
++      int found;
++      found = -1;
++      foreach (seen[j]) if (found < 0 && seen[j] == expected[i]) found = j;
++      if (found < 0) fail($sformatf("%s: missing %s", what, expected[i]));
++      else seen.delete(found);
++    end
++    foreach (seen[i]) fail($sformatf("%s: unexpected %s", what, seen[i]));
++    note($sformatf("%s: %0d lines compared", what, expected.size()));
++  endfunction
++
++  // Check that a period was accepted at its scheduled edge
++  function automatic void expect_period_edge(int period, int edge_number);
++    if (period >= acc_edge.size()) fail($sformatf("bench: period %0d was not captured", period));
++    else if (acc_edge[period] != edge_number) fail($sformatf("bench: period %0d accepted at edge %0d, not %0d", period, acc_edge[period], edge_number));
++  endfunction
++
++  task automatic wait_frames_done(int count, int give_up);
++    while (frames_done < count && edge_count < give_up) wait_cycles(10);
++  endtask
++
++  // Core reset between two parts of a run
++  task automatic restart_core();
++    adc_stop();
++    note("core reset");
++    assert_core_reset();
++    adc_gaps.delete();
++    wait_cycles(6);
++    release_core_reset(1'b0);
++    wait_cycles(4);
++  endtask
++
++  // Lanes 1 to 3 code one bunch each for periods 0 to 99, then are disabled for a heartbeat
++  // period of gap_periods sample periods that starts at period 100. The segments of the
++  // bunches close only once period 101 is captured, close to when the disabled period ends.
++  task automatic check_disable_order(int gap_periods);
++    int channels[3] = '{9, 18, 27};
++    int long_lanes[N_LANES] = '{1, 5, 5, 5};
++    int quiet_lanes[N_LANES] = '{1, 0, 0, 0};
++    string bunches[$];
++    int first_edge;
++    int heartbeat_a;
++    int heartbeat_b;
++    int heartbeat_c;
++    int headers_before;
++    int bunches_before;
++    int frames_before;
++    string what;
++
++    if (gap_periods > 1) what = $sformatf("disabled period of %0d sample periods", gap_periods);
++    else what = "disabled period of 1 sample period";
++    note(what);
++
++    // Set lanes 1 to 3 off from the next heartbeat, one channel each above threshold
++    reg_write(REG_CTRL, 16'h0001);
++    foreach (channels[i]) reg_write(REG_THRESHOLD + 8'(channels[i]), 16'd100);
++
++    // Fill the samples: 1021 to 1023 on the chosen channels, 0 elsewhere
++    case_stim.delete();
++    for (int period = 0; period < 400; period++) begin
++      bit [335:0] line;
++      line = '0;
++      foreach (channels[i]) line[channels[i] * 10 +: 10] = 10'(1021 + (period / 2) % 3);
++      case_stim.push_back(line);
++    end
++    signal_mode = SIGNAL_CASE;
++
++    // Schedule periods 0 to 100, the pause and heartbeats A, B and C
++    first_edge = edge_count + 20;
++    heartbeat_a = first_edge + 100 * SLOTS - HB_LATENCY;
++    heartbeat_b = heartbeat_a + 900;
++    heartbeat_c = heartbeat_a + 2500;
++    adc_gaps.delete();
++    for (int period = 0; period < 100; period++) adc_gaps.push_back(SLOTS);
++    if (gap_periods == 1) begin
++      adc_gaps.push_back(heartbeat_a + 1500 - (first_edge + 100 * SLOTS));
++    end else begin
++      adc_gaps.push_back(heartbeat_b - HB_LATENCY - (first_edge + 100 * SLOTS));
++      adc_gaps.push_back(2 * HB_LATENCY);
++    end
++    adc_interval = SLOTS;
++    adc_next_edge = first_edge;
++    adc_on = 1'b1;
++    heartbeat_at(heartbeat_a);
++    heartbeat_at(heartbeat_b);
++    heartbeat_at(heartbeat_c);
++    headers_before = frame_headers.size();
++    bunches_before = bunch_log.size();
++    frames_before = frames_done;
++
++    // Wait for the frames of heartbeat periods 0, 1 and 2
++    wait_frames_done(frames_before + 3, heartbeat_c + 2000);
++    adc_stop();
++    note($sformatf("%0d frames after heartbeat C", frames_done - frames_before));
++
++    // Check the schedule as the design saw it
++    expect_period_edge(100, heartbeat_a + HB_LATENCY);
++    if (gap_periods == 1) begin
++      expect_period_edge(101, heartbeat_a + 1500);
++    end else begin
++      expect_period_edge(101, heartbeat_b - HB_LATENCY);
++      expect_period_edge(102, heartbeat_b + HB_LATENCY);
++    end
++    if (hb_edge.size() != 3 || hb_edge[0] != heartbeat_a || hb_edge[1] != heartbeat_b || hb_edge[2] != heartbeat_c) begin
++      fail("bench: heartbeats A, B and C were not sampled as scheduled");
++    end
++
++    // Check frames in heartbeat order, the long segments in the first
++    expect_header(headers_before, 1, 16'h0F00, long_lanes, {what, ", heartbeat period 0"});
++    expect_header(headers_before + 1, 2, 16'h0100, quiet_lanes, {what, ", heartbeat period 1"});
++    expect_header(headers_before + 2, 3, 16'h0100, quiet_lanes, {what, ", heartbeat period 2"});
++    foreach (channels[i]) bunches.push_back($sformatf("HB_NUMBER 1 channel %0d t 0 periods 0 to 99", channels[i]));
++    expect_lines(bunch_log, bunches_before, bunches, {what, ", bunches"});
++    reg_expect(REG_STATUS, 16'h0000, 16'hFFFF, " (STATUS)");
++    expect_counters();
++  endtask
++
++  // Descriptors of a short disabled heartbeat period after an enabled one
++  task automatic run_disable_order();
++    ready_mode = READY_HIGH;
++    reset_both();
++    check_disable_order(1);
++    restart_core();
++    check_disable_order(2);
++  endtask
++
++  // Lane 0 enabled in heartbeat period 1 (periods 50 to 119), disabled for gap_periods
++  // sample periods from period 120, and enabled again after them. Crossings next to the
++  // gap test the bunch window on both sides of it.
++  task automatic check_disable_window(int gap_periods);
++    string bunches[$];
++    string escapes[$];
++    int some[N_LANES] = '{-1, 1, 1, 1};
++    int none[N_LANES] = '{0, 1, 1, 1};
++    int last_period;
++    int first_edge;
++    int heartbeat_a;
++    int heartbeat_b;
++    int heartbeat_c;
++    int heartbeat_d;
++    int headers_before;
++    int bunches_before;
++    int escapes_before;
++    int frames_before;
++    string what;
++
++    if (gap_periods > 1) what = $sformatf("lane 0 disabled for %0d sample periods", gap_periods);
++    else what = "lane 0 disabled for 1 sample period";
++    note(what);
++
++    // Set the thresholds of lane 0
++    for (int c = 0; c < N_CH; c++) reg_write(REG_THRESHOLD + 8'(c), 16'd100);
++
++    // Fill the samples at 20 with the crossings
++    case_stim.delete();
++    for (int period = 0; period < 400; period++) begin
++      bit [335:0] line;
++      line = '0;
++      for (int c = 0; c < CHANNELS; c++) line[c * 10 +: 10] = 10'd20;
++      case_stim.push_back(line);
++    end
++    case_stim[30][3 * 10 +: 10] = 10'd300;
++    case_stim[80][3 * 10 +: 10] = 10'd300;
++    if (gap_periods == 1) begin
++      case_stim[118][0 * 10 +: 10] = 10'd500;
++      case_stim[119][1 * 10 +: 10] = 10'd600;
++      case_stim[121][2 * 10 +: 10] = 10'd700;
++    end else begin
++      case_stim[119][0 * 10 +: 10] = 10'd500;
++      case_stim[120][3 * 10 +: 10] = 10'd300;
++      case_stim[121][2 * 10 +: 10] = 10'd700;
++      case_stim[122][1 * 10 +: 10] = 10'd600;
++    end
++    signal_mode = SIGNAL_CASE;
++
++    // Schedule periods 0 to 119 + gap_periods, the pause and heartbeats A to D
++    last_period = 119 + gap_periods;
++    first_edge = edge_count + 20;
++    heartbeat_a = first_edge + 50 * SLOTS - HB_LATENCY;
++    heartbeat_b = first_edge + 120 * SLOTS - HB_LATENCY;
++    heartbeat_c = heartbeat_b + 900;
++    heartbeat_d = heartbeat_c + 900;
++    adc_gaps.delete();
++    for (int period = 0; period < last_period; period++) adc_gaps.push_back(SLOTS);
++    adc_gaps.push_back(heartbeat_c + 10 - (first_edge + last_period * SLOTS));
++    adc_interval = SLOTS;
++    adc_next_edge = first_edge;
++    adc_on = 1'b1;
++    heartbeat_at(heartbeat_a);
++    heartbeat_at(heartbeat_b);
++    heartbeat_at(heartbeat_c);
++    heartbeat_at(heartbeat_d);
++    headers_before = frame_headers.size();
++    bunches_before = bunch_log.size();
++    escapes_before = escape_log.size();
++    frames_before = frames_done;
++
++    // Disable lane 0 from heartbeat B and enable it again from heartbeat C
++    while (edge_count < heartbeat_a + 100) wait_cycles(1);
++    reg_write(REG_CTRL, 16'h000E);
++    while (edge_count < heartbeat_b + 100) wait_cycles(1);
++    reg_write(REG_CTRL, 16'h000F);
++
++    // Wait for the frames of heartbeat periods 0 to 3
++    wait_frames_done(frames_before + 4, heartbeat_d + 2000);
++    adc_stop();
++    note($sformatf("%0d frames after heartbeat D", frames_done - frames_before));
++
++    // Check the schedule as the design saw it
++    expect_period_edge(50, heartbeat_a + HB_LATENCY);
++    expect_period_edge(120, heartbeat_b + HB_LATENCY);
++    expect_period_edge(last_period + 1, heartbeat_c + 10);
++    if (hb_edge.size() != 4 || hb_edge[0] != heartbeat_a || hb_edge[1] != heartbeat_b || hb_edge[2] != heartbeat_c
++        || hb_edge[3] != heartbeat_d) begin
++      fail("bench: heartbeats A to D were not sampled as scheduled");
++    end
++
++    // Check the frames, lane 0 empty in the gap
++    expect_header(headers_before, 1, 16'h0F00, some, {what, ", heartbeat period 0"});
++    expect_header(headers_before + 1, 2, 16'h0F00, some, {what, ", heartbeat period 1"});
++    expect_header(headers_before + 2, 3, 16'h0E00, none, {what, ", heartbeat period 2"});
++    expect_header(headers_before + 3, 4, 16'h0F00, some, {what, ", heartbeat period 3"});
++
++    // Check the bunches and escapes of lane 0
++    bunches = '{"HB_NUMBER 1 channel 3 t 28 periods 28 to 33", "HB_NUMBER 2 channel 3 t 28 periods 78 to 83"};
++    escapes = '{"channel 3 period 30 z 560", "channel 3 period 31 z 559", "channel 3 period 80 z 560", "channel 3 period 81 z 559"};
++    if (gap_periods == 1) begin
++      bunches.push_back("HB_NUMBER 2 channel 0 t 66 periods 116 to 119");
++      bunches.push_back("HB_NUMBER 2 channel 1 t 67 periods 117 to 119");
++      bunches.push_back("HB_NUMBER 2 channel 2 t 69 periods 119 to 119");
++      bunches.push_back("HB_NUMBER 4 channel 2 t 0 periods 121 to 124");
++      escapes.push_back("channel 0 period 118 z 960");
++      escapes.push_back("channel 0 period 119 z 959");
++      escapes.push_back("channel 1 period 119 z 1160");
++      escapes.push_back("channel 2 period 122 z 1359");
++    end else begin
++      bunches.push_back("HB_NUMBER 2 channel 0 t 67 periods 117 to 119");
++      bunches.push_back("HB_NUMBER 4 channel 1 t 0 periods 122 to 125");
++      escapes.push_back("channel 0 period 119 z 960");
++      escapes.push_back("channel 1 period 123 z 1159");
++    end
++    expect_lines(bunch_log, bunches_before, bunches, {what, ", bunches"});
++    expect_lines(escape_log, escapes_before, escapes, {what, ", escapes"});
++    reg_expect(REG_STATUS, 16'h0000, 16'hFFFF, " (STATUS)");
++    expect_counters();
++  endtask
++
++  // Bunch window across a heartbeat period in which lane 0 is disabled
++  task automatic run_disable_window();
++    ready_mode = READY_HIGH;
++    reset_both();
++    check_disable_window(1);
++    restart_core();
++    check_disable_window(2);
++  endtask
+diff -ruN a/tb/bloedite_pkt_tb.sv b/tb/bloedite_pkt_tb.sv
+--- a/tb/bloedite_pkt_tb.sv
++++ b/tb/bloedite_pkt_tb.sv
+@@ -201,6 +201,8 @@
+     frame_start_edges.delete();
+     frame_end_edges.delete();
+     period_enable.delete();
++    assumed_period.delete();
++    assumed_enable.delete();
+     frames_started = 0;
+     frames_done = 0;
+     check_last_hb = 0;
+@@ -885,6 +887,8 @@
+       "heartbeats": run_heartbeats();
+       "edges": run_edges();
+       "truncation": run_truncation();
++      "disable_order": run_disable_order();
++      "disable_window": run_disable_window();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
+diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
+--- a/tb/frame_checker.svh
++++ b/tb/frame_checker.svh
+@@ -11,6 +11,8 @@
+   bit [3:0] check_enable = 4'hF;
+   int rice_sum[CHANNELS];
+   bit [3:0] period_enable[$];
++  int assumed_period[$];
++  bit [3:0] assumed_enable[$];
+ 
+   // Totals over the whole run
+   int frames_checked = 0;
+@@ -30,6 +32,11 @@
+   int record_words[$];
+   real record_end_time[$];
+ 
++  // Frame headers (words 0 to 5), decoded bunches and escapes, kept across core resets
++  bit [95:0] frame_headers[$];
++  string bunch_log[$];
++  string escape_log[$];
++
+   // Segment decoder scratch
+   int seg_word;
+   int seg_bits;
+@@ -37,6 +44,7 @@
+   int seg_first;
+   int seg_end;
+   int seg_lane;
++  int seg_number;
+   bit seg_failed;
+   bit seg_truncated;
+   int seg_samples;
+@@ -107,10 +115,20 @@
+     return sample_y(channel, period) > sample_threshold(channel, period);
+   endfunction
+ 
+-  // Bunch rule: some sample from u-3 to u+2 is above threshold
++  // Bunch rule: some sample from u-3 to u+2 is above threshold. For a sample after a
++  // period in which the lane was disabled, every sample before that period counts as
++  // below threshold, while a sample before it still sees the samples after it.
+   function automatic bit in_bunch(int channel, int period);
++    int oldest;
+     if (!lane_enabled(channel / N_CH, period)) return 1'b0;
+-    for (int v = period - 3; v <= period + 2; v++) begin
++    oldest = period - 3;
++    for (int v = period - 1; v >= period - 3 && v >= 0; v--) begin
++      if (!lane_enabled(channel / N_CH, v)) begin
++        oldest = v + 1;
++        break;
++      end
++    end
++    for (int v = oldest; v <= period + 2; v++) begin
+       if (above_threshold(channel, v)) return 1'b1;
+     end
+     return 1'b0;
+@@ -146,6 +164,41 @@
+     return count;
+   endfunction
+ 
++  // Lane enable of the period after the tagged one. A heartbeat period may hold a
++  // single sample period, and the window of the last sample before it reaches one
++  // period further, so the next accepted heartbeat is found from the rules here.
++  function automatic void predict_next_tag(int number, int stop, bit [3:0] next_enable);
++    for (int i = number + 1; i <= hb_edge.size(); i++) begin
++      int tag;
++      int waiting_most;
++      int waiting_least;
++      bit sure;
++
++      // Merged by spacing, or before the tagged period started
++      if (hb_edge[i - 1] - hb_edge[number - 1] < HB_MIN_CYCLES) continue;
++      tag = -1;
++      for (int period = stop; period < acc_edge.size() && tag < 0; period++) begin
++        if (acc_edge[period] >= hb_edge[i - 1] + HB_LATENCY) tag = period;
++      end
++      if (tag == stop) continue;
++      if (tag < 0 || tag > stop + 1) return;
++
++      // Merged while periods wait, or taken
++      waiting_most = frames_done + 1 - count_before(frame_end_edges, hb_edge[i - 1] + 1);
++      waiting_least = frames_done + 1 - count_before(frame_start_edges, hb_edge[i - 1] + HB_LATENCY + 4) - 1;
++      if (waiting_least >= MAX_PENDING) continue;
++      sure = waiting_most < MAX_PENDING && acc_edge[stop] + SLOTS <= hb_edge[i - 1];
++      if (!sure && hb_ctrl[i - 1] != next_enable) begin
++        fail($sformatf("bench: cannot tell whether heartbeat %0d, one sample period after heartbeat %0d took effect, was accepted", i, number));
++      end
++      if (sure) begin
++        if (hb_ctrl_unsure[i - 1]) fail($sformatf("bench: CTRL was written while heartbeat %0d was taken", i));
++        set_period_enable(tag, stop + 3, hb_ctrl[i - 1]);
++      end
++      return;
++    end
++  endfunction
++
+   function automatic int rice_parameter(int sum);
+     int value;
+     int k;
+@@ -277,6 +330,9 @@
+     if (count != seg_count[ch] % 8192) begin
+       segment_fail($sformatf("channel %0d bunch at period %0d holds %0d samples, end marker says %0d", channel, first, seg_count[ch], count));
+     end
++    bunch_log.push_back($sformatf("HB_NUMBER %0d channel %0d t %0d periods %0d to %0d", seg_number, channel, first - seg_first,
++                                  first, last));
++    if (trunc) bunch_log[$] = {bunch_log[$], " truncated"};
+     if (trunc) begin
+       truncated_bunches++;
+       seg_truncated = 1'b1;
+@@ -394,6 +450,7 @@
+                                      rice_parameter(rice_sum[lane * N_CH + target])));
+             end
+             escapes_seen++;
++            escape_log.push_back($sformatf("channel %0d period %0d z %0d", lane * N_CH + target, seg_next[target], z));
+             trace($sformatf("escape z %0d for channel %0d period %0d", z, lane * N_CH + target, seg_next[target]));
+             apply_difference(target, z);
+           end
+@@ -493,6 +550,8 @@
+     end
+     number = int'(frame_words[0]);
+     flags = frame_words[1];
++    frame_headers.push_back({frame_words[0], frame_words[1], frame_words[2], frame_words[3], frame_words[4], frame_words[5]});
++    seg_number = number;
+     total = 0;
+     for (int lane = 0; lane < N_LANES; lane++) begin
+       lengths[lane] = int'(frame_words[2 + lane]);
+@@ -543,6 +602,21 @@
+     next_enable = hb_ctrl[number - 1];
+     set_period_enable(first, stop, check_enable);
+     set_period_enable(stop, stop + 3, next_enable);
++    predict_next_tag(number, stop, next_enable);
++
++    // Enables that earlier frames were checked with, now that their heartbeat periods have closed
++    while (assumed_period.size() > 0 && assumed_period[0] < stop) begin
++      if (period_enable[assumed_period[0]] != assumed_enable[0]) begin
++        fail($sformatf("bench: an earlier frame was checked with lanes %04b enabled in period %0d, frame HB_NUMBER %0d gives %04b",
++                       assumed_enable[0], assumed_period[0], number, period_enable[assumed_period[0]]));
++      end
++      void'(assumed_period.pop_front());
++      void'(assumed_enable.pop_front());
++    end
++    if (check_enable != 0) begin
++      assumed_period.push_back(stop + 1);
++      assumed_enable.push_back(period_enable[stop + 1]);
++    end
+     if (merged) merged_frames++;
+     if (acc_edge[stop] - hb_edge[number - 1] - HB_LATENCY < SLOTS && acc_edge[stop] - hb_edge[number - 1] >= HB_LATENCY) begin
+       heartbeat_phase_seen[acc_edge[stop] - hb_edge[number - 1] - HB_LATENCY]++;
+@@ -561,6 +635,9 @@
+     word = 6;
+     frame_samples = 0;
+     for (int lane = 0; lane < N_LANES; lane++) begin
++      if (!flags[8 + lane] && lengths[lane] != 0) begin
++        fail($sformatf("frame HB_NUMBER %0d: lane %0d is flagged inactive but its segment holds %0d words", number, lane, lengths[lane]));
++      end
+       if (!check_enable[lane]) begin
+         if (lengths[lane] != 0) fail($sformatf("frame HB_NUMBER %0d: disabled lane %0d sends %0d words", number, lane, lengths[lane]));
+         if (flags[lane]) fail($sformatf("frame HB_NUMBER %0d: disabled lane %0d marked truncated", number, lane));
