@@ -42,3 +42,5 @@ proof-withdrawn-sp,"make prove-withdrawn-sp: register bus return latency on the 
 sp-1,"make sp-signoff on the layout without regions (RTL and flow of a710a67; 8 threads): every check of the sign-off command passed but drc, which was stopped after 44 minutes to start the release run; goals, record and the project's checks not run",not printed (slack check passed),not printed,not printed (slack check passed),0 router violations,not finished (stopped),die 3174611; power 53.41 mW,sp_1.rst
 release-1.4,"GDS and whole sign-off of the single-port derivative in one make sp-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_sp, 29 passed with the record written, every project check passed (fresh clone of 454de42; empty build folder and HOME; 8 threads; 85 min 15 s; then make sp-views)",0.746 (sign-off func slow),0.000 (sign-off),0.077 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3174611; cells 46493 after synthesis; 52.86 mW,release_1_4.rst
 release-1.4-check,"make sp-signoff without RECORD on a fresh clone of the release commit be5432a: SIGNOFF PASS bloedite_pkt_sp, 30 passed with the record compared, every project check passed (empty build folder and HOME; 8 threads; 87 min 48 s)",0.746 (sign-off func slow),0.000 (sign-off),0.077 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3174611; DEF and netlist equal to release-1.4,release_1_4.rst
+disabled-period,"bench runs disable_order and disable_window and the model's test of the bunch rule across a short disabled period, on the B tree with the mend, with the base modules and with the order mended alone; the sign-off command's coverage check with the runs as a second bench, mended and with the base modules",not run,not run,not run,not run,not run,"runs fail on the base modules and pass mended; coverage 3 of 3 mended, fails with the base modules",disabled_period.rst
+b-2,"make b-signoff on the B layout of the first mend script (commit cfd1a2c; 8 threads): 27 checks passed, slack failed, stopped in DRC to take the fix",-0.461 (sign-off func slow; adc_valid to a count flip-flop),-1.415 (same),passed (slack check),0 router violations,not finished (stopped),die 3918334; 192 spare gates and 15 flip-flops,eco_b_2.rst
