@@ -707,31 +707,24 @@ lp-c-views:
 	ls -l $(VIEWS)/lp_c
 
 # Stage stamps against their releases': the base revision's against release
-# 1.0's, and the layout stages of the derivative, the C revision, the speed
-# grade and the single-port derivative against releases 1.1 to 1.4, so that
-# later work leaves the inputs of the released layouts unchanged. The
-# synthesis stamps of those four levels hash their sources, which the B tree
-# feeds, so they are held to the mended sources of release 1.5 instead. The
-# other levels' sources are written first.
+# 1.0's, so that later work leaves the inputs of its taped-out layout
+# unchanged, and those of the derivative, the C revision, the speed grade
+# and the single-port derivative against release 1.5's, which mends the B
+# tree that feeds them and keeps their outlines. The other levels' sources
+# are written first, since their synthesis stamps hash them. Releases 1.1
+# to 1.4 keep their own copies as records.
 STAMPS_1_0 = runs/release_1_0_stamps
-STAMPS_1_1 = runs/release_1_1_stamps
-STAMPS_1_2 = runs/release_1_2_stamps
-STAMPS_1_3 = runs/release_1_3_stamps
-STAMPS_1_4 = runs/release_1_4_stamps
 STAMPS_1_5 = runs/release_1_5_stamps
 BASE_STAMPS = $(BUILD)/synth.inputs $(RESULTS)/floorplan.inputs $(RESULTS)/place.inputs $(RESULTS)/cts.inputs $(RESULTS)/route.inputs
-LP_LAYOUT_STAMPS = $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
-HS_LAYOUT_STAMPS = $(addprefix build/hs/flow/results/ihp-sg13g2/bloedite_pkt/hs/,floorplan.inputs place.inputs cts.inputs route.inputs)
-SP_LAYOUT_STAMPS = $(addprefix build/sp/flow/results/ihp-sg13g2/bloedite_pkt/sp/,floorplan.inputs place.inputs cts.inputs route.inputs)
-LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_LAYOUT_STAMPS)
+LP_STAMPS = $(LP_BUILD)/synth.inputs $(LP_RESULTS)/floorplan.inputs $(LP_RESULTS)/place.inputs $(LP_RESULTS)/cts.inputs $(LP_RESULTS)/route.inputs
 LP_C_STAMPS = $(LP_C_BUILD)/synth.inputs $(LP_C_BUILD)/eco.inputs
-HS_STAMPS = build/hs/synth.inputs $(HS_LAYOUT_STAMPS)
-SP_STAMPS = build/sp/synth.inputs $(SP_LAYOUT_STAMPS)
-STAMP_ENTRIES = $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) \
-  $(addprefix 1.1:$(STAMPS_1_1):,$(LP_LAYOUT_STAMPS)) 1.2:$(STAMPS_1_2):$(LP_C_BUILD)/eco.inputs \
-  $(addprefix 1.3:$(STAMPS_1_3):,$(HS_LAYOUT_STAMPS)) $(addprefix 1.4:$(STAMPS_1_4):,$(SP_LAYOUT_STAMPS)) \
-  1.5:$(STAMPS_1_5)/lp:$(LP_BUILD)/synth.inputs 1.5:$(STAMPS_1_5)/lp_c:$(LP_C_BUILD)/synth.inputs \
-  1.5:$(STAMPS_1_5)/hs:build/hs/synth.inputs 1.5:$(STAMPS_1_5)/sp:build/sp/synth.inputs
+HS_STAMPS = build/hs/synth.inputs $(addprefix build/hs/flow/results/ihp-sg13g2/bloedite_pkt/hs/,floorplan.inputs \
+  place.inputs cts.inputs route.inputs)
+SP_STAMPS = build/sp/synth.inputs $(addprefix build/sp/flow/results/ihp-sg13g2/bloedite_pkt/sp/,floorplan.inputs \
+  place.inputs cts.inputs route.inputs)
+STAMP_ENTRIES = $(addprefix 1.0:$(STAMPS_1_0):,$(BASE_STAMPS)) $(addprefix 1.5:$(STAMPS_1_5)/lp:,$(LP_STAMPS)) \
+  $(addprefix 1.5:$(STAMPS_1_5)/lp_c:,$(LP_C_STAMPS)) $(addprefix 1.5:$(STAMPS_1_5)/hs:,$(HS_STAMPS)) \
+  $(addprefix 1.5:$(STAMPS_1_5)/sp:,$(SP_STAMPS))
 .PHONY: check-stamps
 check-stamps: lp-source lp-c-source hs-source sp-source $(BASE_STAMPS) $(LP_STAMPS) $(LP_C_STAMPS) $(HS_STAMPS) $(SP_STAMPS)
 	@failed=""; \

@@ -12,6 +12,9 @@ export SYNTH_NETLIST_FILES = build/lp/synth/netlist.v
 # enabled second gates, then the outline from the netlist
 export PRE_FLOORPLAN_TCL = $(LP_DIR)/pre_floorplan.tcl
 
+# Outline frozen at the block's RTL freeze (die width and height, um)
+export FROZEN_DIE = 3056.48 1222.04
+
 # Placement: spares and chains as in the base revision, spare flip-flops on ungated leaves
 export POST_GLOBAL_PLACE_TCL = $(LP_DIR)/post_global_place.tcl
 

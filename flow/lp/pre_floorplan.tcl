@@ -88,3 +88,16 @@ foreach tap $taps {
 puts "gates: $added always enabled second gates added"
 
 source [file join [file dirname [info script]] .. floorplan.tcl]
+
+# Keep the outline frozen at the block's RTL freeze. A later RTL change
+# moves the netlist's area a little either way, and the die-area goal holds
+# the frozen outline as a ceiling.
+if {[info exists ::env(FROZEN_DIE)]} {
+  lassign $::env(FROZEN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2.0 * $margin}]
+  set core_height [expr {$die_height - 2.0 * $margin}]
+  puts [format "floorplan: outline frozen at %.2f x %.2f um, starting utilization %.2f%% on it" $die_width $die_height \
+    [expr {100.0 * $start_area / ($core_width * $core_height - $sram_area)}]]
+  set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+  set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+}

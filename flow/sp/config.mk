@@ -7,6 +7,9 @@ include $(SP_DIR)/../lp/config.mk
 export FLOW_VARIANT = sp
 export SYNTH_NETLIST_FILES = build/sp/synth/netlist.v
 
+# Outline frozen at the block's RTL freeze (die width and height, um)
+export FROZEN_DIE = 2815.52 1127.54
+
 # One single-port SRAM a lane
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
