@@ -734,7 +734,10 @@ Outline
   start-of-placement cell area: 46% starting utilization at 2.5:1, with
   the 10 um pin margin. The slices, channels and ends keep the base
   arrangement, scaled by the floorplan script. The locked die-area goal is
-  a ceiling at release 1.0's 3,920,744 um2.
+  a ceiling at release 1.0's 3,920,744 um2. The outline is frozen at the
+  block's RTL freeze, 3056.48 x 1222.04 um, and a later RTL change keeps
+  it, with the starting utilization within 0.5 points of 46% on it. The
+  speed grade and the single-port derivative keep theirs in the same way.
 
 Spares
   The spare grid and its limits are the base revision's. The spares within
@@ -1095,7 +1098,8 @@ Floorplan and clock
 The outline follows the derivative's rule with the block's own cell area:
 46% starting utilization at 2.5:1 and the 10 um pin margin. On the trial
 netlist of 46,497 cells the core is 2795.5 x 1107.5 um and the die 2815.5 x
-1127.5 um (3.17 mm2, 15% less than the derivative's 3.74 mm2).
+1127.5 um (3.17 mm2, 15% less than the derivative's 3.74 mm2). That outline
+is frozen with the block's RTL.
 
 Each lane's SRAM stands rotated at the north edge of its slice, 191 um wide
 and 784 um tall. Lanes 0 and 1, and lanes 2 and 3, stand their SRAMs back to

@@ -1,5 +1,5 @@
-Release 1.5 synthesis stamps
-============================
+Release 1.5 stage stamps
+========================
 
 These are the stage stamps of the derivative (``lp``), the C revision
 (``lp_c``), the speed grade (``hs``) and the single-port derivative
