@@ -77,7 +77,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 diff -ruN a/tb/bench_runs.svh b/tb/bench_runs.svh
 --- a/tb/bench_runs.svh
 +++ b/tb/bench_runs.svh
-@@ -1137,3 +1137,289 @@
+@@ -1137,3 +1137,292 @@
      note($sformatf("%0d of %0d cut writes took effect", new_count, steps + 1));
      if (new_count == 0 || new_count == steps + 1) fail("bench: the sweep did not reach both outcomes of a cut write");
    endtask
@@ -90,7 +90,10 @@ diff -ruN a/tb/bench_runs.svh b/tb/bench_runs.svh
 +    string seen;
 +    string wanted;
 +    wanted = $sformatf("HB_NUMBER %0d flags %04h lengths", number, flags);
-+    foreach (lengths[lane]) wanted = {wanted, (lengths[lane] < 0) ? " >0" : $sformatf(" %0d", lengths[lane])};
++    foreach (lengths[lane]) begin
++      if (lengths[lane] < 0) wanted = {wanted, " >0"};
++      else wanted = {wanted, $sformatf(" %0d", lengths[lane])};
++    end
 +    if (index >= frame_headers.size()) begin
 +      fail($sformatf("%s: no frame arrived where %s was expected", what, wanted));
 +      return;
@@ -161,8 +164,8 @@ diff -ruN a/tb/bench_runs.svh b/tb/bench_runs.svh
 +    int frames_before;
 +    string what;
 +
-+    if (gap_periods > 1) what = $sformatf("disabled period of %0d sample periods", gap_periods);
-+    else what = "disabled period of 1 sample period";
++    if (gap_periods == 1) what = "disabled period of 1 sample period";
++    else what = $sformatf("disabled period of %0d sample periods", gap_periods);
 +    note(what);
 +
 +    // Set lanes 1 to 3 off from the next heartbeat, one channel each above threshold
@@ -258,8 +261,8 @@ diff -ruN a/tb/bench_runs.svh b/tb/bench_runs.svh
 +    int frames_before;
 +    string what;
 +
-+    if (gap_periods > 1) what = $sformatf("lane 0 disabled for %0d sample periods", gap_periods);
-+    else what = "lane 0 disabled for 1 sample period";
++    if (gap_periods == 1) what = "lane 0 disabled for 1 sample period";
++    else what = $sformatf("lane 0 disabled for %0d sample periods", gap_periods);
 +    note(what);
 +
 +    // Set the thresholds of lane 0
@@ -485,17 +488,18 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
    function automatic int rice_parameter(int sum);
      int value;
      int k;
-@@ -277,6 +330,9 @@
+@@ -277,6 +330,10 @@
      if (count != seg_count[ch] % 8192) begin
        segment_fail($sformatf("channel %0d bunch at period %0d holds %0d samples, end marker says %0d", channel, first, seg_count[ch], count));
      end
-+    bunch_log.push_back($sformatf("HB_NUMBER %0d channel %0d t %0d periods %0d to %0d", seg_number, channel, first - seg_first,
-+                                  first, last));
-+    if (trunc) bunch_log[$] = {bunch_log[$], " truncated"};
++    if (trunc) bunch_log.push_back($sformatf("HB_NUMBER %0d channel %0d t %0d periods %0d to %0d truncated", seg_number, channel,
++                                             first - seg_first, first, last));
++    else bunch_log.push_back($sformatf("HB_NUMBER %0d channel %0d t %0d periods %0d to %0d", seg_number, channel, first - seg_first,
++                                       first, last));
      if (trunc) begin
        truncated_bunches++;
        seg_truncated = 1'b1;
-@@ -394,6 +450,7 @@
+@@ -394,6 +451,7 @@
                                       rice_parameter(rice_sum[lane * N_CH + target])));
              end
              escapes_seen++;
@@ -503,7 +507,7 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
              trace($sformatf("escape z %0d for channel %0d period %0d", z, lane * N_CH + target, seg_next[target]));
              apply_difference(target, z);
            end
-@@ -493,6 +550,8 @@
+@@ -493,6 +551,8 @@
      end
      number = int'(frame_words[0]);
      flags = frame_words[1];
@@ -512,7 +516,7 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
      total = 0;
      for (int lane = 0; lane < N_LANES; lane++) begin
        lengths[lane] = int'(frame_words[2 + lane]);
-@@ -543,6 +602,21 @@
+@@ -543,6 +603,21 @@
      next_enable = hb_ctrl[number - 1];
      set_period_enable(first, stop, check_enable);
      set_period_enable(stop, stop + 3, next_enable);
@@ -534,7 +538,7 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
      if (merged) merged_frames++;
      if (acc_edge[stop] - hb_edge[number - 1] - HB_LATENCY < SLOTS && acc_edge[stop] - hb_edge[number - 1] >= HB_LATENCY) begin
        heartbeat_phase_seen[acc_edge[stop] - hb_edge[number - 1] - HB_LATENCY]++;
-@@ -561,6 +635,9 @@
+@@ -561,6 +636,9 @@
      word = 6;
      frame_samples = 0;
      for (int lane = 0; lane < N_LANES; lane++) begin
