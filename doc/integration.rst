@@ -268,6 +268,13 @@ shift SDC.
 B revision
 ----------
 
+The B revision also mends two faults of the base revision with a lane
+that is disabled for a heartbeat period of one or two sample periods
+(specification, section "B revision"). Base engineering chips keep them:
+with such chips, keep ``adc_valid`` regular while you change
+``CTRL.LANE_ENABLE``, so that no heartbeat period is that short, or leave
+the lanes enabled.
+
 The B revision is a metal-only change of the base layout. Its outline,
 pins and supply straps are those of the base, and its abstract LEF in
 release 1.0 is identical to the base one, as ``make views`` checks. You
@@ -286,26 +293,27 @@ SRAMs, above their foot, and its slice count excludes it. A spare group
 counts where its centre lies. Each group also holds a tie-high and a
 tie-low cell.
 
-==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =========
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =============
 Region          Groups  NAND2  NOR2  AND2  OR2   INV    MUX2  Flip-flops  Used  Run
-==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =========
-West end        12      12     10    10    10    12     11    24          7     release 1.0
-Lane 0 slice    55      54     52    55    54    54     54    110         7     release 1.0
-Lane 0 channel  13      13     13    13    13    13     13    26          0     release 1.0
-Lane 1 slice    71      66     65    69    65    68     63    141         31    release 1.0
-Lane 1 channel  13      13     13    13    13    13     13    26          0     release 1.0
-Lane 2 slice    55      51     51    54    51    54     48    108         23    release 1.0
-Lane 2 channel  13      13     13    13    13    13     13    26          0     release 1.0
-Lane 3 slice    67      64     61    65    62    66     64    134         20    release 1.0
-Lane 3 channel  13      13     13    13    13    13     13    26          0     release 1.0
-East end        0       0      0     0     0     0      0     0           0     release 1.0
-All             312     299    291   305   294   306    292   621         88    release 1.0
-==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =========
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =============
+West end        12      12     10    10    10    12     11    24          7     release-1.5-b
+Lane 0 slice    55      52     48    52    51    52     42    107         36    release-1.5-b
+Lane 0 channel  13      13     13    13    13    13     13    26          0     release-1.5-b
+Lane 1 slice    71      62     60    66    62    65     54    138         61    release-1.5-b
+Lane 1 channel  13      13     13    13    13    13     13    26          0     release-1.5-b
+Lane 2 slice    55      45     44    49    44    49     32    102         75    release-1.5-b
+Lane 2 channel  13      13     13    13    13    13     12    26          1     release-1.5-b
+Lane 3 slice    67      63     60    63    61    66     63    134         26    release-1.5-b
+Lane 3 channel  13      13     13    13    13    13     13    26          0     release-1.5-b
+East end        0       0      0     0     0     0      0     0           0     release-1.5-b
+All             312     286    274   292   280   296    253   609         206   release-1.5-b
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =============
 
-B uses 88 spares, 85 gates and 3 flip-flops, which leaves 2,408 free. The
-east end holds no group of its own and is covered by the groups of lane 3's
-slice within the 75 um reach. ``make spare-count`` repeats the count on
-the current layouts.
+B uses 206 spares, 191 gates and 15 flip-flops, which leaves 2,290 free.
+Changes 1 and 2 take 85 gates and 3 flip-flops, and the mend of a lane
+disabled for one or two sample periods the rest. The east end holds no
+group of its own and is covered by the groups of lane 3's slice within the
+75 um reach.
 
 Low-power derivative
 --------------------
