@@ -42,3 +42,8 @@ Each utilization stays within the layout check's 0.5 points of 46%. The
 insertion delays are the flow's own figures on the routed layout, not the
 sign-off's. The stage stamps of the four blocks now go to
 ``runs/release_1_5_stamps/``. Not run here: the sign-offs of these layouts.
+
+Run lp-c-3 then ran the C revision's sources, synthesis and ECO script on
+the lp-3 layout. The script found the clock wiring equal to the
+derivative's on all 3,540 clock nets, and ``make lp-c-compare`` found the
+51 layers through Contact equal. The C sign-off was not run.

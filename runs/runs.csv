@@ -47,3 +47,4 @@ b-2,"make b-signoff on the B layout of the first mend script (commit cfd1a2c; 8 
 lp-2 hs-2 sp-2,"synthesis and the flow to GDS of the derivative, the speed grade and the single-port derivative on the mended B tree, outline from the netlist (RTL of cfd1a2c; 8 threads)",0.000 (flow func slow; routed estimate),0.000,not judged,0 router violations,not run,"dies 3,736,754, 3,751,316 and 3,160,800 um2; the first two over their goals",mended_outlines.rst
 lp-3 hs-3 sp-3,"the same with each block's outline frozen at its RTL freeze",0.000 (flow func slow; routed estimate),0.000,not judged,0 router violations,not run,"dies 3,735,141, 3,738,660 and 3,174,611 um2; utilization 46.32, 46.35 and 45.88%",mended_outlines.rst
 release-1.5-b,"the base layout rebuilt, the B revision's ECO with the mend, layer comparison and whole sign-off in one make b-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_b, 30 passed with the record written, every step passed (fresh clone of 071acd0; empty build folder and HOME; 8 threads; 103 min 33 s)",0.856 (sign-off func slow),0.000 (sign-off),0.066 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3918334; 191 spare gates and 15 flip-flops; 109.04 mW,release_1_5.rst
+lp-c-3,"the C revision's sources, synthesis, ECO on the lp-3 layout and layer comparison (make lp-c-source lp-c-synth lp-c-layout lp-c-compare; 8 threads)",not run,not run,not run,0 router violations,not run,"clock wiring equal on all 3540 clock nets; 51 layers equal through Contact",mended_outlines.rst

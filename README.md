@@ -11,7 +11,42 @@ port on its own 20 MHz clock.
 
 ![Routed layout of the base revision, release 1.0](doc/images/layout_routed.png)
 
-**Status: release 1.4, commit `be5432a` (tag `v1.4`), the first commit
+**Status: release 1.5 in progress; the figures of this section come from
+commit `cf24f77`.** Release 1.5 mends a lane that is disabled for a
+heartbeat period of one or two sample periods (`runs/disabled_period.rst`).
+Such a lane pushed the empty descriptor of the disabled period ahead of the
+segment of the enabled period before it, so the framer sent that segment's
+data in the next frame under the disabled period's flags, and its bunch
+finder dropped the last samples of the enabled period before a one-period
+gap. The mend is the B tree's `eco/b_revision/disabled_period.patch`: the
+capture stage counts the segments that the lane owes and holds the empty
+descriptor until none is owed, and the finder judges the sample coded with
+the first period after a gap by its flags as they stand. The
+specification's "Bunch finding" states the rule that follows. Two bench
+runs (`disable_order`, `disable_window`) and a model test fail on the old
+modules and pass on the mended ones. A bench holds at most twelve runs, so
+the two runs are a second bench in every sign-off configuration built on
+the B tree, which the sign-off command runs in its coverage and mutants
+checks.
+
+* The base revision is taped out and keeps both faults. The integration
+  notes give the way round them for base engineering chips.
+* The B revision carries the mend in metal. Its ECO script builds it from
+  106 more spare gates and 12 spare flip-flops in the four lanes (191 and
+  15 in all, run eco-b-2), and one `make b-signoff RECORD=1` on a fresh
+  clone of `071acd0` ended with `SIGNOFF PASS bloedite_pkt_b: 30 passed`,
+  51 layers equal to the base through Contact and every step passed, in
+  103 min 33 s (run release-1.5-b, `runs/release_1_5.rst`).
+* The derivative, the C revision, the speed grade and the single-port
+  derivative take the mend in their RTL through the B tree, on the outlines
+  frozen at their RTL freezes (runs lp-3, hs-3 and sp-3, 0 layout faults,
+  `runs/mended_outlines.rst`), and the C revision's ECO still applies to
+  the new derivative layout with all 3,540 clock nets equal and 51 layers
+  equal through Contact. Their whole sign-offs on the mended RTL have not
+  been run yet, so their columns below are those of releases 1.1 to 1.4,
+  on the RTL before the mend.
+
+**Release 1.4, commit `be5432a` (tag `v1.4`), the first commit
 that holds the single-port derivative's rows of `runs/signoff.csv`.** Release 1.4 adds the single-port derivative
 `bloedite_pkt_sp` (specification, section "Single-port derivative"): the
 derivative's function at 120 MHz with one 512x64 single-port SRAM per lane
@@ -96,7 +131,8 @@ included settings, and gives the base layout of release 1.0 the same
 verdict, 0 faults. The RTL is frozen at commit `450407d`. The record is
 `runs/release_1_0.rst`.
 
-Every figure below comes from run release-1.0 for the base and B revisions,
+Every figure below comes from run release-1.0 for the base and B revisions
+(the B revision's row from run release-1.5-b),
 from run release-1.1 for the derivative, from run release-1.2 for the C
 revision, from run release-1.3 for the speed grade and from run release-1.4
 for the single-port derivative, unless the cell says otherwise.
@@ -113,7 +149,7 @@ for the single-port derivative, unless the cell says otherwise.
 | Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.642 ns (clock script) | 2.642 ns (clock script) | 2.677 ns (clock script) | 2.485 ns (clock script) |
 | Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over 13,247 sinks, 16 SRAM pins among them (clock script) | 0.259 ns over the same sinks; clock wiring equal to the derivative's (ECO script) | 0.265 ns over 13,271 sinks, 16 SRAM pins among them (clock script) | 0.224 ns over 13,504 sinks, 4 SRAM pins among them (clock script) |
 | Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um die, 46.26% (layout check) | 3056.5 x 1222.0 um die, 46.26% (layout check) | the derivative's (frozen, layout check) | 3059.4 x 1222.0 um die, 46.32% (layout check) | 2815.5 x 1127.5 um die, 46.00% (layout check) |
-| Die area | release 1.0: frozen at RTL freeze; derivative and C: at most 3,736,000 um2 (the derivative's release 1.1 outline; 3,920,744 um2 before); grade: at most 3,739,000 um2 (its outline at its RTL freeze); single-port: at most 3,736,000 um2 until its RTL freeze | 3,918,334 um2 drawn (sign-off) | 3,735,141 um2 (sign-off) | 3,735,141 um2 (sign-off) | 3,738,660 um2 (sign-off) | 3,174,611 um2 (sign-off) |
+| Die area | release 1.0: frozen at RTL freeze; derivative and C: at most 3,736,000 um2 (the derivative's release 1.1 outline; 3,920,744 um2 before); grade: at most 3,739,000 um2 (its outline at its RTL freeze); single-port: at most 3,175,000 um2 (its outline at its RTL freeze) | 3,918,334 um2 drawn (sign-off) | 3,735,141 um2 (sign-off) | 3,735,141 um2 (sign-off) | 3,738,660 um2 (sign-off) | 3,174,611 um2 (sign-off) |
 | Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 (sign-off) | the same (sign-off) | the same (sign-off); equal to the derivative's through Contact (layer comparison) | the same (sign-off) | the same (sign-off) |
 | Static IR drop | 3% per rail, shared with the chip | 2.06 mV VDD, 3.11 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.27 mV VDD, 1.40 mV VSS (sign-off) | 1.54 mV VDD, 1.49 mV VSS (sign-off) | 1.41 mV VDD, 0.85 mV VSS (sign-off) |
 | Power, workload run, typical corner | derivative and single-port: at most 60 mW; grade: at most 75 mW | 109.0 mW (sign-off) | 54.81 mW (sign-off) | 54.82 mW (sign-off) | 68.72 mW (sign-off) | 52.86 mW (sign-off) |
@@ -121,7 +157,7 @@ for the single-port derivative, unless the cell says otherwise.
 | Samples | at least 320 MS/s (grade: 400 MS/s) | 320.01 MS/s (bench workload run) | 320.01 MS/s (B bench) | 320.01 MS/s (C bench) | 400.04 MS/s (B bench at 6.666 ns) | 320.01 MS/s (B bench) |
 | Link | at least 1900 Mb/s (grade: 2375 Mb/s) | 1920.1 Mb/s (bench saturation run) | 1920.1 Mb/s (B bench) | 1920.1 Mb/s (C bench) | 2400.2 Mb/s (B bench at 6.666 ns) | 1920.1 Mb/s (B bench) |
 | Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,150 after synthesis | the derivative's cells, 20 of them tied | 44,237 after synthesis (plan: about 47,000) | 46,493 after synthesis (plan: about 45,000) |
-| B revision | sign-off at the same limits, no change through Contact | SIGNOFF PASS, 30 checks; 51 layers equal; 85 spare gates and 3 spare flip-flops rewired, no cell added or moved; 2,408 spares left | not applicable | not applicable | not applicable | not applicable |
+| B revision | sign-off at the same limits, no change through Contact | release 1.5 with the mend (run release-1.5-b): SIGNOFF PASS, 30 checks; 51 layers equal; 191 spare gates and 15 spare flip-flops rewired, no cell added or moved; 2,290 spares left; setup +0.856 ns, hold +0.066 ns, 109.04 mW (release 1.0: 85 gates and 3 flip-flops) | not applicable | not applicable | not applicable | not applicable |
 | C revision | sign-off at the derivative's limits, no change through Contact | not applicable | not applicable | SIGNOFF PASS, 31 checks with the record compared; 51 layers equal to the derivative's; 3 spare gates rewired, 20 freed cells tied, no cell added, moved or resized | not applicable | not applicable |
 | Speed grade | sign-off at the grade's limits, 6.666 ns | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written (30 with it compared, on a fresh clone of `a193554`); clock-gating setup +0.512 ns worst of 383 gates (gating report) | not applicable |
 | Single-port derivative | sign-off at the derivative's limits, one single-port SRAM per lane | not applicable | not applicable | not applicable | not applicable | SIGNOFF PASS, 29 checks with the record written (30 with it compared, on a fresh clone of `be5432a`); clock-gating setup +2.065 ns worst of 405 gates (gating report) |
@@ -218,6 +254,31 @@ Closed:
 
 Open:
 
+* Release 1.5 is not complete. The whole sign-offs of the derivative, the
+  C revision, the speed grade and the single-port derivative on the mended
+  RTL and frozen outlines have not been run; their figures and their
+  SIGNOFF PASS above are those of releases 1.1 to 1.4, before the mend.
+  The next steps are `make lp-signoff RECORD=1`, `make lp-c-signoff
+  RECORD=1`, `make hs-signoff RECORD=1` and `make sp-signoff RECORD=1`,
+  each on a fresh clone, one at a time. Until then the README's release
+  1.1 to 1.4 claims hold for the RTL before the mend only.
+* The base revision is taped out and keeps both faults of a lane disabled
+  for one or two sample periods. Base chips must keep `adc_valid` regular
+  across a change of `CTRL.LANE_ENABLE` (integration notes, "B revision").
+* The runs `disable_order` and `disable_window` are a second bench, since a
+  bench holds at most twelve runs. The sign-off command runs them in
+  coverage and mutants, which fail when they fail, but not in its bench
+  check or its gate simulation, and a second bench does not count for
+  coverage and mutants at a release. They were run on the RTL only, not on
+  a netlist; the B netlist is tied to its RTL by the equivalence check.
+* What the two runs do not drive: two owed segments at once (the count
+  holds up to three), a lane disabled alone in the middle of the slice
+  chain, a stalled link, and short disabled periods at other phases of the
+  heartbeat than the ones given.
+* The B revision's mend reaches spares up to 300 um away, twice the reach
+  of changes 1 and 2, because those took most spares beside each lane's
+  capture; its endpoints keep at least +3.111 ns of setup slack at the
+  slow corner (run release-1.5-b).
 * A buffer port that sends a segment's descriptor before its queue drains
   passes all twelve bench runs (run sp-assertions): the framer's first read
   of the segment comes at least 11 cycles after the descriptor leaves, so
