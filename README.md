@@ -358,13 +358,14 @@ verdict SIGNOFF PASS counts as signed off.
 | `make ci` | what CI runs (`.ci/run`) |
 | `make views` | writes the hand-off views of the four blocks into `build/views/base/`, `build/views/b/`, `build/views/lp/` and `build/views/lp_c/`: GDS, DEF and netlist of the final layout, SPEF and a Liberty timing model for the slow, typical and fast corners, the SDC of each mode, an abstract LEF, the last sign-off report folder and a `MANIFEST`; run it after `make signoff`, `make lp-signoff` and `make lp-c-signoff` |
 | `make signoff` | builds to GDS, then runs the sign-off command and the project's checks on the final layout (clock, layout, scan, reset); then builds the B revision (sources, synthesis, ECO layout), compares its layers with the base, counts the free spares and runs its sign-off and scan and reset checks; every step runs even after a failure; `RECORD=1` records the runs |
+| `make b-signoff` | the B revision's steps of `make signoff` alone, after `make final` for the base layout that it starts from |
 | `signoff run signoff/bloedite_pkt.toml` | the whole sign-off |
 | `make lp-synth`, `lp-place`, `lp-final` | the derivative: synthesis of the B tree with inferred gates, then the layout variant `lp` in `build/lp/` |
 | `make lp-signoff` | the derivative's sources, layout to GDS, sign-off and project checks (layout, clock, scan, reset, spare cover, power breakdown, equivalence, base stamps); `RECORD=1` records the run |
 | `make lp-trial` | the bank-width trial of the derivative's synthesis |
 | `make lp-equivalence` | proves the derivative's placed netlist equal to its RTL through the gates |
 | `make lp-views` | the derivative's views alone, into `build/views/lp/` |
-| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/`, the derivative's with release 1.1's in `runs/release_1_1_stamps/`, the C revision's synthesis and ECO stamps with release 1.2's in `runs/release_1_2_stamps/`, the speed grade's with release 1.3's in `runs/release_1_3_stamps/` and the single-port derivative's with release 1.4's in `runs/release_1_4_stamps/` |
+| `make check-stamps` | compares the base stage stamps with release 1.0's copies in `runs/release_1_0_stamps/`, and those of the derivative, the C revision, the speed grade and the single-port derivative with release 1.5's in `runs/release_1_5_stamps/` (releases 1.1 to 1.4 keep theirs as records) |
 | `make lp-c-source`, `lp-c-synth` | the C revision's tree in `build/lp_c/src` (the B tree with `eco/lp_c_revision/*.patch`) and its synthesis, the reference netlist of its sign-off |
 | `make lp-c-layout` | the C revision's ECO on the derivative's routed `6_final.odb`, then its final report and GDS as layout variant `lp_c` in `build/lp_c/` |
 | `make lp-c-compare` | compares the C GDS with the derivative's on every layer through Contact |
