@@ -794,9 +794,9 @@ Metal change
 ~~~~~~~~~~~~
 
 ``make lp-c-layout`` runs the ECO script ``eco/lp_c_revision/layout.tcl`` on
-the derivative's routed database, which ``make lp-final`` rebuilds from
-release 1.1's unchanged scripts. The script changes only the wiring, and
-finds every object by query:
+the derivative's routed database, which ``make lp-final`` rebuilds (from
+the mended B tree since release 1.5). The script changes only the wiring,
+and finds every object by query:
 
 - In each lane it finds the two-input gate in front of the D input of
   ``mean_update``. Of its inputs, the one whose fan-in reaches the
