@@ -317,11 +317,13 @@ that is enabled at a heartbeat starts with cleared bunch state and a cleared
 running sum, and its first possible header has ``t = 0``. A lane that is
 disabled at a heartbeat first closes its bunches, writes its heartbeat
 marker and pushes its segment, exactly as for any other heartbeat.
-The empty descriptor of a disabled heartbeat period is pushed only after
-every segment that the lane still owes, because the segment of the enabled
-period before it leaves the writer only after that period's last sample has
-been coded, which can come after the next tag when the disabled period holds
-one or two sample periods.
+A lane pushes its descriptors in the order of the heartbeat periods. The
+empty descriptor of a disabled heartbeat period is pushed only after every
+segment of an earlier heartbeat period, and before every segment of a later
+one. The segment of an enabled period leaves the writer only after that
+period's last sample has been coded, which can come after the next tag, or
+after the next two when the ADC pauses, so the lane keeps a queue of up to
+three closed periods.
 
 While a lane is disabled and idle, its gated clock branch (capture, bunch
 finder, coder, FIFO, packer, SRAM write port) stops. The read side, the
@@ -540,6 +542,15 @@ Short disabled period
   so the last sample of an enabled heartbeat period that one disabled
   sample period follows loses its own crossing and those of the three
   samples before it.
+
+  The B revision's metal counts the segments that a lane owes and holds one
+  waiting empty descriptor. That is enough for one short disabled period
+  between long ones, but not for two heartbeat periods of one sample period
+  each in a row with less than about 24 cycles to the next capture: two
+  empty descriptors then merge into one, or an empty descriptor waits for
+  the segment of the enabled period after it. The RTL of the B tree keeps
+  the queue that "Lane enable" describes, and the B revision's spare
+  rewiring does not implement it yet.
 
 The stream does not say which revision sent it, and the first bunch with
 three or more differences already decodes differently, so a receiver must be

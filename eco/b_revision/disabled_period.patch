@@ -9,19 +9,22 @@ diff -ruN a/rtl/adc_capture.sv b/rtl/adc_capture.sv
    output logic                     slot_valid,
    output logic                     slot_end,
    output logic [SLOT_W-1:0]        slot,
-@@ -44,6 +45,11 @@
+@@ -44,6 +45,14 @@
    logic [N_CH*SAMPLE_W-1:0] samples;
    logic [SLOT_W:0] step;
    logic        stepping;
 +  logic        segment_close;
 +  logic        empty_close;
-+  logic        empty_ready;
-+  logic [1:0]  segments_owed;
-+  logic        empty_waiting;
++  logic        enqueue;
++  logic        dequeue;
++  logic [1:0]  closings;
++  logic [1:0]  tail;
++  logic [2:0]  closing_empty;
++  logic [2:0]  shifted_empty;
  
    // Accept adc_valid at most once every SLOTS cycles
    assign accept = adc_valid && holdoff == 4'd0;
-@@ -105,9 +111,7 @@
+@@ -105,9 +114,7 @@
        active_history <= '0;
        tag_history <= '0;
        time_history <= '0;
@@ -31,41 +34,53 @@ diff -ruN a/rtl/adc_capture.sv b/rtl/adc_capture.sv
        if (accept) begin
          next_time <= new_time + 11'd1;
          current_active <= new_active;
-@@ -120,6 +124,27 @@
+@@ -120,6 +127,35 @@
      end
    end
  
-+  // Push the empty descriptor of a disabled heartbeat period in order
-+  // The segment of the enabled period before it is pushed only after its
-+  // closing codewords have passed the coder, FIFO, packer and writer, which
-+  // can take until after the next tag. The empty descriptor therefore waits
-+  // until every segment owed by an earlier closing has been pushed.
++  // Push the descriptors of closed heartbeat periods in order
++  // The segment of an enabled period is pushed only after its closing
++  // codewords have passed the coder, FIFO, packer and writer, which can take
++  // until after the next tag, or the next two when the ADC pauses. Every
++  // closing therefore joins a queue in heartbeat order. A segment leaves it
++  // when the writer pushes the segment, and an empty descriptor is pushed as
++  // soon as it reaches the head. Three closings at most are outstanding,
++  // since a fourth tag comes 768 cycles after the second.
 +  assign segment_close = accept & tag_pending & current_active;
 +  assign empty_close = accept & tag_pending & ~current_active;
-+  assign empty_ready = empty_close | empty_waiting;
++  assign enqueue = segment_close | (empty_close & closings != 2'd0);
++  assign dequeue = closings != 2'd0 & (closing_empty[0] | segment_pushed);
++  assign tail = closings - 2'(dequeue);
++  assign shifted_empty = dequeue ? {1'b0, closing_empty[2:1]} : closing_empty;
 +
 +  always_ff @(posedge free_clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      segments_owed <= '0;
-+      empty_waiting <= 1'b0;
++      closings <= '0;
++      closing_empty <= '0;
 +      empty_push <= 1'b0;
 +    end else begin
-+      segments_owed <= segments_owed + 2'(segment_close) - 2'(segment_pushed);
-+      empty_waiting <= empty_ready & segments_owed != 2'd0;
-+      empty_push <= empty_ready & segments_owed == 2'd0;
++      closings <= closings + 2'(enqueue) - 2'(dequeue);
++      empty_push <= (empty_close & closings == 2'd0) | (dequeue & closing_empty[0]);
++      for (int i = 0; i < 3; i++) begin
++        closing_empty[i] <= enqueue && tail == 2'(i) ? empty_close : shifted_empty[i];
++      end
 +    end
 +  end
 +
    assign period_active = active_history[0];
    assign previous_active = active_history[1];
    assign coded_active = active_history[2];
-@@ -155,4 +180,8 @@
+@@ -155,4 +191,12 @@
    assign sample = samples[SAMPLE_W-1:0];
    assign busy = stepping;
  
-+  // Check the count of owed segments
-+  assert property (@(posedge free_clk) disable iff (!rst_n) !(segment_close & ~segment_pushed & segments_owed == 2'd3));
-+  assert property (@(posedge free_clk) disable iff (!rst_n) !(segment_pushed & ~segment_close & segments_owed == 2'd0));
++  // Check the queue of closings
++  assert property (@(posedge free_clk) disable iff (!rst_n) !(enqueue & ~dequeue & closings == 2'd3))
++    else $error("a fourth heartbeat period closed while three wait");
++  assert property (@(posedge free_clk) disable iff (!rst_n) !(segment_pushed & closings == 2'd0))
++    else $error("a segment pushed that no closing owes");
++  assert property (@(posedge free_clk) disable iff (!rst_n) !(segment_pushed & closings != 2'd0 & closing_empty[0]))
++    else $error("a segment pushed while an empty descriptor of an earlier period waits");
 +
  endmodule
 diff -ruN a/rtl/bunch_finder.sv b/rtl/bunch_finder.sv
