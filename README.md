@@ -254,6 +254,17 @@ Closed:
 
 Open:
 
+* The count form of the short disabled period's mend, which the B
+  revision's metal and the signed-off run release-1.5-b carry, loses or
+  swaps descriptors when two heartbeat periods of one sample period follow
+  each other closely (runs/release_1_5.rst, "Review of the mend"). The B
+  tree's RTL now keeps a queue of closings instead; it has not been
+  simulated yet, the B revision's spare rewiring still builds the count
+  form, and the review's directed runs are not yet in the project's bench.
+* The derivative's sign-off on the mended RTL failed (run release-1.5-lp):
+  clock-pin slew 167 ps at the typical corner on seven framer pins, and
+  the spare cover near lane 0's running-mean enable. The C revision, speed
+  grade and single-port derivative sign-offs have not been run.
 * Release 1.5 is not complete. The whole sign-offs of the derivative, the
   C revision, the speed grade and the single-port derivative on the mended
   RTL and frozen outlines have not been run; their figures and their
