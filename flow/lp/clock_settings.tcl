@@ -9,6 +9,11 @@ set ::tree_buffer sg13g2_buf_8
 set ::tree_driver sg13g2_buf_16
 set ::bank_driver sg13g2_buf_8
 
+# Widest half-perimeter in um of a small bank that its gate drives alone.
+# Eight clock pins take about 16 fF, which leaves about 19 fF, or some 90 um
+# of wire, and a tree's wire runs longer than the half-perimeter.
+set ::bank_reach 60
+
 # Most second gates behind one copy of a tap gate, and most clock pins behind
 # one copy of a second gate
 set ::tap_patch 32

@@ -31,12 +31,25 @@ proc pin_place {iterm} {
   list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The half-perimeter of the box around a net's pins, driver included
+proc reach {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_place $iterm] pin x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 # Build a tree of buffers between a driver's net and its loads, fanout at
 # most the given size at every level, each buffer at the middle of what it
 # drives. The driver keeps one load: a buffer beside it, which takes the long
 # wires off the gate. Returns the buffers added.
 # Arguments: net, name for new cells, largest fanout, buffer cell, driver's
-# buffer cell, whether the driver stands even where the loads need no tree.
+# buffer cell, whether the driver stands even where a few close loads need
+# no tree.
 proc build_tree {net label size cell driver_cell {always 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -44,7 +57,7 @@ proc build_tree {net label size cell driver_cell {always 0}} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads [pin_place $iterm] }
   }
-  if {[llength $loads] <= $size && !$always} { return {} }
+  if {[llength $loads] <= $size && !$always && [reach $net] <= [dbu $::bank_reach]} { return {} }
 
   set added {}
   set level 0
