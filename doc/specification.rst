@@ -543,15 +543,6 @@ Short disabled period
   sample period follows loses its own crossing and those of the three
   samples before it.
 
-  The B revision's metal counts the segments that a lane owes and holds one
-  waiting empty descriptor. That is enough for one short disabled period
-  between long ones, but not for two heartbeat periods of one sample period
-  each in a row with less than about 24 cycles to the next capture: two
-  empty descriptors then merge into one, or an empty descriptor waits for
-  the segment of the enabled period after it. The RTL of the B tree keeps
-  the queue that "Lane enable" describes, and the B revision's spare
-  rewiring does not implement it yet.
-
 The stream does not say which revision sent it, and the first bunch with
 three or more differences already decodes differently, so a receiver must be
 set for the revision of the chip.
@@ -611,16 +602,17 @@ The short disabled period takes the same pieces in each lane:
 - The closing of a heartbeat period (accept AND ``tag_pending``) is the
   input of the gate in front of ``empty_push`` that is not
   ``current_active``. That flip-flop resets to 1, so it holds the
-  complement. A segment closing is the closing AND ``current_active``, and
-  the gate's output, the empty closing, stays as it is.
-- Two spare flip-flops count the owed segments modulo 4, up on a segment
-  closing and down on ``u_writer.desc_push``. The closing comes late from
-  ``adc_valid``, so a mux per bit takes it as its select, between the
-  next counts with and without it, which the flip-flops and the push give
-  through exclusive ORs of OR, AND and NAND gates. A third flip-flop holds
-  a waiting empty descriptor.
-  ``empty_push`` now loads the empty closing OR the waiting one when no
-  segment is owed, and the third flip-flop loads it while one is.
+  complement. The gate's output, the empty closing, stays as it is.
+- Five spare flip-flops hold the queue of closings: its length in two bits
+  and an empty flag for each of its three entries. The head leaves when it
+  is empty or when ``u_writer.desc_push`` pushes its segment. A closing
+  joins the queue when its period was enabled or when the queue is not
+  empty. The length less the leaving head, the same plus one, and the
+  shifted flags come from the flip-flops and the push alone, through OR,
+  AND, NAND, NOR and mux gates. The closing comes late from ``adc_valid``,
+  so it enters each bit only at its last mux, through at most one AND.
+- ``empty_push`` now loads the empty closing while the queue is empty, and
+  the head's empty flag while it is not.
 - The five flags of the current slot are the outputs of the finder's slot
   multiplexers, traced from the ``flags`` flip-flops as the count bits are.
   The new D input of ``out_in_bunch`` is the old one OR (``fresh`` AND the

@@ -77,6 +77,19 @@ proc nearest {kind point {accept {}}} {
   list $best $best_distance
 }
 
+# Free spares of a kind within reach
+proc within {kind point} {
+  global free reach
+  lassign $point x y
+  set count 0
+  foreach inst $free {
+    if {![regexp "^spare_\\d+_${kind}\$" [$inst getName]]} continue
+    lassign [centre $inst] cx cy
+    if {abs($cx - $x) + abs($cy - $y) <= $reach} { incr count }
+  }
+  return $count
+}
+
 # Take the nearest free spare of a kind, as long as it is within reach
 proc take {kind point {accept {}}} {
   global free reach
@@ -139,7 +152,9 @@ proc tie {inst level} {
 # any polarity, and an inverter is added only when neither fits.
 set used {}
 proc place_gate {kind point inputs label} {
-  global used
+  global used reach
+  # A NOR whose other input stays tied low inverts as well
+  if {$kind eq "inv_1" && [lindex [nearest inv_1 $point] 1] > $reach} { set kind nor2_1 }
   set inst [take $kind $point]
   foreach {pin net} $inputs { hook $inst $pin $net }
   set out [output_net $inst]
@@ -594,12 +609,61 @@ proc gate_xor {a b point {want ""}} {
   gate_and $either [flip $both] $point $want
 }
 
-# A spare mux that passes one of two signals, each of true polarity, as a
-# signal selects
-proc pick {select zero one point} {
-  lassign $select net pol
-  if {!$pol} { lassign [list $one $zero] zero one }
-  select_mux $net [lindex $zero 0] [lindex $one 0] $point
+# A mux of two signals as a third selects, in the polarity that the two
+# share. An inverter turns one of them round where their polarities differ.
+# Where no spare mux is in reach, three NANDs take its place. A mux taken
+# beforehand for a late select gets both inputs in true polarity, so that
+# no inverter follows it.
+proc choose {select zero one point {mux ""}} {
+  set want_pol ""
+  if {$mux eq ""} {
+    lassign [nearest mux2_1 $point] mux distance
+    if {$mux ne "" && $distance <= $::reach} { set mux [take mux2_1 $point] } else { set mux "" }
+  } else {
+    set want_pol 1
+  }
+  lassign [roomy $select $point] select_net select_pol
+  if {!$select_pol} { lassign [list $one $zero] zero one }
+  lassign [roomy $zero $point] zero_net zero_pol
+  lassign [roomy $one $point] one_net one_pol
+  if {$want_pol eq ""} { set want_pol $zero_pol }
+  if {$zero_pol != $want_pol} { set zero_net [place_gate inv_1 $point [list A $zero_net] inv_1] }
+  if {$one_pol != $want_pol} { set one_net [place_gate inv_1 $point [list A $one_net] inv_1] }
+  if {$mux eq "" && [within nand2_1 $point] < 3} {
+    return [gate_or [gate_and [list $select_net 1] [list $one_net $want_pol] $point] \
+      [gate_and [list $select_net 0] [list $zero_net $want_pol] $point] $point]
+  }
+  if {$mux eq ""} {
+    set unselect [place_gate inv_1 $point [list A $select_net] inv_1]
+    set high [place_gate nand2_1 $point [list A $select_net B $one_net] nand2_1]
+    set low [place_gate nand2_1 $point [list A $unselect B $zero_net] nand2_1]
+    return [list [place_gate nand2_1 $point [list A $high B $low] nand2_1] $want_pol]
+  }
+  foreach {pin net} [list S $select_net A0 $zero_net A1 $one_net] { hook $mux $pin $net }
+  set out [output_net $mux]
+  lappend ::used [list mux2_1 $mux $out]
+  list $out $want_pol
+}
+
+# A signal's net in true polarity, through an inverter where it comes as
+# its complement
+proc upright {signal point} {
+  lassign [roomy $signal $point] net pol
+  if {$pol} { return $net }
+  place_gate inv_1 $point [list A $net] inv_1
+}
+
+# A signal with room for a given number of new loads: its own net, or else a
+# copy through a spare AND gate with one input tied high
+proc room_for {signal loads point} {
+  global fanout_limit
+  if {[fanout [lindex $signal 0]] + $loads <= $fanout_limit} { return $signal }
+  lassign [roomy $signal $point] net pol
+  set out [place_gate and2_1 $point [list A $net] buffer]
+  set gate [lindex $::used end 1]
+  hook $gate B [tie $gate high]
+  say "[[lindex $signal 0] getName] has no room for $loads loads: [$gate getName] copies it"
+  list $out $pol
 }
 
 # The closing of a heartbeat period in the capture stage, accept and
@@ -633,58 +697,104 @@ proc close_signal {lane empty current_q} {
 }
 
 # Changes 1 and 2 have taken most spares beside each lane's capture and
-# finder, so this change reaches twice as far. Its paths start at flip-flops
-# or at adc_valid's accept and have most of a cycle to spare.
-set reach [dbu 300.0]
+# finder, and the queue of closings takes about sixty gates a lane, where
+# the capture stages of lanes 2 and 3 stand less than 200 um apart. This
+# change therefore reaches about three times as far. Its paths start at
+# flip-flops or at adc_valid's accept, and pass at most about six gates.
+set reach [dbu 400.0]
 
-for {set lane 0} {$lane < 4} {incr lane} {
+# Serve the east lanes first, since the framer's change has taken the
+# spares around lane 3
+foreach lane {3 2 1 0} {
   set prefix "g_lane\[$lane\].u_lane"
   set free_clock [list on_clock "$prefix.u_cg_free.u_cell"]
   set first [llength $used]
 
-  # Segment and empty closings, and the writer's descriptor push
+  # Closings, the lane's enable and the writer's descriptor push
   set empty [cell "$prefix.u_capture.empty_push\$_DFF_PP0_"]
-  set current_q [pin_net [cell "$prefix.u_capture.current_active\$_DFFE_PP1P_"] Q]
-  set close [close_signal $lane $empty $current_q]
-  set point [centre $empty]
+  set current_flop [cell "$prefix.u_capture.current_active\$_DFFE_PP1P_"]
+  set current_q [pin_net $current_flop Q]
+
+  # Build between current_active, where the closing is formed, and
+  # empty_push. Lane 3's empty_push stands 500 um west of its capture, among
+  # lane 2's, whose spares the gates then leave alone.
+  lassign [centre $current_flop] current_x current_y
+  lassign [centre $empty] empty_x empty_y
+  set point [list [expr {($current_x + $empty_x) / 2}] [expr {($current_y + $empty_y) / 2}]]
+  set close [room_for [close_signal $lane $empty $current_q] 5 $point]
   set empty_close [list [pin_net $empty D] 1]
-  set segment_close [gate_and $close [list $current_q 0] $point]
+  set current [room_for [list $current_q 0] 5 $point]
   set pushed [list [pin_net [cell "$prefix.u_writer.desc_push\$_DFF_PP0_"] Q] 1]
   say "lane $lane: closing [expr {[lindex $close 1] ? {} : {~}}][[lindex $close 0] getName], current_active ~[$current_q getName], empty close [[lindex $empty_close 0] getName]"
 
-  # Count of owed segments and the waiting empty descriptor, on the lane's
-  # always-enabled branch beside empty_push
+  # Queue of closings: its length and the empty flag of each entry, on the
+  # lane's always-enabled branch
   set flops {}
-  foreach name {owed_low owed_high waiting} {
-    set flop [take {flop\d} $point $free_clock]
+  foreach name {closings_0 closings_1 closing_empty_0 closing_empty_1 closing_empty_2} {
+    set flop [take {flop\d} [centre $empty] $free_clock]
     hook $flop RESET_B [lindex [roomy [list [pin_net $empty RESET_B] 1] [centre $flop] 1] 0]
     dict set flops $name $flop
     lappend used [list flop $flop [pin_net $flop Q]]
     say "lane $lane: $name is [$flop getName] on [[[$flop findITerm CLK] getNet] getName]"
   }
-  set low [list [pin_net [dict get $flops owed_low] Q] 1]
-  set high [list [pin_net [dict get $flops owed_high] Q] 1]
-  set waiting [list [pin_net [dict get $flops waiting] Q] 1]
+  set length_low [list [pin_net [dict get $flops closings_0] Q] 1]
+  set length_high [list [pin_net [dict get $flops closings_1] Q] 1]
+  set flagged {}
+  for {set i 0} {$i < 3} {incr i} { lappend flagged [list [pin_net [dict get $flops closing_empty_$i] Q] 1] }
 
-  # Release the empty descriptor when no segment is owed
-  set ready [gate_or $empty_close $waiting $point]
-  set owed [gate_or $low $high $point]
-  set release [gate_and $ready [flip $owed] $point 1]
-  set hold [gate_and $ready $owed $point 1]
-  hook $empty D [lindex $release 0]
-  hook [dict get $flops waiting] D [lindex $hold 0]
+  # Take a mux for each bit that the late closing selects
+  set late {}
+  for {set i 0} {$i < 5} {incr i} { lappend late [take mux2_1 $point] }
 
-  # Count up on a segment closing and down on a push, modulo 4. The closing
-  # arrives late from adc_valid, so it only selects between the two next
-  # counts, which come from flip-flops alone.
-  set stay [gate_xor $low $pushed $point 1]
-  set turn [list [place_gate inv_1 $point [list A [lindex $stay 0]] inv_1] 1]
-  set borrow [gate_xor $high [gate_and $pushed [flip $low] $point] $point 1]
-  set carry [gate_xor $high [gate_and [flip $pushed] $low $point] $point 1]
-  set low_next [pick $segment_close $stay $turn $point]
-  set high_next [pick $segment_close $borrow $carry $point]
-  hook [dict get $flops owed_low] D $low_next
-  hook [dict get $flops owed_high] D $high_next
+  # Complements of the length bits, and its value decoded
+  set short_low [list [place_gate inv_1 $point [list A [lindex $length_low 0]] inv_1] 1]
+  set short_high [list [place_gate inv_1 $point [list A [lindex $length_high 0]] inv_1] 1]
+  set waiting [gate_or $length_low $length_high $point]
+  set length_is [list \
+    [gate_and [flip $waiting] $current $point] \
+    [gate_and $length_low $short_high $point] \
+    [gate_and $short_low $length_high $point] \
+    [gate_and $length_low $length_high $point]]
+
+  # Let the head leave: an empty descriptor at once, a segment on its push
+  set goes [gate_or [lindex $flagged 0] $pushed $point]
+  set leave [gate_and $waiting $goes $point]
+
+  # Push an empty descriptor straight from an empty queue, or from its head
+  hook $empty D [upright [choose $waiting $empty_close [lindex $flagged 0] $point] $point]
+
+  # Join the queue on every segment closing, and on an empty one while
+  # others wait. The closing arrives late from adc_valid, so it only selects
+  # between next states that come from flip-flops alone, at the last mux of
+  # each bit.
+  set joins [gate_or $current $waiting $point]
+
+  # Next length: less the leaving head, or that plus one on a join
+  set tail_low [choose $leave $length_low $short_low $point]
+  set tail_low_turned [choose $leave $short_low $length_low $point]
+  set joined_low [choose $joins $tail_low $tail_low_turned $point]
+  hook [dict get $flops closings_0] D [upright [choose $close $tail_low $joined_low $point [lindex $late 0]] $point]
+  set either [gate_xor $length_low $length_high $point 1]
+  set same [list [place_gate inv_1 $point [list A [lindex $either 0]] inv_1] 1]
+  set tail_high [choose $leave $length_high $same $point]
+  set grown_high [choose $leave $either $length_high $point]
+  set joined_high [choose $joins $tail_high $grown_high $point]
+  hook [dict get $flops closings_1] D [upright [choose $close $tail_high $joined_high $point [lindex $late 1]] $point]
+
+  # Shift the empty flags down as the head leaves, and write the closing's
+  # flag at the tail, the entry at the length less the leaving head. A
+  # closing joins at entry 0 only when its period was enabled.
+  set shifted [list \
+    [choose $leave [lindex $flagged 0] [lindex $flagged 1] $point] \
+    [choose $leave [lindex $flagged 1] [lindex $flagged 2] $point] \
+    [gate_and [flip $leave] [lindex $flagged 2] $point 1]]
+  set leave_again [gate_and $waiting $goes $point]
+  for {set i 0} {$i < 3} {incr i} {
+    set write [choose $leave_again [lindex $length_is $i] [lindex $length_is [expr {$i + 1}]] $point]
+    set joined [choose $write [lindex $shifted $i] [flip $current] $point]
+    set next [choose $close [lindex $shifted $i] $joined $point [lindex $late [expr {$i + 2}]]]
+    hook [dict get $flops closing_empty_$i] D [upright $next $point]
+  }
 
   # The coded sample's window from the unmasked flags. Flag b of slot s is
   # flip-flop flags[5 s + b], selected by subtract_info[17:15], and fresh
