@@ -33,7 +33,7 @@ workload = "+test=workload +casedir=build/eco/b/src/tests/cases"
 top = "bloedite_pkt_tb"
 files = ["build/eco/b/src/tb/bloedite_pkt_tb.sv"]
 inc = ["build/eco/b/src/tb"]
-plusargs = ["+test=disable_order +casedir=build/eco/b/src/tests/cases", "+test=disable_window +casedir=build/eco/b/src/tests/cases"]
+plusargs = ["+test=disable_order +casedir=build/eco/b/src/tests/cases", "+test=disable_window +casedir=build/eco/b/src/tests/cases", "+test=two_short_off +casedir=build/eco/b/src/tests/cases", "+test=two_short_on +casedir=build/eco/b/src/tests/cases", "+test=two_short_lag +casedir=build/eco/b/src/tests/cases"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

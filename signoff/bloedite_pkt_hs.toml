@@ -34,7 +34,7 @@ reason = "scan flip-flops and chains are inserted by the layout flow after the f
 top = "bloedite_pkt_tb"
 files = ["build/hs/src/tb/bloedite_pkt_tb.sv"]
 inc = ["build/hs/src/tb"]
-plusargs = ["+test=disable_order +casedir=build/hs/src/tests/cases", "+test=disable_window +casedir=build/hs/src/tests/cases"]
+plusargs = ["+test=disable_order +casedir=build/hs/src/tests/cases", "+test=disable_window +casedir=build/hs/src/tests/cases", "+test=two_short_off +casedir=build/hs/src/tests/cases", "+test=two_short_on +casedir=build/hs/src/tests/cases", "+test=two_short_lag +casedir=build/hs/src/tests/cases"]
 
 [[crossing]]
 scheme = "synchroniser"

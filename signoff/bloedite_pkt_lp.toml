@@ -28,7 +28,7 @@ workload = "+test=workload +casedir=build/lp/src/tests/cases"
 top = "bloedite_pkt_tb"
 files = ["build/lp/src/tb/bloedite_pkt_tb.sv"]
 inc = ["build/lp/src/tb"]
-plusargs = ["+test=disable_order +casedir=build/lp/src/tests/cases", "+test=disable_window +casedir=build/lp/src/tests/cases"]
+plusargs = ["+test=disable_order +casedir=build/lp/src/tests/cases", "+test=disable_window +casedir=build/lp/src/tests/cases", "+test=two_short_off +casedir=build/lp/src/tests/cases", "+test=two_short_on +casedir=build/lp/src/tests/cases", "+test=two_short_lag +casedir=build/lp/src/tests/cases"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -33,7 +33,7 @@ workload = "+test=workload +casedir=build/lp_c/src/tests/cases"
 top = "bloedite_pkt_tb"
 files = ["build/lp_c/src/tb/bloedite_pkt_tb.sv"]
 inc = ["build/lp_c/src/tb"]
-plusargs = ["+test=disable_order +casedir=build/lp_c/src/tests/cases", "+test=disable_window +casedir=build/lp_c/src/tests/cases"]
+plusargs = ["+test=disable_order +casedir=build/lp_c/src/tests/cases", "+test=disable_window +casedir=build/lp_c/src/tests/cases", "+test=two_short_off +casedir=build/lp_c/src/tests/cases", "+test=two_short_on +casedir=build/lp_c/src/tests/cases", "+test=two_short_lag +casedir=build/lp_c/src/tests/cases"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -34,7 +34,7 @@ reason = "scan flip-flops and chains are inserted by the layout flow after the f
 top = "bloedite_pkt_tb"
 files = ["build/sp/src/tb/bloedite_pkt_tb.sv"]
 inc = ["build/sp/src/tb"]
-plusargs = ["+test=disable_order +casedir=build/sp/src/tests/cases", "+test=disable_window +casedir=build/sp/src/tests/cases"]
+plusargs = ["+test=disable_order +casedir=build/sp/src/tests/cases", "+test=disable_window +casedir=build/sp/src/tests/cases", "+test=two_short_off +casedir=build/sp/src/tests/cases", "+test=two_short_on +casedir=build/sp/src/tests/cases", "+test=two_short_lag +casedir=build/sp/src/tests/cases"]
 
 [[crossing]]
 scheme = "synchroniser"

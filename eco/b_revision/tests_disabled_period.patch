@@ -45,7 +45,7 @@ diff -ruN a/model/lane_coder.py b/model/lane_coder.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -344,6 +344,28 @@
+@@ -344,6 +344,55 @@
      assert [(b.start, b.count) for b in lane_bunches(decoded, 2, 1)] == [(0, 5)]
  
  
@@ -71,13 +71,40 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    assert lane_bunches(decoded, 3, 0) == []
 +
 +
++def test_lane_disabled_in_two_short_periods_in_a_row():
++    samples = flat(200)
++    samples[119][0] = 500
++    samples[121][1] = 600
++    samples[123][2] = 700
++    config = configuration({0: 100, 1: 100, 2: 100})
++    heartbeats = [50, 120, 121, 122, 180]
++
++    # Disabled in both periods: the crossing at 121 is not seen, and period 122 starts again
++    result = run(Stimulus(samples, heartbeats), config, lane_enable=[0xF, 0xF, 0xE, 0xE, 0xF])
++    decoded, samples_out = round_trip(result)
++    assert samples_out == result.expected
++    assert [(b.channel, b.start, b.count) for b in lane_bunches(decoded, 1, 0)] == [(0, 67, 3)]
++    assert lane_bunches(decoded, 2, 0) == []
++    assert lane_bunches(decoded, 3, 0) == []
++    assert [(b.channel, b.start, b.count) for b in lane_bunches(decoded, 4, 0)] == [(2, 0, 5)]
++
++    # Enabled in the second: period 121 does not see the crossing at 119, and period 119 sees the one at 121
++    result = run(Stimulus(samples, heartbeats), config, lane_enable=[0xF, 0xF, 0xE, 0xF, 0xF])
++    decoded, samples_out = round_trip(result)
++    assert samples_out == result.expected
++    assert [(b.channel, b.start, b.count) for b in lane_bunches(decoded, 1, 0)] == [(0, 67, 3), (1, 69, 1)]
++    assert lane_bunches(decoded, 2, 0) == []
++    assert [(b.channel, b.start, b.count) for b in lane_bunches(decoded, 3, 0)] == [(1, 0, 1), (2, 0, 1)]
++    assert [(b.channel, b.start, b.count) for b in lane_bunches(decoded, 4, 0)] == [(1, 0, 3), (2, 0, 5)]
++
++
  def test_initial_period_uses_reset_enable():
      samples = flat(200)
      samples[20][16] = samples[100][16] = 400
 diff -ruN a/tb/bench_runs.svh b/tb/bench_runs.svh
 --- a/tb/bench_runs.svh
 +++ b/tb/bench_runs.svh
-@@ -1137,3 +1137,292 @@
+@@ -1137,3 +1137,461 @@
      note($sformatf("%0d of %0d cut writes took effect", new_count, steps + 1));
      if (new_count == 0 || new_count == steps + 1) fail("bench: the sweep did not reach both outcomes of a cut write");
    endtask
@@ -370,6 +397,175 @@ diff -ruN a/tb/bench_runs.svh b/tb/bench_runs.svh
 +    restart_core();
 +    check_disable_window(2);
 +  endtask
++
++  // Channels 4, 9, 18 and 27, one in each lane, are above threshold in every period.
++  // Heartbeats A, B and C open two heartbeat periods of one sample period each, periods
++  // 40 and 41. Lanes 1 to 3 are disabled in both, or in the first only. Period 42, tagged
++  // by heartbeat C, is captured gap cycles after period 41, and heartbeat D and
++  // later_heartbeats more close heartbeat periods of regular captures. Heartbeat C is
++  // sampled HB_LATENCY cycles before period 42, or with same_cycle in the cycle that
++  // captures period 41, the last at which that period still counts.
++  task automatic check_two_short(bit second_enabled, int gap, bit same_cycle, int later_heartbeats);
++    int channels[4] = '{4, 9, 18, 27};
++    int all_lanes[N_LANES] = '{-1, -1, -1, -1};
++    int lane_zero[N_LANES] = '{-1, 0, 0, 0};
++    int short_start;
++    int first_edge;
++    int second_edge;
++    int third_edge;
++    int heartbeats[$];
++    int tags[$];
++    int frame_count;
++    int headers_before;
++    int bunches_before;
++    int escapes_before;
++    int frames_before;
++    string bunches[$];
++    string escapes[$];
++    string what;
++
++    short_start = 40;
++    if (second_enabled) what = $sformatf("lanes 1 to 3 off then on, gap %0d", gap);
++    else what = $sformatf("lanes 1 to 3 off twice, gap %0d", gap);
++    if (same_cycle) what = {what, ", heartbeat C with period 41"};
++    note(what);
++    if (gap < SLOTS) fail($sformatf("bench: a gap of %0d cycles is shorter than a sample period", gap));
++
++    // Set lanes 1 to 3 off from heartbeat A and one channel of each lane above threshold
++    reg_write(REG_CTRL, 16'h0001);
++    foreach (channels[i]) reg_write(REG_THRESHOLD + 8'(channels[i]), 16'd100);
++
++    // Fill the samples: a ramp of 400 plus period plus channel on the chosen channels, 0
++    // elsewhere. Each segment's raw first samples then tell its heartbeat period and lane.
++    case_stim.delete();
++    for (int period = 0; period < short_start + 80 * (later_heartbeats + 2); period++) begin
++      bit [335:0] line;
++      line = '0;
++      foreach (channels[i]) line[channels[i] * 10 +: 10] = 10'(400 + period + channels[i]);
++      case_stim.push_back(line);
++    end
++    signal_mode = SIGNAL_CASE;
++
++    // Schedule heartbeats 800 cycles apart, heartbeat A tagging period 40
++    first_edge = edge_count + 20;
++    heartbeats.delete();
++    heartbeats.push_back(first_edge + short_start * SLOTS - HB_LATENCY);
++    for (int i = 1; i < 4 + later_heartbeats; i++) heartbeats.push_back(heartbeats[0] + 800 * i);
++
++    // Capture period 41, period 42 gap cycles later as the tag of heartbeat C, then every SLOTS cycles
++    if (same_cycle) begin
++      second_edge = heartbeats[2];
++      third_edge = second_edge + gap;
++    end else begin
++      third_edge = heartbeats[2] + HB_LATENCY;
++      second_edge = third_edge - gap;
++    end
++    adc_gaps.delete();
++    for (int period = 0; period < short_start; period++) adc_gaps.push_back(SLOTS);
++    adc_gaps.push_back(second_edge - (first_edge + short_start * SLOTS));
++    adc_gaps.push_back(gap);
++    adc_interval = SLOTS;
++    adc_next_edge = first_edge;
++    adc_on = 1'b1;
++    foreach (heartbeats[i]) heartbeat_at(heartbeats[i]);
++
++    // Find the tagged periods: 40, 41, 42, then the first capture 6 cycles after each heartbeat
++    tags = '{short_start, short_start + 1, short_start + 2};
++    for (int i = 3; i < heartbeats.size(); i++) begin
++      tags.push_back(short_start + 2 + (heartbeats[i] + HB_LATENCY - third_edge + SLOTS - 1) / SLOTS);
++    end
++    headers_before = frame_headers.size();
++    bunches_before = bunch_log.size();
++    escapes_before = escape_log.size();
++    frames_before = frames_done;
++
++    // Enable lanes 1 to 3 from heartbeat B or from heartbeat C
++    for (int i = 0; i < 2; i++) begin
++      bit [15:0] value;
++      value = (i == 1 || second_enabled) ? 16'h000F : 16'h0001;
++      while (edge_count < heartbeats[i] + 100) wait_cycles(1);
++      reg_write(REG_CTRL, value);
++    end
++
++    // Wait for a frame per heartbeat; a frame that never comes times out here
++    frame_count = heartbeats.size();
++    wait_frames_done(frames_before + frame_count, heartbeats[frame_count - 1] + 2000);
++    adc_stop();
++    note($sformatf("%s: %0d of %0d frames", what, frames_done - frames_before, frame_count));
++
++    // Check the schedule as the design saw it
++    expect_period_edge(short_start, heartbeats[0] + HB_LATENCY);
++    expect_period_edge(short_start + 1, second_edge);
++    expect_period_edge(short_start + 2, third_edge);
++    for (int i = 3; i < frame_count; i++) expect_period_edge(tags[i], third_edge + (tags[i] - short_start - 2) * SLOTS);
++    if (hb_edge.size() != frame_count) fail($sformatf("bench: %0d heartbeats sampled, %0d scheduled", hb_edge.size(), frame_count));
++    foreach (heartbeats[i]) begin
++      if (i < hb_edge.size() && hb_edge[i] != heartbeats[i]) fail($sformatf("bench: heartbeat %0d sampled at edge %0d, not %0d", i + 1, hb_edge[i], heartbeats[i]));
++    end
++
++    // Check every frame's header and the bunches that its segments carry
++    for (int i = 0; i < frame_count; i++) begin
++      bit lanes_on;
++      int first;
++      lanes_on = i == 0 || i >= 3 || (i == 2 && second_enabled);
++      first = (i == 0) ? 0 : tags[i - 1];
++      if (lanes_on) expect_header(headers_before + i, i + 1, 16'h0F00, all_lanes, $sformatf("%s, heartbeat period %0d", what, i));
++      else expect_header(headers_before + i, i + 1, 16'h0100, lane_zero, $sformatf("%s, heartbeat period %0d", what, i));
++      foreach (channels[c]) begin
++        if (c == 0 || lanes_on) bunches.push_back($sformatf("HB_NUMBER %0d channel %0d t 0 periods %0d to %0d", i + 1, channels[c], first, tags[i] - 1));
++      end
++    end
++    expect_lines(bunch_log, bunches_before, bunches, {what, ", bunches"});
++    expect_lines(escape_log, escapes_before, escapes, {what, ", escapes"});
++    reg_expect(REG_STATUS, 16'h0000, 16'hFFFF, " (STATUS)");
++    expect_counters();
++  endtask
++
++  // Sweep the gap after two short heartbeat periods, then the gaps of same_cycle_gaps with
++  // heartbeat C in the cycle of period 41. +gap=N runs one gap alone.
++  task automatic sweep_two_short(bit second_enabled, int later_heartbeats, int gaps[$], int same_cycle_gaps[$]);
++    int gap;
++    int count;
++    string failed;
++    if ($value$plusargs("gap=%d", gap)) begin
++      gaps = '{gap};
++      same_cycle_gaps.delete();
++    end
++    ready_mode = READY_HIGH;
++    reset_both();
++    failed = "";
++    count = gaps.size() + same_cycle_gaps.size();
++    for (int i = 0; i < count; i++) begin
++      int failures_before;
++      bit same_cycle;
++      same_cycle = i >= gaps.size();
++      gap = same_cycle ? same_cycle_gaps[i - gaps.size()] : gaps[i];
++      failures_before = failures;
++      if (i > 0) restart_core();
++      check_two_short(second_enabled, gap, same_cycle, later_heartbeats);
++      if (failures != failures_before) begin
++        failed = {failed, $sformatf(" %0d", gap)};
++        if (same_cycle) failed = {failed, " (heartbeat C with period 41)"};
++      end
++    end
++    if (failed.len() > 0) note({"gaps that failed:", failed});
++    else note($sformatf("%0d gaps passed", count));
++  endtask
++
++  // Lanes 1 to 3 disabled in two short heartbeat periods in a row
++  task automatic run_two_short_off();
++    sweep_two_short(1'b0, 0, '{12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 36, 120}, '{12, 18, 24});
++  endtask
++
++  // Lanes 1 to 3 disabled in the first of two short heartbeat periods and enabled in the second
++  task automatic run_two_short_on();
++    sweep_two_short(1'b1, 0, '{12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 36, 120}, '{12, 18, 24});
++  endtask
++
++  // Four more heartbeat periods after two short disabled ones, every frame checked
++  task automatic run_two_short_lag();
++    sweep_two_short(1'b0, 4, '{12, 18, 24}, '{12});
++  endtask
 diff -ruN a/tb/bloedite_pkt_tb.sv b/tb/bloedite_pkt_tb.sv
 --- a/tb/bloedite_pkt_tb.sv
 +++ b/tb/bloedite_pkt_tb.sv
@@ -382,12 +578,15 @@ diff -ruN a/tb/bloedite_pkt_tb.sv b/tb/bloedite_pkt_tb.sv
      frames_started = 0;
      frames_done = 0;
      check_last_hb = 0;
-@@ -885,6 +887,8 @@
+@@ -885,6 +887,11 @@
        "heartbeats": run_heartbeats();
        "edges": run_edges();
        "truncation": run_truncation();
 +      "disable_order": run_disable_order();
 +      "disable_window": run_disable_window();
++      "two_short_off": run_two_short_off();
++      "two_short_on": run_two_short_on();
++      "two_short_lag": run_two_short_lag();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
@@ -446,7 +645,7 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
        if (above_threshold(channel, v)) return 1'b1;
      end
      return 1'b0;
-@@ -146,6 +164,41 @@
+@@ -146,6 +164,42 @@
      return count;
    endfunction
  
@@ -469,11 +668,12 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
 +      if (tag == stop) continue;
 +      if (tag < 0 || tag > stop + 1) return;
 +
-+      // Merged while periods wait, or taken
++      // Merged while periods wait, or taken. A heartbeat sampled in the cycle that
++      // captures the tagged period already finds that period in its heartbeat period.
 +      waiting_most = frames_done + 1 - count_before(frame_end_edges, hb_edge[i - 1] + 1);
 +      waiting_least = frames_done + 1 - count_before(frame_start_edges, hb_edge[i - 1] + HB_LATENCY + 4) - 1;
 +      if (waiting_least >= MAX_PENDING) continue;
-+      sure = waiting_most < MAX_PENDING && acc_edge[stop] + SLOTS <= hb_edge[i - 1];
++      sure = waiting_most < MAX_PENDING && acc_edge[stop] <= hb_edge[i - 1];
 +      if (!sure && hb_ctrl[i - 1] != next_enable) begin
 +        fail($sformatf("bench: cannot tell whether heartbeat %0d, one sample period after heartbeat %0d took effect, was accepted", i, number));
 +      end
@@ -488,7 +688,7 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
    function automatic int rice_parameter(int sum);
      int value;
      int k;
-@@ -277,6 +330,10 @@
+@@ -277,6 +331,10 @@
      if (count != seg_count[ch] % 8192) begin
        segment_fail($sformatf("channel %0d bunch at period %0d holds %0d samples, end marker says %0d", channel, first, seg_count[ch], count));
      end
@@ -499,7 +699,7 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
      if (trunc) begin
        truncated_bunches++;
        seg_truncated = 1'b1;
-@@ -394,6 +451,7 @@
+@@ -394,6 +452,7 @@
                                       rice_parameter(rice_sum[lane * N_CH + target])));
              end
              escapes_seen++;
@@ -507,7 +707,7 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
              trace($sformatf("escape z %0d for channel %0d period %0d", z, lane * N_CH + target, seg_next[target]));
              apply_difference(target, z);
            end
-@@ -493,6 +551,8 @@
+@@ -493,6 +552,8 @@
      end
      number = int'(frame_words[0]);
      flags = frame_words[1];
@@ -516,7 +716,7 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
      total = 0;
      for (int lane = 0; lane < N_LANES; lane++) begin
        lengths[lane] = int'(frame_words[2 + lane]);
-@@ -543,6 +603,21 @@
+@@ -543,6 +604,21 @@
      next_enable = hb_ctrl[number - 1];
      set_period_enable(first, stop, check_enable);
      set_period_enable(stop, stop + 3, next_enable);
@@ -538,7 +738,7 @@ diff -ruN a/tb/frame_checker.svh b/tb/frame_checker.svh
      if (merged) merged_frames++;
      if (acc_edge[stop] - hb_edge[number - 1] - HB_LATENCY < SLOTS && acc_edge[stop] - hb_edge[number - 1] >= HB_LATENCY) begin
        heartbeat_phase_seen[acc_edge[stop] - hb_edge[number - 1] - HB_LATENCY]++;
-@@ -561,6 +636,9 @@
+@@ -561,6 +637,9 @@
      word = 6;
      frame_samples = 0;
      for (int lane = 0; lane < N_LANES; lane++) begin
