@@ -11,8 +11,14 @@ set ::bank_driver sg13g2_buf_8
 
 # Widest half-perimeter in um of a small bank that its gate drives alone.
 # Eight clock pins take about 16 fF, which leaves about 19 fF, or some 90 um
-# of wire, and a tree's wire runs longer than the half-perimeter.
-set ::bank_reach 60
+# of wire, and a tree's wire runs longer than the half-perimeter. A wider
+# bank gets a gate for each patch of at most the span below.
+set ::bank_reach 80
+set ::bank_span 35.0
+
+# Farthest in um that a tree buffer stands from its nearest load, so that
+# it stays within the spares' reach
+set ::buffer_stray 40.0
 
 # Most second gates behind one copy of a tap gate, and most clock pins behind
 # one copy of a second gate

@@ -73,6 +73,16 @@ proc build_tree {net label size cell driver_cell {always 0}} {
       }
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
+
+      # Stand beside the nearest load where the middle lies far from every
+      # load, since it can then fall in a keep-out, beyond the reach of
+      # every spare group
+      set nearest inf
+      foreach pin $group {
+        set distance [expr {abs([lindex $pin 1] - $x) + abs([lindex $pin 2] - $y)}]
+        if {$distance < $nearest} { set nearest $distance; set place [lrange $pin 1 2] }
+      }
+      if {$nearest > [dbu $::buffer_stray]} { lassign $place x y }
       set name ${label}_l${level}_$index
       set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
       $buffer setLocation $x $y

@@ -33,12 +33,16 @@ foreach tap $taps {
 
 # Copy every second gate for each patch of up to 64 clock pins, and put each
 # copy in the middle of its patch, so that one level of buffers reaches every
-# pin
+# pin. A small bank whose pins spread wide is copied for each close patch
+# instead, since a buffer below its gate would make it the latest bank.
 lassign [gate_kinds $block] taps second
 set count 0
 foreach gate $second {
   if {[[[$gate findITerm CLK] getNet] getName] eq "reg_clk"} continue
-  incr count [llength [clone_gate $gate $::bank_patch]]
+  set net [[$gate findITerm GCLK] getNet]
+  set span 100000.0
+  if {[llength [$net getITerms]] <= 9 && [reach $net] > [dbu $::bank_reach]} { set span $::bank_span }
+  incr count [llength [clone_gate $gate $::bank_patch $span]]
 }
 detailed_placement
 lassign [gate_kinds $block] taps second

@@ -19,8 +19,8 @@ source [file join [file dirname [info script]] .. spares.tcl]
 # revision's first one fits there twice. The enable's flop still moves at
 # legalization and repair, so the groups are counted well inside the reach
 # that the spare cover takes.
-set mean_groups 6
-set mean_reach 110.0
+set mean_groups 5
+set mean_reach 120.0
 set added 0
 set lanes 0
 foreach inst [$block getInsts] {
