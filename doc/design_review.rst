@@ -510,3 +510,60 @@ each finding and what it gave.
        route (no overflow; 69 to 76% mean use in the 40 um beside each pin
        edge, at most 100% in single routing cells), in runs ``sp-trial``
        and ``sp-trial-regions``
+
+Short disabled period
+---------------------
+
+The first mend of a lane disabled for a heartbeat period of one or two
+sample periods counted the segments that a lane still owed and held one
+waiting empty descriptor. It was reviewed against the specification's
+sections on heartbeats, lane enable and frames and the B tree's RTL, with
+directed runs of the bench. Three owed segments, a lane disabled alone, a
+stalled link, the phases of a heartbeat against a capture and a core reset
+with descriptors owed gave no fault. Two heartbeat periods of one sample
+period each in a row did. All three findings are serious and share one fix,
+the queue of closings that "Lane enable" in the specification describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Lanes 1 to 3 are disabled in two heartbeat periods of one sample
+       period each, and the next capture follows 12 to 24 cycles after the
+       second. Both empty closings fall while the enabled period's segment
+       is owed, and the one waiting flip-flop holds only one of them, so the
+       lanes push one empty descriptor for two periods and a frame never
+       comes.
+     - serious
+     - A queue of up to three closings in heartbeat order, each flagged
+       empty or not. A segment leaves the head when the writer pushes it,
+       an empty descriptor as soon as it reaches the head.
+     - run ``two_short_off``: fails on the count form for gaps 12 to 24,
+       passes on the queue form for every gap from 12 to 25, 36 and 120
+   * - D2
+     - The same with the lanes enabled in the second short period and the
+       next capture 12 to 23 cycles later. The second period's segment can
+       be pushed while the first period's empty descriptor still waits
+       for the count to reach zero, so a frame flags a lane inactive while
+       carrying its data and the next flags it active with an empty
+       segment.
+     - serious
+     - The queue above. A segment push while an empty descriptor waits at
+       the head, a push that no closing owes and a fourth closing are
+       assertion failures in the RTL.
+     - run ``two_short_on``: fails on the count form for gaps 12 to 23,
+       passes on the queue form
+   * - D3
+     - After D1 the lanes' descriptors stay one heartbeat period behind,
+       so every later frame carries the period before's data under good
+       CRCs until a core reset.
+     - serious
+     - The queue above.
+     - run ``two_short_lag``: fails on the count form in all four cases,
+       passes on the queue form (32 frames)

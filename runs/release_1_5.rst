@@ -96,14 +96,16 @@ the second tag less than about 24 cycles after the second tag's period,
 break the count form of the mend:
 
 ===================  =========================================  ==================================
-Run                  Count form (commit ``6ebe734``)            Queue form
+Run                  Count form (commit ``071acd0``)            Queue form (commit ``ac93dbf``)
 ===================  =========================================  ==================================
-``two_short_off``    fails: one empty descriptor for two        see the table below
-                     periods, frame ``HB_NUMBER`` 4 never comes
-``two_short_on``     fails: frame 2 flags lanes inactive and    see the table below
-                     carries 2 words each, frame 3 empty
-``two_short_lag``    fails: frames offset by one period until   see the table below
-                     a core reset
+``two_short_off``    fails for gaps 12 to 24: one empty         passes, gaps 12 to 25, 36 and 120
+                     descriptor for two periods, frame
+                     ``HB_NUMBER`` 4 never comes
+``two_short_on``     fails for gaps 12 to 23: frame 2 flags     passes, the same gaps
+                     lanes inactive and carries 2 words each,
+                     frame 3 empty
+``two_short_lag``    fails in all four cases: frames offset by  passes, 32 frames
+                     one period until a core reset
 ===================  =========================================  ==================================
 
 The count form passed every other case that the review ran: three owed
@@ -116,4 +118,10 @@ periods with no fault.
 The mend now keeps a queue of up to three closings in heartbeat order in
 ``adc_capture`` (``eco/b_revision/disabled_period.patch``), with
 assertions on overflow, on a push that no closing owes and on a push while
-an empty descriptor of an earlier period waits.
+an empty descriptor of an earlier period waits. The three runs are in the
+bench's test patch and in every level's extra bench. In Poppy at commit
+``ac93dbf`` they pass on the queue form in the B, single-port, speed-grade
+and C trees, and the bench's 14 other runs pass on the B tree. In the
+single-port tree the count form fails one cycle further, up to gap 25
+(off) and 24 (on). A print added to a scratch copy, not kept, showed three
+closings queued at gap 12 and at most two at gaps 24 and above.
