@@ -653,20 +653,26 @@ Framer     29     3           99, 109, 114, 115, 118,   3933 um       4021 um
                               275, 299
 =========  =====  ==========  ========================  ============  ============
 
-The short disabled period reaches up to 300 um instead, since changes 1
+The short disabled period reaches up to 400 um instead, since changes 1
 and 2 took most of the spares beside each lane's capture and finder. Its
-parts take these spares (run eco-b-2). Their new nets were not measured
-apart from the others; every net that the B revision touches comes to
-52,516 um of half perimeter before routing.
+gates stand between ``current_active`` and ``empty_push``, because lane 3's
+``empty_push`` lies 500 um west of its capture, among lane 2's. Its parts
+take these spares (run eco-b-7). Their new nets were not measured apart
+from the others; every net that the B revision touches comes to 111,183 um
+of half perimeter before routing.
 
 ======  =====  ==========  ================================================
 Lane    Gates  Flip-flops  Spare groups
 ======  =====  ==========  ================================================
-0       26     3           18, 23, 24, 27 to 30, 40 to 42, 46, 47
-1       27     3           86, 87, 97 to 99, 101 to 104, 111, 272
-2       27     3           130, 132, 134 to 137, 140 to 142, 149, 150,
-                           276 to 278
-3       26     3           139 to 141, 151 to 153, 157, 158, 193, 206, 279
+0       46     5           18 to 20, 22 to 32, 39 to 43, 45 to 48, 51, 52,
+                           266, 267
+1       48     5           76, 77, 80 to 82, 85 to 88, 95, 97 to 99, 101
+                           to 104, 107, 108, 111, 245, 270 to 274
+2       47     5           112, 113, 123 to 125, 127 to 130, 132 to 142,
+                           149, 150, 153, 251, 276 to 278
+3       49     5           140, 141, 151, 152, 155 to 158, 161 to 164, 172
+                           to 176, 184 to 187, 190, 191, 193, 206, 278,
+                           280, 281
 ======  =====  ==========  ================================================
 
 Each lane takes 14 gates, within the estimate of about 20. The framer

@@ -125,3 +125,74 @@ and C trees, and the bench's 14 other runs pass on the B tree. In the
 single-port tree the count form fails one cycle further, up to gap 25
 (off) and 24 (on). A print added to a scratch copy, not kept, showed three
 closings queued at gap 12 and at most two at gaps 24 and above.
+
+Queue of closings in the B spares (runs eco-b-3 to eco-b-7)
+-----------------------------------------------------------
+
+Change 3 of ``eco/b_revision/layout.tcl`` now builds the queue in place of
+the count: five spare flip-flops per lane for the length and the three
+empty flags, and about 45 gates. Each try rebuilt the B layout from the
+base layout and ran ``signoff run ... --only slack,equiv`` on it. The
+equivalence check passed in every try, so only the timing decided:
+
+===========  =========================================  ===============  =========================================
+Run          Script                                     Setup, slow      Worst path
+===========  =========================================  ===============  =========================================
+eco-b-3      next state through exclusive ORs of the    -3.821 ns        lane 3 length to empty flag, 17 gates
+             length, gates within 400 um of empty_push
+eco-b-4      length decoded from the flip-flops         -1.329 ns        ``adc_valid`` through the closing's copy
+                                                                         and four gates to a lane 2 empty flag
+eco-b-5      the five muxes that the closing selects    -0.740 ns        lane 2 length to empty flag: the muxes
+             taken first                                                 out of reach, AND-OR with inverters
+eco-b-6      three NANDs in place of a mux out of       -1.006 ns        the same, with longer wires
+             reach
+eco-b-7      gates between current_active and           +0.856 ns        not in the ECO (release 1.0's path)
+             empty_push
+===========  =========================================  ===============  =========================================
+
+The cause was lane 3's ``empty_push``, which the base placement put 500 um
+west of lane 3's capture, among lane 2's. Both lanes' queues then drew on
+the same spares, lane 2 found no mux within reach, and its gates spread
+with 100 to 200 fF on each net. In eco-b-7 the gates of each lane stand
+between ``current_active``, beside which the closing is formed, and
+``empty_push``, and the flip-flops beside ``empty_push`` on the lane's
+always-enabled leaves. Lanes 3 to 0 take 49, 47, 48 and 46 gates, and the
+B revision 275 gates and 23 flip-flops in all.
+
+Derivative flows on the mended tree (runs lp-4, hs-4 to hs-7, sp-4)
+-------------------------------------------------------------------
+
+Both faults of run release-1.5-lp were mended in the scripts that the
+derivative, the speed grade and the single-port derivative share.
+
+* Clock. A second gate with at most eight pins was left to drive them
+  alone however far they spread. In lp-4 such a bank got a buffer beside
+  its gate when its pins spread beyond 60 um; the sign-off's clocks group
+  passed with a worst clock-pin slew of 99.9 ps at the typical corner
+  (167.19 ps before), insertion 2.475 ns and skew 0.235 ns. On the speed
+  grade (hs-4) that buffer made one bank the latest and the routed
+  insertion 2.709 ns against 2.7 ns. From hs-5 on, such a gate is copied
+  for each patch of at most 35 um instead, with no level added.
+* Spares. After the grid of groups, the flow adds groups beside each lane's
+  running-mean enable until five lie within 120 um. Six within 110 um took
+  the speed grade's starting utilization to 46.52% in hs-5, outside the
+  target of 46% within 0.5 points.
+* hs-5 also left one tree buffer beyond 75 um of every spare, at the middle
+  of its loads in the west end. Moving every tree buffer beside the load
+  nearest its middle (hs-6) put insertion at 2.738 ns. Moving only the
+  buffers whose middle lies more than 40 um from every load (hs-7) gave
+  2.700 ns, at the limit, and 0 layout faults.
+
+=====================  =========  =========  =========
+Figure                 lp-4       hs-7       sp-4
+=====================  =========  =========  =========
+Insertion, clock       2.475 ns   2.700 ns   2.435 ns
+script or sign-off     sign-off   script     script
+Starting utilization   46.43%     46.45%     46.08%
+Layout check           0 faults   0 faults   0 faults
+Spare cover            passed     passed     passed
+=====================  =========  =========  =========
+
+lp-4 ran the scripts of commit ``791cf7f`` (buffers, six groups); hs-7 and
+sp-4 those of ``5401ba7``. The derivative has not been laid out again with
+the later scripts outside its sign-off below.

@@ -48,3 +48,15 @@ lp-2 hs-2 sp-2,"synthesis and the flow to GDS of the derivative, the speed grade
 lp-3 hs-3 sp-3,"the same with each block's outline frozen at its RTL freeze",0.000 (flow func slow; routed estimate),0.000,not judged,0 router violations,not run,"dies 3,735,141, 3,738,660 and 3,174,611 um2; utilization 46.32, 46.35 and 45.88%",mended_outlines.rst
 release-1.5-b,"the base layout rebuilt, the B revision's ECO with the mend, layer comparison and whole sign-off in one make b-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_b, 30 passed with the record written, every step passed (fresh clone of 071acd0; empty build folder and HOME; 8 threads; 103 min 33 s)",0.856 (sign-off func slow),0.000 (sign-off),0.066 (sign-off func and shift fast),0 router violations,0 (sign-off: kit main and extra rules; density not checked),die 3918334; 191 spare gates and 15 flip-flops; 109.04 mW,release_1_5.rst
 lp-c-3,"the C revision's sources, synthesis, ECO on the lp-3 layout and layer comparison (make lp-c-source lp-c-synth lp-c-layout lp-c-compare; 8 threads)",not run,not run,not run,0 router violations,not run,"clock wiring equal on all 3540 clock nets; 51 layers equal through Contact",mended_outlines.rst
+release-1.5-lp,"the derivative's whole sign-off in one make lp-signoff RECORD=1 on the mended B tree with the count form (fresh clone of 6ebe734; 8 threads; 43 min 5 s): SIGNOFF FAIL bloedite_pkt_lp, 28 passed, clocks failed on a clock-pin slew of 167.19 ps at the typical corner; lp-spare-cover failed on lane 0 (24 of 28 gates)",passed (sign-off slack; figure not kept),not kept,passed (sign-off),not kept,passed (sign-off drc),die 3735141,release_1_5.rst
+lp-4,"the derivative to GDS with a driver buffer below every small clock bank spread beyond 60 um and spare groups beside each running-mean enable (791cf7f; 8 threads); signoff --only clocks: PASS 16 of 16, clock-pin slew 99.9 ps, insertion 2.475 ns, skew 0.235 ns; spare cover 48 to 54 gates per lane",0.000 (flow func slow; routed estimate),0.000,not judged,0 router violations,not run,"die 3,735,141 um2; utilization 46.43%",release_1_5.rst
+eco-b-3,"the B ECO script with the queue of closings in spares, reach 400 um (base layout rebuilt; 4 threads); signoff --only slack,equiv,electrical,antenna,frozen,routing: equiv passed, slack failed",-3.821 (sign-off func slow; lane 3 queue flip-flop to flip-flop),-11.6,+0.066,0 router violations,not run,301 spare gates and 23 flip-flops,release_1_5.rst
+eco-b-4,"the same with the queue's next state decoded from the length bits, at most about six gates deep",-1.329 (sign-off func slow; adc_valid to a lane 2 empty flag),-2.668,+0.066,0 router violations,not run,310 spare gates and 23 flip-flops,release_1_5.rst
+eco-b-5,"the same with the five muxes that the late closing selects taken first",-0.740 (sign-off func slow; lane 2 length to empty flag),-1.072,+0.066,0 router violations,not run,324 spare gates and 23 flip-flops,release_1_5.rst
+eco-b-6,"the same with three NANDs in place of a mux out of reach",-1.006 (sign-off func slow; lane 2),-1.288,+0.066,0 router violations,not run,313 spare gates and 23 flip-flops,release_1_5.rst
+eco-b-7,"the same with the queue's gates between current_active and empty_push (2d44412): equiv passed",+0.856 (sign-off func slow; not in the ECO),0.000,+0.066,0 router violations,not run,275 spare gates and 23 flip-flops,release_1_5.rst
+hs-4,"the speed grade to GDS on the mended tree with the lp-4 scripts (8 threads): routed clock check failed, insertion 2.709 ns",0.000 (flow func slow; routed estimate),0.000,not judged,0 router violations,not run,die 3738660,release_1_5.rst
+hs-5,"the same with a wide small bank's gate copied per 35 um patch instead of buffered: insertion 2.699 ns; layout check failed on starting utilization 46.52% and one clock buffer beyond 75 um of a spare",0.000 (flow func slow; routed estimate),0.000,not judged,0 router violations,not run,die 3738660,release_1_5.rst
+hs-6,"the same with every tree buffer beside the load nearest its middle and five spare groups per running-mean enable: insertion 2.738 ns",0.000 (flow func slow; routed estimate),0.000,not judged,0 router violations,not run,die 3738660,release_1_5.rst
+hs-7,"the same with a tree buffer moved beside its nearest load only when its middle lies more than 40 um from every load (5401ba7): insertion 2.700 ns (limit 2.7), skew within limit, layout check 0 faults, spare cover passed",0.000 (flow func slow; routed estimate),0.000,not judged,0 router violations,not run,"die 3,738,660 um2; utilization 46.45%",release_1_5.rst
+sp-4,"the single-port derivative to GDS on the mended tree with the scripts of 5401ba7: insertion 2.435 ns, layout check 0 faults, spare cover passed",0.000 (flow func slow; routed estimate),0.000,not judged,0 router violations,not run,"die 3,174,611 um2; utilization 46.08%",release_1_5.rst

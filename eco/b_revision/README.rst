@@ -13,10 +13,11 @@ Patches
 ==============================  ============================================
 Patch                           Change
 ==============================  ============================================
-``disabled_period.patch``       The capture stage pushes the empty
-                                descriptor of a disabled heartbeat period
-                                only after every segment that the lane still
-                                owes. The bunch finder judges the sample
+``disabled_period.patch``       The capture stage queues up to three
+                                closed heartbeat periods and pushes their
+                                descriptors in heartbeat order, an empty one
+                                as soon as it reaches the head. The bunch
+                                finder judges the sample
                                 coded with the first period after a disabled
                                 one by its flags as they stand.
 ``rtl.patch``                   The coder gates the running-sum update
@@ -30,9 +31,12 @@ Patch                           Change
                                 model codes and decodes the same way, and
                                 the smoke, edges and lanes cases are
                                 regenerated from it.
-``tests_disabled_period.patch`` Two runs of a lane disabled for a heartbeat
-                                period of one or two sample periods
-                                (``disable_order``, ``disable_window``).
+``tests_disabled_period.patch`` Five runs of a lane disabled for a
+                                heartbeat period of one or two sample
+                                periods (``disable_order``,
+                                ``disable_window``), or for two such
+                                periods in a row (``two_short_off``,
+                                ``two_short_on``, ``two_short_lag``).
                                 The frame checker applies the bunch rule
                                 across such a period, finds the lane enable
                                 of the period after a tag from the
