@@ -293,27 +293,27 @@ SRAMs, above their foot, and its slice count excludes it. A spare group
 counts where its centre lies. Each group also holds a tie-high and a
 tie-low cell.
 
-==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =============
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  ===============
 Region          Groups  NAND2  NOR2  AND2  OR2   INV    MUX2  Flip-flops  Used  Run
-==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =============
-West end        12      12     10    10    10    12     11    24          7     release-1.5-b
-Lane 0 slice    55      52     48    52    51    52     42    107         36    release-1.5-b
-Lane 0 channel  13      13     13    13    13    13     13    26          0     release-1.5-b
-Lane 1 slice    71      62     60    66    62    65     54    138         61    release-1.5-b
-Lane 1 channel  13      13     13    13    13    13     13    26          0     release-1.5-b
-Lane 2 slice    55      45     44    49    44    49     32    102         75    release-1.5-b
-Lane 2 channel  13      13     13    13    13    13     12    26          1     release-1.5-b
-Lane 3 slice    67      63     60    63    61    66     63    134         26    release-1.5-b
-Lane 3 channel  13      13     13    13    13    13     13    26          0     release-1.5-b
-East end        0       0      0     0     0     0      0     0           0     release-1.5-b
-All             312     286    274   292   280   296    253   609         206   release-1.5-b
-==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  =============
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  ===============
+West end        12      12     10    10    10    12     11    24          7     release-1.5-b2
+Lane 0 slice    55      50     50    51    50    49     28    105         57    release-1.5-b2
+Lane 0 channel  13      13     13    13    13    13     12    26          1     release-1.5-b2
+Lane 1 slice    71      60     61    65    64    61     37    136         84    release-1.5-b2
+Lane 1 channel  13      13     13    13    13    13     11    26          2     release-1.5-b2
+Lane 2 slice    55      46     45    48    47    44     15    98          97    release-1.5-b2
+Lane 2 channel  13      13     13    13    13    13     11    26          2     release-1.5-b2
+Lane 3 slice    67      62     58    61    60    62     51    134         48    release-1.5-b2
+Lane 3 channel  13      13     13    13    13    13     13    26          0     release-1.5-b2
+East end        0       0      0     0     0     0      0     0           0     release-1.5-b2
+All             312     282    276   287   283   280    189   601         298   release-1.5-b2
+==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  ===============
 
-B uses 206 spares, 191 gates and 15 flip-flops, which leaves 2,290 free.
+B uses 298 spares, 275 gates and 23 flip-flops, which leaves 2,198 free.
 Changes 1 and 2 take 85 gates and 3 flip-flops, and the mend of a lane
 disabled for one or two sample periods the rest. The east end holds no
 group of its own and is covered by the groups of lane 3's slice within the
-75 um reach.
+75 um reach. Lane 2's slice has 15 muxes left.
 
 Low-power derivative
 --------------------

@@ -84,6 +84,51 @@ derivative, whose flows share the derivative's clock and spare scripts.
 The record row of ``runs/signoff.csv`` written by this run is not taken
 into the project, since the run did not pass.
 
+B revision with the queue (run release-1.5-b2)
+----------------------------------------------
+
+``make b-signoff RECORD=1`` on a fresh clone of commit ``7dec0be``, in an
+empty build folder at eight threads, rebuilt the base layout, ran the B
+ECO script of run eco-b-7 on it, compared the layers and signed the B
+layout off, in 83 min 13 s:
+
+::
+
+  compare: PASS, 51 layers equal through Cont
+  spares: 3120 spare cells in 312 groups, 624 of them ties, 298 used by the revision, 2198 free
+  PASS  frozen       7 of 7 items passed, 541 s
+  PASS  equiv        6 of 6 items passed, 679 s
+  PASS  slack        39 of 39 items passed, 1010 s
+  PASS  drc          3 of 3 items passed, 4597 s
+  SIGNOFF PASS bloedite_pkt_b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  b-signoff: every step passed
+
+The clone stood outside the folder that holds the lock, so the sign-off's
+lock check had nothing to compare; ``signoff run
+signoff/bloedite_pkt_b.toml --only lock`` in the project's own checkout
+then passed (2 of 2). The B rows of ``runs/signoff.csv`` were written by
+this run. Its bench (16 of 16), coverage, mutants (the one survivor of
+every release) and gate simulation (24 of 24) passed, with the five runs of
+the second bench in coverage and mutants.
+
+==========================  ==============  ==============  ==============
+Figure                      release-1.0     release-1.5-b   release-1.5-b2
+==========================  ==============  ==============  ==============
+Setup slack, func slow      +0.856 ns       +0.856 ns       +0.856 ns
+Hold slack, fast            +0.065 ns       +0.066 ns       +0.066 ns
+Scan shift, setup / hold    +7.165 / +0.065 +7.165 / +0.066 +7.165 / +0.066
+Power, workload, typical    109.03 mW       109.04 mW       109.07 mW
+Wire length                 3,905,800 um    3,929,780 um    3,990,000 um
+Nets rerouted               not recorded    not recorded    652
+Spare gates / flip-flops    85 / 3          191 / 15        275 / 23
+Spares left                 2,408           2,290           2,198
+==========================  ==============  ==============  ==============
+
+``eco/b_revision/timing.tcl`` on the signed-off layout with its extracted
+parasitics at the slow corner gives the queue's spare flip-flops at least
++2.094 ns (``spare_140_flop0``, lane 3) and the ``empty_push`` inputs at
+least +3.683 ns. The worst path of the layout is still release 1.0's.
+
 Review of the mend (run review-gap)
 -----------------------------------
 

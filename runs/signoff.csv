@@ -23,16 +23,16 @@ bloedite_pkt_b,bench_workload_start_ns,42344.1
 bloedite_pkt_b,cell_area_um2,1.37481e+06
 bloedite_pkt_b,core_area_um2,3.81877e+06
 bloedite_pkt_b,die_area_um2,3.91833e+06
-bloedite_pkt_b,excepted_endpoints,25626
+bloedite_pkt_b,excepted_endpoints,25642
 bloedite_pkt_b,exceptions,14
-bloedite_pkt_b,hold_slack_ns,0.065649
+bloedite_pkt_b,hold_slack_ns,0.065624
 bloedite_pkt_b,max_delays_ns,98.333
 bloedite_pkt_b,period_ns,8.333
-bloedite_pkt_b,power_mw,109.044
-bloedite_pkt_b,setup_slack_ns,0.856057
-bloedite_pkt_b,synth_cells,53681
-bloedite_pkt_b,timed_endpoints,78327
-bloedite_pkt_b,wire_length_um,3.92978e+06
+bloedite_pkt_b,power_mw,109.072
+bloedite_pkt_b,setup_slack_ns,0.856058
+bloedite_pkt_b,synth_cells,53914
+bloedite_pkt_b,timed_endpoints,78359
+bloedite_pkt_b,wire_length_um,3.99e+06
 bloedite_pkt_hs,bench_link_mbps,2400.24
 bloedite_pkt_hs,bench_samples_msps,400.04
 bloedite_pkt_hs,bench_workload_end_ns,93114
