@@ -129,6 +129,43 @@ parasitics at the slow corner gives the queue's spare flip-flops at least
 +2.094 ns (``spare_140_flop0``, lane 3) and the ``empty_push`` inputs at
 least +3.683 ns. The worst path of the layout is still release 1.0's.
 
+Derivative with the queue (run release-1.5-lp2)
+-----------------------------------------------
+
+``make lp-signoff RECORD=1`` on a fresh clone of commit ``7dec0be``, in an
+empty build folder with an empty HOME at eight threads, rebuilt the
+derivative on the queue form with the clock and spare scripts of
+``5401ba7`` and signed it off, in 85 min 12 s:
+
+::
+
+  SIGNOFF PASS bloedite_pkt_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  check_layout: 0 faults
+  clock: insertion              2.653 ns, limit 2.7 ns: pass
+  clock: skew                   0.249 ns, limit 0.6 ns: pass
+  spare_cover: lane 0 running mean            42    28     14     0 ...
+  spare_cover: PASS
+  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  lp-signoff: every step passed
+
+The lock check passed (3 of 3), and the derivative's rows of
+``runs/signoff.csv`` were written by this run. The sign-off's clocks check
+gives a worst clock-pin slew of 93.4 ps at the typical corner.
+
+===========================  ==============  ==============  ==============
+Figure                       release-1.1     release-1.5-lp  release-1.5-lp2
+===========================  ==============  ==============  ==============
+Setup slack, func slow       +0.615 ns       passed          +0.632 ns
+Hold slack, fast             +0.075 ns       passed          +0.070 ns
+Clock-pin slew, typical      passed          167.19 ps       93.4 ps
+Insertion, clock script      2.642 ns        2.616 ns        2.653 ns
+Skew, clock script           0.259 ns        0.242 ns        0.249 ns
+Power, workload, typical     54.81 mW        not kept        55.05 mW
+IR drop VDD / VSS            1.27 / 1.40 mV  not kept        1.77 / 1.39 mV
+Spare gates at lane 0 mean   not measured    24              42
+Starting utilization         46.26%          not kept        46.39%
+===========================  ==============  ==============  ==============
+
 Review of the mend (run review-gap)
 -----------------------------------
 

@@ -55,19 +55,19 @@ bloedite_pkt_lp,bench_link_mbps,1920.08
 bloedite_pkt_lp,bench_samples_msps,320.013
 bloedite_pkt_lp,bench_workload_end_ns,112341
 bloedite_pkt_lp,bench_workload_start_ns,42344.1
-bloedite_pkt_lp,cell_area_um2,1.31768e+06
+bloedite_pkt_lp,cell_area_um2,1.3245e+06
 bloedite_pkt_lp,core_area_um2,3.63792e+06
 bloedite_pkt_lp,die_area_um2,3.73514e+06
-bloedite_pkt_lp,excepted_endpoints,25604
+bloedite_pkt_lp,excepted_endpoints,25644
 bloedite_pkt_lp,exceptions,14
-bloedite_pkt_lp,hold_slack_ns,0.075303
+bloedite_pkt_lp,hold_slack_ns,0.06955
 bloedite_pkt_lp,max_delays_ns,98.333
 bloedite_pkt_lp,period_ns,8.333
-bloedite_pkt_lp,power_mw,54.8131
-bloedite_pkt_lp,setup_slack_ns,0.614595
-bloedite_pkt_lp,synth_cells,44150
-bloedite_pkt_lp,timed_endpoints,78859
-bloedite_pkt_lp,wire_length_um,3.84805e+06
+bloedite_pkt_lp,power_mw,55.0523
+bloedite_pkt_lp,setup_slack_ns,0.631624
+bloedite_pkt_lp,synth_cells,44303
+bloedite_pkt_lp,timed_endpoints,79009
+bloedite_pkt_lp,wire_length_um,3.90518e+06
 bloedite_pkt_lp_c,bench_link_mbps,1920.08
 bloedite_pkt_lp_c,bench_samples_msps,320.013
 bloedite_pkt_lp_c,bench_workload_end_ns,112341
