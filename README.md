@@ -56,7 +56,9 @@ carries the same queue in spare cells.
   mend.
 
 The sign-off is the installed `signoff` command. Only its verdict SIGNOFF
-PASS counts as signed off.
+PASS counts as signed off. CI (`.ci/run`) passed on commit `c6cb864` from a
+fresh clone with an empty HOME in 16 min 30 s; the later commits change
+only documents and run records.
 
 ## Targets and results
 
