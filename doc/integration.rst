@@ -501,22 +501,21 @@ and codes as the derivative does, with the B revision's frames. Its ports,
 pin edges and pin order, modes and port budgets in nanoseconds are the
 derivative's, and its outline is its own, so you place it from its own
 abstract. It reads ``ID`` 0x2420. Its figures below come from run
-release-1.3 (``runs/release_1_3.rst``), whose figures equal those of the
-first full pass, run hs-1.
+release-1.5-hs (``runs/release_1_5.rst``).
 
 .. figure:: images/layout_hs.png
    :width: 100%
 
-   Routed layout of the speed grade, run release-1.3, written by ``make
+   Routed layout of the speed grade, run release-1.5-hs, written by ``make
    hs-image``
 
 ========================  ==========================================  ===========
 Item                      Value                                       Run
 ========================  ==========================================  ===========
-Die                       3059.36 x 1222.04 um, 3,738,660 um2         release-1.3
-Standard cells            44,237 after synthesis, 63,793 placed       release-1.3
-Power, workload run       68.72 mW at the typical corner              release-1.3
-Signal routing            Metal2 to Metal5, as the base revision      release-1.3
+Die                       3059.36 x 1222.04 um, 3,738,660 um2         release-1.5-hs
+Standard cells            44,423 after synthesis, 64,534 placed       release-1.5-hs
+Power, workload run       69.98 mW at the typical corner              release-1.5-hs
+Signal routing            Metal2 to Metal5, as the base revision      release-1.5-hs
 ========================  ==========================================  ===========
 
 The pins keep the derivative's edges, layers and order. The die is 2.88 um
@@ -533,35 +532,36 @@ Clocks and link
   carries 16 bits at 150 MHz, 2.4 Gb/s, so the chip's six serializers must
   run at 400 Mb/s for this grade, against 320 Mb/s for the others. The
   bench's saturation run moves 2400.2 Mb/s over the link and its workload
-  run codes 400.04 MS/s (run release-1.3), against the goals of 2375 Mb/s
+  run codes 400.04 MS/s (run release-1.5-hs), against the goals of 2375 Mb/s
   and 400 MS/s.
 
 ===================  ==================  ==================  ===========
 ``core_clk``         Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
 ===================  ==================  ==================  ===========
-Insertion            2.677 ns            1.132 ns            release-1.3
-Skew, 13,271 sinks   0.265 ns            0.107 ns            release-1.3
-Mean arrival         2.574 ns            1.090 ns            release-1.3
-Port registers       375, 2.525 to       375, 1.070 to       release-1.3
-                     2.652 ns            1.114 ns
+Insertion            2.700 ns            1.147 ns            release-1.5-hs
+Skew, 13,297 sinks   0.238 ns            0.099 ns            release-1.5-hs
+Mean arrival         2.601 ns            1.102 ns            release-1.5-hs
+Port registers       395, 2.465 to       395, 1.053 to       release-1.5-hs
+                     2.678 ns            1.134 ns
 ===================  ==================  ==================  ===========
 
-The insertion delay is 23 ps inside the 2.7 ns limit, so budget your tree
-for the block's 2.677 ns at the slow corner. The ``reg_clk`` port registers
-lie between 0.385 and 0.390 ns at the slow corner.
+The insertion delay is at the 2.7 ns limit by the project's clock script,
+which takes the latest sink with derates, so budget your tree for the
+block's 2.700 ns at the slow corner. The ``reg_clk`` port registers lie
+between 0.383 and 0.398 ns at the slow corner.
 
 IR drop
-  The block's own static drop on the workload run is 1.54 mV on VDD and
-  1.49 mV on VSS (run release-1.3), which leaves 30.9 mV of the
-  specification's 32.4 mV on each rail for the chip. The block draws a
+  The block's own static drop on the workload run is 2.06 mV on VDD and
+  1.68 mV on VSS (run release-1.5-hs), which leaves 30.3 mV of the
+  specification's 32.4 mV on VDD for the chip. The block draws a
   quarter more current than the derivative, so check your grid's share at
-  68.72 mW.
+  69.98 mW.
 
 Test
-  The nine scan chains hold 13,300 flip-flops (``make hs-check-scan``), and
+  The nine scan chains hold 13,326 flip-flops (``make hs-check-scan``), and
   the test sequence is the derivative's. The spares near each lane's
-  running-mean enable (30 to 42 free gates against 28) and near the framer
-  (42 gates and 14 flip-flops against 29 and 3) leave room to revert the B
+  running-mean enable (36 to 47 free gates against 28) and near the framer
+  (42 gates and 16 flip-flops against 29 and 3) leave room to revert the B
   revision's change 1 in metal in every lane (``make hs-spare-cover``).
 
 Views
@@ -573,15 +573,15 @@ Views
 
 =================================  ===================  ===================
 Figure                             Derivative           Speed grade
-                                   (release-1.1)        (release-1.3)
+                                   (release-1.5-lp2)    (release-1.5-hs)
 =================================  ===================  ===================
 Core period                        8.333 ns             6.666 ns
-Setup slack, slow corner           +0.615 ns            +0.479 ns
-Hold slack, fast corner            +0.075 ns            +0.063 ns
-Insertion and skew, slow corner    2.642 ns, 0.259 ns   2.677 ns, 0.265 ns
-Clock-pin slew                     135.1 ps             141.4 ps
-Power, workload run, typical       54.81 mW             68.72 mW
-Static IR drop, VDD and VSS        1.27 mV, 1.40 mV     1.54 mV, 1.49 mV
+Setup slack, slow corner           +0.632 ns            +0.362 ns
+Hold slack, fast corner            +0.070 ns            +0.035 ns
+Insertion and skew, slow corner    2.653 ns, 0.249 ns   2.700 ns, 0.238 ns
+Clock-pin slew, typical corner     93.4 ps              105.5 ps
+Power, workload run, typical       55.05 mW             69.98 mW
+Static IR drop, VDD and VSS        1.77 mV, 1.39 mV     2.06 mV, 1.68 mV
 Die                                3,735,141 um2        3,738,660 um2
 =================================  ===================  ===================
 

@@ -166,6 +166,46 @@ Spare gates at lane 0 mean   not measured    24              42
 Starting utilization         46.26%          not kept        46.39%
 ===========================  ==============  ==============  ==============
 
+Speed grade with the queue (run release-1.5-hs)
+-----------------------------------------------
+
+``make hs-signoff RECORD=1`` on a fresh clone of commit ``45f9b1f`` (build
+inputs of ``7dec0be``), in an empty build folder with an empty HOME at eight
+threads, rebuilt the speed grade on the queue form with the scripts of run
+hs-7 and signed it off, in 95 min 13 s:
+
+::
+
+  SIGNOFF PASS bloedite_pkt_hs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  check_layout: pass utilization: 46.45% at the start of placement (1131674 of 2436167 um2), target 46% within 0.5 points
+  check_layout: 0 faults
+  clock: insertion              2.700 ns, limit 2.7 ns: pass
+  clock: skew                   0.238 ns, limit 0.6 ns: pass
+  spare_cover: PASS
+  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  hs-signoff: every step passed
+
+The layout repeats run hs-7: the clock script gives the same 2.700 ns at the
+slow corner, at the limit, and the sign-off's clocks check gives 2.535 ns
+with a worst clock-pin slew of 105.5 ps at the typical corner. The worst
+hold path at the fast corner is a scan path from a spare flip-flop into a
+codeword FIFO flop's scan input (+0.035 ns after the 50 ps uncertainty).
+The worst setup path starts at ``adc_valid`` (+0.362 ns).
+
+===========================  ==============  ================
+Figure                       release-1.3     release-1.5-hs
+===========================  ==============  ================
+Setup slack, func slow       +0.479 ns       +0.362 ns
+Hold slack, fast             +0.063 ns       +0.035 ns
+Scan shift setup / hold      +5.611 / +0.063 +5.388 / +0.035
+Insertion, clock script      2.677 ns        2.700 ns
+Skew, clock script           0.265 ns        0.238 ns
+Power, workload, typical     68.72 mW        69.98 mW
+IR drop VDD / VSS            1.54 / 1.49 mV  2.06 / 1.68 mV
+Starting utilization         46.32%          46.45%
+Cells after synthesis        44,237          44,423
+===========================  ==============  ================
+
 Review of the mend (run review-gap)
 -----------------------------------
 

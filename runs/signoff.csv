@@ -37,20 +37,20 @@ bloedite_pkt_hs,bench_link_mbps,2400.24
 bloedite_pkt_hs,bench_samples_msps,400.04
 bloedite_pkt_hs,bench_workload_end_ns,93114
 bloedite_pkt_hs,bench_workload_start_ns,37119.6
-bloedite_pkt_hs,cell_area_um2,1.33004e+06
+bloedite_pkt_hs,cell_area_um2,1.34311e+06
 bloedite_pkt_hs,core_area_um2,3.64137e+06
 bloedite_pkt_hs,die_area_um2,3.73866e+06
-bloedite_pkt_hs,excepted_endpoints,26160
+bloedite_pkt_hs,excepted_endpoints,26200
 bloedite_pkt_hs,exceptions,16
-bloedite_pkt_hs,hold_slack_ns,0.06311
+bloedite_pkt_hs,hold_slack_ns,0.0346
 bloedite_pkt_hs,max_delays_ns,96.666
 bloedite_pkt_hs,multicycles,3
 bloedite_pkt_hs,period_ns,6.666
-bloedite_pkt_hs,power_mw,68.7248
-bloedite_pkt_hs,setup_slack_ns,0.479237
-bloedite_pkt_hs,synth_cells,44237
-bloedite_pkt_hs,timed_endpoints,78991
-bloedite_pkt_hs,wire_length_um,3.84658e+06
+bloedite_pkt_hs,power_mw,69.9755
+bloedite_pkt_hs,setup_slack_ns,0.362326
+bloedite_pkt_hs,synth_cells,44423
+bloedite_pkt_hs,timed_endpoints,79139
+bloedite_pkt_hs,wire_length_um,3.8784e+06
 bloedite_pkt_lp,bench_link_mbps,1920.08
 bloedite_pkt_lp,bench_samples_msps,320.013
 bloedite_pkt_lp,bench_workload_end_ns,112341

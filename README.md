@@ -28,9 +28,9 @@ review are in `doc/`. Every run that decided something has a record in
 
 ## Status
 
-**Release 1.5 is in progress. The B revision and the derivative are
-signed off on commit `7dec0be`, whose build inputs the later commits keep
-(`make check-stamps`).** Release 1.5 mends a lane that is disabled for a
+**Release 1.5 is in progress. The B revision, the derivative and the
+speed grade are signed off on the build inputs of commit `7dec0be`, which
+the later commits keep (`make check-stamps`).** Release 1.5 mends a lane that is disabled for a
 heartbeat period of one or two sample periods. The base revision is taped
 out and keeps the faults (integration notes, "B revision"). In the B tree the capture stage
 now keeps a queue of up to three closed heartbeat periods, so that the
@@ -49,11 +49,13 @@ carries the same queue in spare cells.
 * Derivative: signed off with the queue (run release-1.5-lp2, commit
   `7dec0be`): SIGNOFF PASS, 29 checks, the lock among them, and every
   project check passed.
-* C revision, speed grade and single-port derivative: the mend is in their
-  RTL, and the speed grade's and single-port derivative's flows reach GDS
-  with it (runs hs-7, sp-4), but their whole sign-offs on it have not been
-  run. Their columns below are releases 1.2 to 1.4, on the RTL before the
-  mend.
+* Speed grade: signed off with the queue (run release-1.5-hs, commit
+  `45f9b1f`): SIGNOFF PASS, 29 checks, and every project check passed.
+  Its insertion delay is 2.700 ns by the clock script, at the limit.
+* C revision and single-port derivative: the mend is in their RTL, and the
+  single-port derivative's flow reaches GDS with it (run sp-4), but their
+  whole sign-offs on it have not been run. Their columns below are
+  releases 1.2 and 1.4, on the RTL before the mend.
 
 The sign-off is the installed `signoff` command. Only its verdict SIGNOFF
 PASS counts as signed off. CI (`.ci/run`) passed on commit `c6cb864` from a
@@ -65,25 +67,26 @@ only documents and run records.
 Slow corner (1.08 V, 125 C) unless stated. Figures come from the sign-off
 command unless the cell names the clock script, the layout check, the
 bench or synthesis. The base column is run release-1.0, the derivative's
-run release-1.5-lp2, and the others their releases' runs
+run release-1.5-lp2, the speed grade's run release-1.5-hs, and the others
+their releases' runs
 (`runs/release_1_*.rst`).
 
-| Target | Specification | Base and B | Derivative, release 1.5 | C revision, release 1.2 | Speed grade, release 1.3 | Single-port, release 1.4 |
+| Target | Specification | Base and B | Derivative, release 1.5 | C revision, release 1.2 | Speed grade, release 1.5 | Single-port, release 1.4 |
 |---|---|---|---|---|---|---|
-| Core clock, setup | 8.333 ns (grade 6.666 ns), 5% derates, 250 ps | +0.856 ns (sign-off, release 1.0) | +0.632 ns | +0.615 ns | +0.479 ns at 6.666 ns | +0.746 ns |
-| Hold, fast corner | 50 ps uncertainty | +0.065 ns | +0.070 ns | +0.075 ns | +0.063 ns | +0.077 ns |
-| Scan shift, setup / hold | 40 ns on both clocks | +7.165 / +0.065 ns | +7.325 / +0.070 ns | +7.331 / +0.075 ns | +5.611 / +0.063 ns | +7.377 / +0.077 ns |
+| Core clock, setup | 8.333 ns (grade 6.666 ns), 5% derates, 250 ps | +0.856 ns (sign-off, release 1.0) | +0.632 ns | +0.615 ns | +0.362 ns at 6.666 ns | +0.746 ns |
+| Hold, fast corner | 50 ps uncertainty | +0.065 ns | +0.070 ns | +0.075 ns | +0.035 ns | +0.077 ns |
+| Scan shift, setup / hold | 40 ns on both clocks | +7.165 / +0.065 ns | +7.325 / +0.070 ns | +7.331 / +0.075 ns | +5.388 / +0.035 ns | +7.377 / +0.077 ns |
 | Register port | 50 ns, asynchronous, 20 ns each way | crossings passed (sign-off) | the same | the same | the same | the same |
-| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.653 ns | 2.642 ns | 2.677 ns | 2.485 ns |
-| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks | 0.249 ns | 0.259 ns | 0.265 ns | 0.224 ns |
-| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um, 46.26% | 3056.5 x 1222.0 um, 46.39% | the derivative's | 3059.4 x 1222.0 um, 46.32% | 2815.5 x 1127.5 um, 46.00% |
+| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.653 ns | 2.642 ns | 2.700 ns (clock script, at the limit) | 2.485 ns |
+| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks | 0.249 ns | 0.259 ns | 0.238 ns | 0.224 ns |
+| Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um, 46.26% | 3056.5 x 1222.0 um, 46.39% | the derivative's | 3059.4 x 1222.0 um, 46.45% | 2815.5 x 1127.5 um, 46.00% |
 | Die area | frozen at each block's RTL freeze | 3,918,334 um2 | 3,735,141 um2 | 3,735,141 um2 | 3,738,660 um2 | 3,174,611 um2 |
-| Static IR drop | 3% per rail (32 mV) | 2.06 / 3.11 mV | 1.77 / 1.39 mV | 1.27 / 1.40 mV | 1.54 / 1.49 mV | 1.41 / 0.85 mV |
-| Power, workload, typical | derivatives at most 60 mW, grade 75 mW | 109.0 mW | 55.05 mW | 54.82 mW | 68.72 mW | 52.86 mW |
+| Static IR drop | 3% per rail (32 mV) | 2.06 / 3.11 mV | 1.77 / 1.39 mV | 1.27 / 1.40 mV | 2.06 / 1.68 mV | 1.41 / 0.85 mV |
+| Power, workload, typical | derivatives at most 60 mW, grade 75 mW | 109.0 mW | 55.05 mW | 54.82 mW | 69.98 mW | 52.86 mW |
 | Spares | under 5% of cell area, a group within 75 um of every cell | 4.50%, 0 cells beyond (layout check) | 4.27%, 0 beyond; 42 to 44 free gates at each running-mean enable | 3 used | 4.22%, 0 beyond | 4.00%, 0 beyond |
 | Samples / link | 320 MS/s, 1900 Mb/s (grade 400, 2375) | 320.01 MS/s, 1920.1 Mb/s (bench) | the same | the same | 400.04 MS/s, 2400.2 Mb/s | 320.01 MS/s, 1920.1 Mb/s |
-| Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,303 | the derivative's | 44,237 | 46,493 |
-| Sign-off | SIGNOFF PASS | base: release 1.0; B: see below | release-1.5-lp2, with the queue | release 1.2, before the mend | release 1.3, before the mend | release 1.4, before the mend |
+| Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,303 | the derivative's | 44,423 | 46,493 |
+| Sign-off | SIGNOFF PASS | base: release 1.0; B: see below | release-1.5-lp2, with the queue | release 1.2, before the mend | release-1.5-hs, with the queue | release 1.4, before the mend |
 
 B revision with the queue of closings (run release-1.5-b2, commit
 `7dec0be`, `runs/release_1_5.rst`): SIGNOFF PASS, 29 checks passed, the
@@ -94,16 +97,14 @@ scan shift +7.165 / +0.066 ns, 109.07 mW, every project check passed. The
 clock tree is the base's (sign-off `frozen`), so insertion and skew are
 release 1.0's.
 
-The speed grade's layout on the mended RTL (not signed off) has 2.700 ns of
-insertion at the slow corner by the clock script, at the limit (run
-hs-7, `runs/release_1_5.rst`).
-
 ## What is open
 
-* The whole sign-offs of the C revision, the speed grade and the
-  single-port derivative on the mended RTL have not been run. The next
-  steps are `make lp-c-signoff RECORD=1`, `make hs-signoff RECORD=1` and
-  `make sp-signoff RECORD=1`, each on a fresh clone, one at a time.
+* The whole sign-offs of the C revision and the single-port derivative on
+  the mended RTL have not been run. The next steps are
+  `make sp-signoff RECORD=1` and `make lp-c-signoff RECORD=1`, each on a
+  fresh clone, one at a time.
+* The speed grade's insertion delay is 2.700 ns by the clock script, with
+  no margin to the limit (the sign-off's clocks check gives 2.535 ns).
 * The runs of a lane disabled for short heartbeat periods (`disable_order`,
   `disable_window`, `two_short_off`, `two_short_on`, `two_short_lag`) form
   a second bench, since a bench holds at most twelve runs. The sign-off
