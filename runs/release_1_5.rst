@@ -206,6 +206,56 @@ Starting utilization         46.32%          46.45%
 Cells after synthesis        44,237          44,423
 ===========================  ==============  ================
 
+C revision's ECO on the mended derivative (run lp-c-2)
+-----------------------------------------------------
+
+The C revision's ECO script stopped twice on the derivative's layout of run
+release-1.5-lp2, whose synthesis differs from release 1.1's:
+
+::
+
+  Error: layout.tcl, 395 lane 1: no copy of proceed's complement can take one more load
+  Error: layout.tcl, 398 lane 3: mean_update D is driven by sg13g2_nor2b_1, not a two-input AND
+
+In lane 1 every copy of ``proceed``'s complement already drove eight loads,
+the library's default fanout limit, and the script counted the D gate's own
+input among them, although the script frees that gate. The search now counts
+one load less on the net that the freed gate loads, so the spare inverter
+takes the freed load's place. In lane 3 synthesis built the D gate as a NOR2B
+(``Y = !A & B_N``). The script now gives each input pin its own polarity, so
+an AND2, a NOR2 and a NOR2B are all taken as the AND of ``proceed`` and the
+compare. Every net is still found by query.
+
+``make lp-c-layout`` and the project checks after it, run in the checkout on
+the derivative rebuilt by ``make lp-final`` at four threads:
+
+::
+
+  eco: lane 1: proceed rebuilt by spare_282_inv_1 from _017116_
+  eco: lane 3: mean_update D gate _046674_ (sg13g2_nor2b_1), proceed on _017026_ (complement), compare on _017031_
+  eco: 2 spare gates, 1 of them for change 1, and no spare flip-flop
+  eco: 20 cells tied, 20 output nets removed
+  eco: nets rerouted: 65, 65 asked for
+  eco: clock wiring equals the derivative's on all 3521 clock nets
+  check_layout: 0 faults
+  spare_cover: PASS
+  clock: insertion              2.653 ns, limit 2.7 ns: pass
+  compare: PASS, 51 layers equal through Cont
+
+===========================  ==============  ==============
+Figure                       lp-c-1          lp-c-2
+===========================  ==============  ==============
+Spare gates used             3               2
+Spare flip-flops used        0               0
+Cells tied and unused        20              20
+Nets rerouted                73 of 69 asked  65 of 65 asked
+Router violations            0               0
+Free spares left             2,253           2,278
+===========================  ==============  ==============
+
+The equivalence check and the sign-off of this layout run in the C
+revision's whole sign-off below.
+
 Review of the mend (run review-gap)
 -----------------------------------
 

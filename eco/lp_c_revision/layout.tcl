@@ -193,8 +193,9 @@ proc copies {net} {
 
 # The nearest net that carries a signal in the wanted polarity and can take
 # one more load, or "" if none does. A signal is {net polarity}, where
-# polarity 0 means that the net carries its complement.
-proc copy_with_room {signal want point} {
+# polarity 0 means that the net carries its complement. The released net
+# loses one load when the old gate is freed, so it counts one load less.
+proc copy_with_room {signal want point {released ""}} {
   global fanout_limit
   lassign $signal net pol
   set best ""
@@ -203,7 +204,9 @@ proc copy_with_room {signal want point} {
     lassign $copy candidate relative
     set candidate_pol [expr {$relative ? $pol : !$pol}]
     if {$candidate_pol != $want} continue
-    if {[fanout $candidate] >= $fanout_limit} continue
+    set loads [fanout $candidate]
+    if {$candidate eq $released} { incr loads -1 }
+    if {$loads >= $fanout_limit} continue
     if {[catch {driver_of $candidate} driver]} continue
     set d [distance [centre $driver] $point]
     if {$d < $best_distance} {
@@ -346,22 +349,26 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set master [[$gate getMaster] getName]
 
   # The D gate ANDs proceed with count >= 3. Its compare input reaches the
-  # bunch_count flip-flops, and its proceed input does not.
+  # bunch_count flip-flops, and its proceed input does not. Each input pin
+  # takes its signal true (1) or as the complement (0).
   if {[regexp {^sg13g2_nor2_} $master]} {
-    set pol 0
+    set pins {A 0 B 0}
   } elseif {[regexp {^sg13g2_and2_} $master]} {
-    set pol 1
+    set pins {A 1 B 1}
+  } elseif {[regexp {^sg13g2_nor2b_} $master]} {
+    set pins {A 0 B_N 1}
   } else {
     error "lane $lane: mean_update D is driven by $master, not a two-input AND"
   }
   set proceed ""
   set compare ""
-  foreach pin {A B} {
+  foreach {pin pin_pol} $pins {
     set net [pin_net $gate $pin]
     if {[reaches_flop $net "g_lane\\\[$lane\\\].u_lane.u_coder.bunch_count*" 6]} {
       set compare $net
     } else {
       set proceed $net
+      set pol $pin_pol
     }
   }
   if {$proceed eq "" || $compare eq ""} {
@@ -372,12 +379,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
   # Take a net that carries proceed itself where synthesis left one with
   # room, or else rebuild it with a spare inverter from the complement
   set point [centre $flop]
-  set direct [copy_with_room [list $proceed $pol] 1 $point]
+  set direct [copy_with_room [list $proceed $pol] 1 $point $proceed]
   if {$direct ne ""} {
     set source $direct
     say "lane $lane: proceed is on [$source getName]"
   } else {
-    set complement [copy_with_room [list $proceed $pol] 0 $point]
+    set complement [copy_with_room [list $proceed $pol] 0 $point $proceed]
     if {$complement eq ""} { error "lane $lane: no copy of proceed's complement can take one more load" }
     set inverter [take inv_1 $point]
     hook $inverter A $complement
