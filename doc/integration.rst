@@ -323,17 +323,17 @@ revision's function, the base revision's ports, pin order, modes and port
 budgets, and its own smaller outline, pin places and strap pitch, so you
 place it from its own abstract. Its clock tree puts two gate cells on every
 path, which makes its insertion delay about 0.6 ns longer than the base
-revision's. Its figures below come from run lp-1 (``runs/lp_1.rst``).
-Release 1.1 rebuilt the same DEF and netlist byte for byte from an empty
-build folder, and its sign-off and clock figures are equal to lp-1's.
+revision's. Its figures below come from run release-1.5-lp2
+(``runs/release_1_5.rst``), and the clock tables from the project's clock
+script on the same layout, rebuilt in run lp-c-2.
 
 ========================  ==========================================  =========
 Item                      Value                                       Run
 ========================  ==========================================  =========
-Die                       3056.48 x 1222.04 um, 3,735,141 um2         lp-1
-Standard cells            44,150 after synthesis, 62,588 placed        lp-1
-Power, workload run       54.81 mW at the typical corner              lp-1
-Signal routing            Metal2 to Metal5, as the base revision      lp-1
+Die                       3056.48 x 1222.04 um, 3,735,141 um2         release-1.5-lp2
+Standard cells            44,303 after synthesis                      release-1.5-lp2
+Power, workload run       55.05 mW at the typical corner              release-1.5-lp2
+Signal routing            Metal2 to Metal5, as the base revision      release-1.5-lp2
 ========================  ==========================================  =========
 
 The pins keep their edges, layers and order. Their places follow the
@@ -342,15 +342,15 @@ narrower slices (732.9 um):
 =====  ======  ==============================================  ==========================  =====
 Edge   Layer   Pins, in order                                  Place and pitch             Run
 =====  ======  ==============================================  ==========================  =====
-South  Metal2  ``core_clk``, ``core_rst_n``, ``adc_valid``     x = 13.92, 18.24, 22.08 um  lp-1
-South  Metal2  ``adc_data[0]`` to ``adc_data[319]``,           x = 84.48 to 2967.36 um,    lp-1
+South  Metal2  ``core_clk``, ``core_rst_n``, ``adc_valid``     x = 13.92, 18.24, 22.08 um  lp-c-2
+South  Metal2  ``adc_data[0]`` to ``adc_data[319]``,           x = 84.48 to 2967.36 um,    lp-c-2
                west to east                                    8.64 um in a lane
-West   Metal3  ``scan_en``, ``scan_mode``                      y = 15.54, 19.32 um         lp-1
-West   Metal3  ``scan_in[k]`` and ``scan_out[k]``              y = 78.12 um for chain 0,   lp-1
+West   Metal3  ``scan_en``, ``scan_mode``                      y = 15.54, 19.32 um         lp-c-2
+West   Metal3  ``scan_in[k]`` and ``scan_out[k]``              y = 78.12 um for chain 0,   lp-c-2
                                                                then every 133.14 um
-West   Metal3  ``hb_strobe``, ``reg_clk``, ``reg_rst_n``,      y = 488.46 to 599.34 um,    lp-1
+West   Metal3  ``hb_strobe``, ``reg_clk``, ``reg_rst_n``,      y = 488.46 to 599.34 um,    lp-c-2
                then the register port                          2.52 um
-East   Metal3  ``link_ready``, ``link_valid``, ``link_last``,  y = 572.46 to 648.48 um,    lp-1
+East   Metal3  ``link_ready``, ``link_valid``, ``link_last``,  y = 572.46 to 648.48 um,    lp-c-2
                ``link_data[0]`` to ``link_data[15]``           4.2 um
 =====  ======  ==============================================  ==========================  =====
 
@@ -362,33 +362,28 @@ as for the base revision.
 ======================  =================  =================  ===============
 Item                    VDD                VSS                Run
 ======================  =================  =================  ===============
-Block drop              1.27 mV            1.40 mV            lp-1
-Left for the chip       31.1 mV            31.0 mV            from the limit
+Block drop              1.77 mV            1.39 mV            release-1.5-lp2
+Left for the chip       30.6 mV            31.0 mV            from the limit
 ======================  =================  =================  ===============
 
 ===============================  ==================  ==================  =====
 ``core_clk``                     Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
 ===============================  ==================  ==================  =====
-Insertion, latest sink           2.642 ns            1.123 ns            lp-1
-Skew over 13,247 sinks           0.259 ns            0.108 ns            lp-1
-Mean arrival, every sink         2.530 ns            1.073 ns            lp-1
-Port registers (375), mean       2.536 ns            1.070 ns            lp-1
-Port registers, range            2.410 to 2.606 ns   1.023 to 1.112 ns   lp-1
+Insertion, latest sink           2.653 ns            1.124 ns            lp-c-2
+Skew over 13,273 sinks           0.249 ns            0.098 ns            lp-c-2
+Mean arrival, every sink         2.542 ns            1.077 ns            lp-c-2
+Port registers (395), mean       2.546 ns            1.077 ns            lp-c-2
+Port registers, range            2.439 to 2.627 ns   1.026 to 1.112 ns   lp-c-2
 ===============================  ==================  ==================  =====
 
 ===============================  ==================  ==================  =====
 ``reg_clk``                      Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
 ===============================  ==================  ==================  =====
-Port registers (39), mean        0.697 ns            0.322 ns            lp-1
-Port registers, range            0.441 to 0.913 ns   0.212 to 0.417 ns   lp-1
+Port registers (39), mean        0.350 ns            0.154 ns            lp-c-2
+Port registers, range            0.350 to 0.351 ns   0.152 to 0.155 ns   lp-c-2
 ===============================  ==================  ==================  =====
 
-The register port's tree is spread wider than the base revision's, since
-synthesis put clock gates on its banks and the tree builder balances each
-gated net on its own. Its port registers still lie within 0.255 ns of their
-mean, well inside the 1.0 ns (2% of 50 ns) that sign-off allows.
-
-The nine scan chains hold 13,276 flip-flops: 1,653 and 1,654 on the eight
+The nine scan chains hold 13,302 flip-flops: 1,657 and 1,658 on the eight
 ``core_clk`` chains and 45 on the ``reg_clk`` chain. Every clock gate,
 inferred ones included, has its test enable on ``scan_en``, so the test
 sequence above holds unchanged. The spares near each lane's running-mean
@@ -434,40 +429,37 @@ What changes in metal
 ~~~~~~~~~~~~~~~~~~~~~
 
 The ECO script rewires four ``mean_update`` D inputs and read-data bit 13
-of the ``ID`` path, with three spare gates: an inverter in lane 0's slice
-and one in lane 3's, which rebuild ``proceed`` where synthesis had left only
-its complement, and a mux in lane 1's slice beside the register bus's first
-stage. Lanes 1 and 2 take ``proceed`` from nets that synthesis had left.
-The 20 cells that served only change 1, five in each lane, stay in place
-with their inputs tied low and their outputs unconnected, and count as
-neither used nor free spares. The layer comparison of lp-c-1 found the C
-GDS equal to the derivative's on all 51 layers through Contact. The same
-comparison through TopMetal1 found the change on eight layers, Via1, Metal2,
-Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1, TopVia1 and TopMetal1
-are equal to the derivative's.
+of the ``ID`` path, with two spare gates in lane 1's slice: an inverter,
+which rebuilds ``proceed`` where synthesis had left only its complement, and
+a mux beside the register bus's first stage. Lanes 0, 2 and 3 take
+``proceed`` from nets that synthesis had left. The 20 cells that served only
+change 1, five in each lane, stay in place with their inputs tied low and
+their outputs unconnected, and count as neither used nor free spares. The
+layer comparison finds the C GDS equal to the derivative's on all 51 layers
+through Contact (run lp-c-2). The ECO routes on Metal2 to Metal5 only.
 
 Spares by region after the C revision, counted as for the B revision:
 
 ==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  ======
 Region          Groups  NAND2  NOR2  AND2  OR2   INV    MUX2  Flip-flops  Used  Run
 ==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  ======
-West end        11      11     11    11    11    11     11    22          0     lp-c-1
-Lane 0 slice    52      52     52    52    52    51     52    104         1     lp-c-1
-Lane 0 channel  12      12     12    12    12    12     12    24          0     lp-c-1
-Lane 1 slice    53      53     53    53    53    53     52    106         1     lp-c-1
-Lane 1 channel  12      12     12    12    12    12     12    24          0     lp-c-1
-Lane 2 slice    53      53     53    53    53    53     53    106         0     lp-c-1
-Lane 2 channel  12      12     12    12    12    12     12    24          0     lp-c-1
-Lane 3 slice    65      65     65    65    65    64     65    130         1     lp-c-1
-Lane 3 channel  12      12     12    12    12    12     12    24          0     lp-c-1
-East end        0       0      0     0     0     0      0     0           0     lp-c-1
-All             282     282    282   282   282   280    281   564         3     lp-c-1
+West end        11      11     11    11    11    11     11    22          0     lp-c-2
+Lane 0 slice    54      54     54    54    54    54     54    108         0     lp-c-2
+Lane 0 channel  12      12     12    12    12    12     12    24          0     lp-c-2
+Lane 1 slice    54      54     54    54    54    53     53    108         2     lp-c-2
+Lane 1 channel  12      12     12    12    12    12     12    24          0     lp-c-2
+Lane 2 slice    54      54     54    54    54    54     54    108         0     lp-c-2
+Lane 2 channel  12      12     12    12    12    12     12    24          0     lp-c-2
+Lane 3 slice    64      64     64    64    64    64     64    128         0     lp-c-2
+Lane 3 channel  12      12     12    12    12    12     12    24          0     lp-c-2
+East end        0       0      0     0     0     0      0     0           0     lp-c-2
+All             285     285    285   285   285   284    284   570         2     lp-c-2
 ==============  ======  =====  ====  ====  ====  =====  ====  ==========  ====  ======
 
-The C revision uses 3 of the derivative's 2,256 free spare gates and
-flip-flops and leaves 2,253. Within 150 um of each lane's running-mean
-enable 35 to 41 free gates remain, against the 28 that putting change 1
-back would take, and 48 gates and 16 flip-flops remain near the framer
+The C revision uses 2 of the derivative's 2,280 free spare gates and
+flip-flops and leaves 2,278. Within 150 um of each lane's running-mean
+enable 41 to 44 free gates remain, against the 28 that putting change 1
+back would take, and 48 gates and 15 flip-flops remain near the framer
 (``make lp-c-spare-cover``).
 
 Figures against the derivative

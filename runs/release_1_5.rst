@@ -253,6 +253,17 @@ Router violations            0               0
 Free spares left             2,253           2,278
 ===========================  ==============  ==============
 
+The derivative rebuilt for this run repeats release-1.5-lp2's clock
+figures, and its own layout check and spare cover (``make
+lp-check-layout lp-spare-cover``) give:
+
+::
+
+  check_layout: pass utilization: 46.39% at the start of placement (1128508 of 2432716 um2), target 46% within 0.5 points; 49.55% placed
+  check_layout: pass chain cover: all 13302 scan flip-flops in a chain
+  check_layout: pass spares: 2850 spare cells, 4.68% of the cell area, 0 cells beyond 75 um
+  spare_cover: 2280 free spare cells, counted within 150 um of each anchor
+
 The equivalence check and the sign-off of this layout run in the C
 revision's whole sign-off below.
 

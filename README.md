@@ -83,7 +83,7 @@ their releases' runs
 | Die area | frozen at each block's RTL freeze | 3,918,334 um2 | 3,735,141 um2 | 3,735,141 um2 | 3,738,660 um2 | 3,174,611 um2 |
 | Static IR drop | 3% per rail (32 mV) | 2.06 / 3.11 mV | 1.77 / 1.39 mV | 1.27 / 1.40 mV | 2.06 / 1.68 mV | 1.41 / 0.85 mV |
 | Power, workload, typical | derivatives at most 60 mW, grade 75 mW | 109.0 mW | 55.05 mW | 54.82 mW | 69.98 mW | 52.86 mW |
-| Spares | under 5% of cell area, a group within 75 um of every cell | 4.50%, 0 cells beyond (layout check) | 4.27%, 0 beyond; 42 to 44 free gates at each running-mean enable | 3 used | 4.22%, 0 beyond | 4.00%, 0 beyond |
+| Spares | under 5% of cell area, a group within 75 um of every cell | 4.50%, 0 cells beyond (layout check) | 4.68%, 0 beyond (layout check, lp-c-2); 42 to 44 free gates at each running-mean enable | 3 used | 4.22%, 0 beyond | 4.00%, 0 beyond |
 | Samples / link | 320 MS/s, 1900 Mb/s (grade 400, 2375) | 320.01 MS/s, 1920.1 Mb/s (bench) | the same | the same | 400.04 MS/s, 2400.2 Mb/s | 320.01 MS/s, 1920.1 Mb/s |
 | Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,303 | the derivative's | 44,423 | 46,493 |
 | Sign-off | SIGNOFF PASS | base: release 1.0; B: see below | release-1.5-lp2, with the queue | release 1.2, before the mend | release-1.5-hs, with the queue | release 1.4, before the mend |
