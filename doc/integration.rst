@@ -586,22 +586,22 @@ with the B revision's frames, at 120 MHz (8.333 ns), and its ports, pin
 edges and pin order, modes, port budgets and register map are the
 derivative's. It reads ``ID`` 0x4420. Its outline is its own and smaller, so
 you place it from its own abstract. Its figures below come from run
-release-1.4 (``runs/release_1_4.rst``).
+release-1.5-sp (``runs/release_1_5.rst``).
 
 .. figure:: images/layout_sp.png
    :width: 100%
 
-   Routed layout of the single-port derivative, run release-1.4, written by
+   Routed layout of the single-port derivative, run release-1.5-sp, written by
    ``make sp-image``
 
 ========================  ==========================================  ===========
 Item                      Value                                       Run
 ========================  ==========================================  ===========
-Die                       2815.52 x 1127.54 um, 3,174,611 um2         release-1.4
-SRAMs                     four ``RM_IHPSG13_1P_512x64_c2_bm_bist``    release-1.4
-Standard cells            46,493 after synthesis, 62,261 placed       release-1.4
-Power, workload run       52.86 mW at the typical corner              release-1.4
-Signal routing            Metal2 to Metal5, as the base revision      release-1.4
+Die                       2815.52 x 1127.54 um, 3,174,611 um2         release-1.5-sp
+SRAMs                     four ``RM_IHPSG13_1P_512x64_c2_bm_bist``    release-1.5-sp
+Standard cells            46,590 after synthesis, 62,574 placed       release-1.5-sp
+Power, workload run       52.92 mW at the typical corner              release-1.5-sp
+Signal routing            Metal2 to Metal5, as the base revision      release-1.5-sp
 ========================  ==========================================  ===========
 
 The pins keep the derivative's edges, layers and order on the smaller die.
@@ -609,45 +609,45 @@ The ADC pins run from x = 84.00 um (``adc_data[0]``) to 2614.08 um
 (``adc_data[319]``), the link pins stand at x = 2815.16 um around mid-height
 (``link_valid`` at y = 529.62 um), and the west pins keep their order over
 the lower height. The supply straps are 2.2 um wide on TopMetal1, VDD first
-at the west, 39 of each: VDD at 24.20 um and then every 71.60 um, VSS at
-60.00 um and then every 71.60 um.
+at the west, 39 of each: VDD at 23.18 um and then every 71.60 um, VSS at
+58.98 um and then every 71.60 um.
 
 Clocks
   ``core_clk`` runs at 120 MHz, ``reg_clk`` at 20 MHz, asynchronous to it,
   and scan shift at 25 MHz on both, as for the derivative. The link and its
   serializers are the derivative's. The bench codes 320.01 MS/s on its
   workload run and moves 1920.1 Mb/s over the saturated link (run
-  release-1.4), against the goals of 320 MS/s and 1900 Mb/s.
+  release-1.5-sp), against the goals of 320 MS/s and 1900 Mb/s.
 
 ===================  ==================  ==================  ===========
 ``core_clk``         Slow, 1.08 V 125C   Fast, 1.32 V -40C   Run
 ===================  ==================  ==================  ===========
-Insertion            2.485 ns            1.049 ns            release-1.4
-Skew, 13,504 sinks   0.224 ns            0.087 ns            release-1.4
-Mean arrival         2.377 ns            1.009 ns            release-1.4
-Port registers       375, 2.272 to       375, 0.967 to       release-1.4
-                     2.439 ns            1.041 ns
+Insertion            2.435 ns            1.035 ns            release-1.5-sp
+Skew, 13,524 sinks   0.201 ns            0.097 ns            release-1.5-sp
+Mean arrival         2.356 ns            1.000 ns            release-1.5-sp
+Port registers       395, 2.268 to       395, 0.962 to       release-1.5-sp
+                     2.419 ns            1.021 ns
 ===================  ==================  ==================  ===========
 
 The four SRAM clock pins are among the sinks. The insertion delay leaves
-215 ps of the 2.7 ns limit at the slow corner, against 58 ps for the
-derivative. The ``reg_clk`` port registers lie between 0.176 and 0.180 ns
+265 ps of the 2.7 ns limit at the slow corner, against 47 ps for the
+derivative. The ``reg_clk`` port registers lie between 0.192 and 0.201 ns
 at the slow corner.
 
 IR drop
-  The block's own static drop on the workload run is 1.41 mV on VDD and
-  0.85 mV on VSS (run release-1.4), which leaves 31.0 mV and 31.6 mV of the
+  The block's own static drop on the workload run is 1.12 mV on VDD and
+  0.80 mV on VSS (run release-1.5-sp), which leaves 31.3 mV and 31.6 mV of the
   specification's 32.4 mV on each rail for the chip.
 
 Test
-  The nine scan chains hold 13,545 flip-flops (``make sp-check-scan``), and
+  The nine scan chains hold 13,565 flip-flops (``make sp-check-scan``), and
   the test sequence is the derivative's. The SRAMs' BIST inputs are tied
   inactive and their bit masks on inside the block, as in the derivative,
   so the chip cannot start the SRAMs' own BIST. The scan chains end at the
   SRAMs' pins, and an SRAM is written and read only through the functional
   path. No SRAM test sequence is given here. The spares near each lane's
-  running-mean enable (38 to 42 free gates against 28) and near the framer
-  (42 gates and 14 flip-flops against 29 and 3) leave room to revert the B
+  running-mean enable (38 to 48 free gates against 28) and near the framer
+  (42 gates and 15 flip-flops against 29 and 3) leave room to revert the B
   revision's change 1 in metal in every lane (``make sp-spare-cover``).
 
 Views
@@ -658,15 +658,15 @@ Views
 
 =================================  ===================  ===================
 Figure                             Derivative           Single-port
-                                   (release-1.1)        (release-1.4)
+                                   (release-1.5-lp2)    (release-1.5-sp)
 =================================  ===================  ===================
 SRAMs                              8 two-port, 1.205    4 single-port,
                                    mm2                  0.600 mm2
-Setup slack, slow corner           +0.615 ns            +0.746 ns
-Hold slack, fast corner            +0.075 ns            +0.077 ns
-Insertion and skew, slow corner    2.642 ns, 0.259 ns   2.485 ns, 0.224 ns
-Power, workload run, typical       54.81 mW             52.86 mW
-Static IR drop, VDD and VSS        1.27 mV, 1.40 mV     1.41 mV, 0.85 mV
+Setup slack, slow corner           +0.632 ns            +0.791 ns
+Hold slack, fast corner            +0.070 ns            +0.058 ns
+Insertion and skew, slow corner    2.653 ns, 0.249 ns   2.435 ns, 0.201 ns
+Power, workload run, typical       55.05 mW             52.92 mW
+Static IR drop, VDD and VSS        1.77 mV, 1.39 mV     1.12 mV, 0.80 mV
 Die                                3,735,141 um2        3,174,611 um2
 =================================  ===================  ===================
 

@@ -206,6 +206,47 @@ Starting utilization         46.32%          46.45%
 Cells after synthesis        44,237          44,423
 ===========================  ==============  ================
 
+Single-port derivative with the queue (run release-1.5-sp)
+---------------------------------------------------------
+
+``make sp-signoff RECORD=1`` on a fresh clone of commit ``45f9b1f`` (build
+inputs of ``7dec0be``), in an empty build folder with an empty HOME at eight
+threads, rebuilt the single-port derivative on the queue form with the
+scripts of run sp-4 and signed it off, in 94 min 2 s:
+
+::
+
+  SIGNOFF PASS bloedite_pkt_sp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  check_layout: pass utilization: 46.08% at the start of placement (1144836 of 2484644 um2), target 46% within 0.5 points; 53.66% placed
+  check_layout: pass spares: 2690 spare cells, 3.99% of the cell area, 0 cells beyond 75 um
+  clock: insertion              2.435 ns, limit 2.7 ns: pass
+  clock: skew                   0.201 ns, limit 0.6 ns: pass
+  scan: PASS, 9 chains, 13565 flip-flops (8 s)
+  spare_cover: PASS
+  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  sp-signoff: every step passed
+
+The die is the outline frozen at the block's RTL freeze (2815.52 x 1127.54
+um, 3,174,611 um2), inside the lock's cap of 3,175,000 um2. The sign-off's
+clocks check gives 2.293 ns of insertion and a worst clock-pin slew of
+116.7 ps at the typical corner. The worst setup path is the single-cycle
+SRAM read into the reader's capture register (+0.791 ns), and the worst
+hold path a scan path into a bunch-count flop's scan input (+0.058 ns).
+
+===========================  ==============  ================
+Figure                       release-1.4     release-1.5-sp
+===========================  ==============  ================
+Setup slack, func slow       +0.746 ns       +0.791 ns
+Hold slack, fast             +0.077 ns       +0.058 ns
+Scan shift setup / hold      +7.377 / +0.077 +7.339 / +0.058
+Insertion, clock script      2.485 ns        2.435 ns
+Skew, clock script           0.224 ns        0.201 ns
+Power, workload, typical     52.86 mW        52.92 mW
+IR drop VDD / VSS            1.41 / 0.85 mV  1.12 / 0.80 mV
+Starting utilization         46.00%          46.08%
+Cells after synthesis        46,493          46,590
+===========================  ==============  ================
+
 C revision's ECO on the mended derivative (run lp-c-2)
 -----------------------------------------------------
 

@@ -89,16 +89,16 @@ bloedite_pkt_sp,bench_link_mbps,1920.08
 bloedite_pkt_sp,bench_samples_msps,320.013
 bloedite_pkt_sp,bench_workload_end_ns,112341
 bloedite_pkt_sp,bench_workload_start_ns,42344.1
-bloedite_pkt_sp,cell_area_um2,1.33186e+06
+bloedite_pkt_sp,cell_area_um2,1.3364e+06
 bloedite_pkt_sp,core_area_um2,3.08505e+06
 bloedite_pkt_sp,die_area_um2,3.17461e+06
-bloedite_pkt_sp,excepted_endpoints,26194
+bloedite_pkt_sp,excepted_endpoints,26234
 bloedite_pkt_sp,exceptions,14
-bloedite_pkt_sp,hold_slack_ns,0.077462
+bloedite_pkt_sp,hold_slack_ns,0.05775
 bloedite_pkt_sp,max_delays_ns,98.333
 bloedite_pkt_sp,period_ns,8.333
-bloedite_pkt_sp,power_mw,52.8612
-bloedite_pkt_sp,setup_slack_ns,0.74629
-bloedite_pkt_sp,synth_cells,46493
-bloedite_pkt_sp,timed_endpoints,80363
-bloedite_pkt_sp,wire_length_um,3.60038e+06
+bloedite_pkt_sp,power_mw,52.918
+bloedite_pkt_sp,setup_slack_ns,0.790991
+bloedite_pkt_sp,synth_cells,46590
+bloedite_pkt_sp,timed_endpoints,80487
+bloedite_pkt_sp,wire_length_um,3.59238e+06
