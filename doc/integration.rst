@@ -404,8 +404,8 @@ follows every difference again as in the base revision, keeps change 2
 through Contact, the outline, the pins, the supply straps, the placement and
 the clock tree are the derivative's, so its abstract is the derivative's
 and you can swap its views for the derivative's without a change at the
-chip. Its figures below come from run lp-c-1 (``runs/lp_c_1.rst``), and the
-derivative's from release-1.1.
+chip. Its figures below come from runs lp-c-2 and release-1.5-c
+(``runs/release_1_5.rst``), and the derivative's from release-1.5-lp2.
 
 A receiver must know which coding a chip sends. The ``ID`` register tells
 the C revision from the others, but not the other three from one another:
@@ -467,17 +467,16 @@ Figures against the derivative
 
 =================================  ===================  ===================
 Figure                             Derivative           C revision
-                                   (release-1.1)        (lp-c-1)
+                                   (release-1.5-lp2)    (release-1.5-c)
 =================================  ===================  ===================
-Setup slack, slow corner           +0.615 ns            +0.615 ns
-Hold slack, fast corner            +0.075 ns            +0.075 ns
-Insertion and skew, slow corner    2.642 ns, 0.259 ns   2.642 ns, 0.259 ns
-Insertion and skew, fast corner    1.123 ns, 0.108 ns   1.123 ns, 0.108 ns
-Clock-pin slew                     135.1 ps             135.1 ps
-Power, workload run, typical       54.81 mW             54.82 mW
-Static IR drop, VDD and VSS        1.27 mV, 1.40 mV     1.27 mV, 1.40 mV
-Routed wire                        3,848,054 um         3,848,029 um
-Free spare gates and flip-flops    2,256                2,253
+Setup slack, slow corner           +0.632 ns            +0.632 ns
+Hold slack, fast corner            +0.070 ns            +0.070 ns
+Insertion and skew, slow corner    2.653 ns, 0.249 ns   the derivative's tree
+Clock-pin slew, typical corner     93.4 ps              93.4 ps
+Power, workload run, typical       55.05 mW             55.06 mW
+Static IR drop, VDD and VSS        1.77 mV, 1.39 mV     1.77 mV, 1.39 mV
+Routed wire                        3,905,180 um (csv)   3,905,147 um
+Free spare gates and flip-flops    2,280                2,278
 =================================  ===================  ===================
 
 The views in ``build/views/lp_c/`` hold the same files as the derivative's,

@@ -308,6 +308,33 @@ lp-check-layout lp-spare-cover``) give:
 The equivalence check and the sign-off of this layout run in the C
 revision's whole sign-off below.
 
+C revision with the queue (run release-1.5-c)
+--------------------------------------------
+
+``make lp-c-signoff RECORD=1`` on a fresh clone of commit ``b367ea7``, in an
+empty build folder with an empty HOME at eight threads, rebuilt the
+derivative, ran the C revision's ECO of run lp-c-2 on it and signed the C
+revision off, in 94 min 9 s:
+
+::
+
+  SIGNOFF PASS bloedite_pkt_lp_c: 30 passed; not applicable: rebuilt, levels, faults, record
+  frozen: ports, pins, pin_order, outline, placement, base_layers, clock_tree 0 changes
+  compare: PASS, 51 layers equal through Cont
+  spares: 2850 spare cells in 285 groups, 570 of them ties, 2 used by the revision, 2278 free
+  scan: PASS, 9 chains, 13302 flip-flops (9 s)
+  spare_cover: PASS
+  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  lp-c-signoff: every step passed
+
+The C layout keeps the derivative's clock tree, so its clock figures are
+release-1.5-lp2's. Its timing equals the derivative's to the picosecond
+(setup +0.632 ns, hold +0.070 ns, scan shift +7.325 / +0.070 ns), its IR
+drop is 1.77 / 1.39 mV and its workload power 55.06 mW against 55.05 mW.
+The layout check gives the spare share as 4.27% of the cell area on the C
+layout, where the derivative's own check gives 4.68% for the same 2,850
+spare cells. The cause of that difference was not looked into.
+
 Review of the mend (run review-gap)
 -----------------------------------
 

@@ -65,3 +65,4 @@ release-1.5-lp2,"the derivative's whole sign-off on the queue form in one make l
 release-1.5-hs,"the speed grade's whole sign-off on the queue form in one make hs-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_hs, 29 passed with the record written, every project step passed (fresh clone of 45f9b1f; empty build folder and HOME; 8 threads; 95 min 13 s)",+0.362 (sign-off func slow),0.000,+0.035 (sign-off fast),0 router violations,0 (sign-off),"die 3,738,660 um2; utilization 46.45%; 69.98 mW; insertion 2.700 ns (clock script)",release_1_5.rst
 lp-c-2,"the C revision's ECO script on the derivative of release-1.5-lp2 (make lp-c-layout, 4 threads): stopped on a full complement net in lane 1 and a NOR2B D gate in lane 3; after the fix 2 spare gates, 20 cells tied, 65 nets rerouted, clock wiring equal, check_layout 0 faults, spare cover passed, 51 layers equal",not run,not run,not run,0 router violations,not run,"die 3,735,141 um2; 2,278 spares left",release_1_5.rst
 release-1.5-sp,"the single-port derivative's whole sign-off on the queue form in one make sp-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_sp, 29 passed with the record written, every project step passed (fresh clone of 45f9b1f; empty build folder and HOME; 8 threads; 94 min 2 s)",+0.791 (sign-off func slow),0.000,+0.058 (sign-off fast),0 router violations,0 (sign-off),"die 3,174,611 um2; utilization 46.08%; 52.92 mW; insertion 2.435 ns (clock script)",release_1_5.rst
+release-1.5-c,"the derivative rebuilt, the C revision's ECO of lp-c-2, layer comparison and whole sign-off in one make lp-c-signoff RECORD=1: SIGNOFF PASS bloedite_pkt_lp_c, 30 passed with the record written, every project step passed (fresh clone of b367ea7; empty build folder and HOME; 8 threads; 94 min 9 s)",+0.632 (sign-off func slow),0.000,+0.070 (sign-off fast),0 router violations,0 (sign-off),"die 3,735,141 um2; 2 spare gates used, 2,278 free; 51 layers equal; 55.06 mW",release_1_5.rst

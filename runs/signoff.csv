@@ -72,19 +72,19 @@ bloedite_pkt_lp_c,bench_link_mbps,1920.08
 bloedite_pkt_lp_c,bench_samples_msps,320.013
 bloedite_pkt_lp_c,bench_workload_end_ns,112341
 bloedite_pkt_lp_c,bench_workload_start_ns,42344.1
-bloedite_pkt_lp_c,cell_area_um2,1.31768e+06
+bloedite_pkt_lp_c,cell_area_um2,1.3245e+06
 bloedite_pkt_lp_c,core_area_um2,3.63792e+06
 bloedite_pkt_lp_c,die_area_um2,3.73514e+06
-bloedite_pkt_lp_c,excepted_endpoints,25604
+bloedite_pkt_lp_c,excepted_endpoints,25644
 bloedite_pkt_lp_c,exceptions,14
-bloedite_pkt_lp_c,hold_slack_ns,0.075303
+bloedite_pkt_lp_c,hold_slack_ns,0.06955
 bloedite_pkt_lp_c,max_delays_ns,98.333
 bloedite_pkt_lp_c,period_ns,8.333
-bloedite_pkt_lp_c,power_mw,54.8211
-bloedite_pkt_lp_c,setup_slack_ns,0.614595
-bloedite_pkt_lp_c,synth_cells,44269
-bloedite_pkt_lp_c,timed_endpoints,78859
-bloedite_pkt_lp_c,wire_length_um,3.84803e+06
+bloedite_pkt_lp_c,power_mw,55.0603
+bloedite_pkt_lp_c,setup_slack_ns,0.631624
+bloedite_pkt_lp_c,synth_cells,44336
+bloedite_pkt_lp_c,timed_endpoints,79009
+bloedite_pkt_lp_c,wire_length_um,3.90515e+06
 bloedite_pkt_sp,bench_link_mbps,1920.08
 bloedite_pkt_sp,bench_samples_msps,320.013
 bloedite_pkt_sp,bench_workload_end_ns,112341

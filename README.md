@@ -28,9 +28,11 @@ review are in `doc/`. Every run that decided something has a record in
 
 ## Status
 
-**Release 1.5 is in progress. The B revision, the derivative, the speed
-grade and the single-port derivative are signed off on the build inputs of
-commit `7dec0be`, which the later commits keep (`make check-stamps`).** Release 1.5 mends a lane that is disabled for a
+**Release 1.5: every delivered revision is signed off with the mend.** The
+B revision, the derivative, the speed grade and the single-port derivative
+are signed off on the build inputs of commit `7dec0be`, and the C revision
+on those of `b367ea7`, which the later commits keep (`make
+check-stamps`). Release 1.5 mends a lane that is disabled for a
 heartbeat period of one or two sample periods. The base revision is taped
 out and keeps the faults (integration notes, "B revision"). In the B tree the capture stage
 now keeps a queue of up to three closed heartbeat periods, so that the
@@ -53,10 +55,11 @@ carries the same queue in spare cells.
   release-1.5-hs and release-1.5-sp, commit `45f9b1f`): SIGNOFF PASS, 29
   checks each, and every project check passed. The speed grade's insertion
   delay is 2.700 ns by the clock script, at the limit.
-* C revision: the mend is in its RTL, since its ECO runs on the mended
-  derivative, and its ECO script was fitted to the derivative's new netlist
-  (run lp-c-2), but its whole sign-off on it has not been run. Its column
-  below is release 1.2, on the RTL before the mend.
+* C revision: its ECO runs on the mended derivative, and its script was
+  fitted to the derivative's new netlist (run lp-c-2). Signed off with the
+  queue (run release-1.5-c, commit `b367ea7`): SIGNOFF PASS, 30 checks,
+  51 layers equal to the derivative through Contact, and every project
+  check passed.
 
 The sign-off is the installed `signoff` command. Only its verdict SIGNOFF
 PASS counts as signed off. CI (`.ci/run`) passed on commit `b367ea7` from a
@@ -69,26 +72,26 @@ Slow corner (1.08 V, 125 C) unless stated. Figures come from the sign-off
 command unless the cell names the clock script, the layout check, the
 bench or synthesis. The base column is run release-1.0, the derivative's
 run release-1.5-lp2, the speed grade's run release-1.5-hs, the
-single-port derivative's run release-1.5-sp, and the C revision's its
-release's run
+single-port derivative's run release-1.5-sp, and the C revision's run
+release-1.5-c
 (`runs/release_1_*.rst`).
 
-| Target | Specification | Base and B | Derivative, release 1.5 | C revision, release 1.2 | Speed grade, release 1.5 | Single-port, release 1.5 |
+| Target | Specification | Base and B | Derivative, release 1.5 | C revision, release 1.5 | Speed grade, release 1.5 | Single-port, release 1.5 |
 |---|---|---|---|---|---|---|
-| Core clock, setup | 8.333 ns (grade 6.666 ns), 5% derates, 250 ps | +0.856 ns (sign-off, release 1.0) | +0.632 ns | +0.615 ns | +0.362 ns at 6.666 ns | +0.791 ns |
-| Hold, fast corner | 50 ps uncertainty | +0.065 ns | +0.070 ns | +0.075 ns | +0.035 ns | +0.058 ns |
-| Scan shift, setup / hold | 40 ns on both clocks | +7.165 / +0.065 ns | +7.325 / +0.070 ns | +7.331 / +0.075 ns | +5.388 / +0.035 ns | +7.339 / +0.058 ns |
+| Core clock, setup | 8.333 ns (grade 6.666 ns), 5% derates, 250 ps | +0.856 ns (sign-off, release 1.0) | +0.632 ns | +0.632 ns | +0.362 ns at 6.666 ns | +0.791 ns |
+| Hold, fast corner | 50 ps uncertainty | +0.065 ns | +0.070 ns | +0.070 ns | +0.035 ns | +0.058 ns |
+| Scan shift, setup / hold | 40 ns on both clocks | +7.165 / +0.065 ns | +7.325 / +0.070 ns | +7.325 / +0.070 ns | +5.388 / +0.035 ns | +7.339 / +0.058 ns |
 | Register port | 50 ns, asynchronous, 20 ns each way | crossings passed (sign-off) | the same | the same | the same | the same |
-| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.653 ns | 2.642 ns | 2.700 ns (clock script, at the limit) | 2.435 ns |
-| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks | 0.249 ns | 0.259 ns | 0.238 ns | 0.201 ns |
+| Insertion delay | at most 2.7 ns | 2.047 ns (clock script) | 2.653 ns | the derivative's | 2.700 ns (clock script, at the limit) | 2.435 ns |
+| Skew | at most 0.6 ns | 0.238 ns over 13,303 sinks | 0.249 ns | the derivative's | 0.238 ns | 0.201 ns |
 | Outline | 2.5:1, 46% starting utilization | 3129.0 x 1252.3 um, 46.26% | 3056.5 x 1222.0 um, 46.39% | the derivative's | 3059.4 x 1222.0 um, 46.45% | 2815.5 x 1127.5 um, 46.08% |
 | Die area | frozen at each block's RTL freeze | 3,918,334 um2 | 3,735,141 um2 | 3,735,141 um2 | 3,738,660 um2 | 3,174,611 um2 |
-| Static IR drop | 3% per rail (32 mV) | 2.06 / 3.11 mV | 1.77 / 1.39 mV | 1.27 / 1.40 mV | 2.06 / 1.68 mV | 1.12 / 0.80 mV |
-| Power, workload, typical | derivatives at most 60 mW, grade 75 mW | 109.0 mW | 55.05 mW | 54.82 mW | 69.98 mW | 52.92 mW |
-| Spares | under 5% of cell area, a group within 75 um of every cell | 4.50%, 0 cells beyond (layout check) | 4.68%, 0 beyond (layout check, lp-c-2); 42 to 44 free gates at each running-mean enable | 3 used | 4.22%, 0 beyond | 3.99%, 0 beyond |
+| Static IR drop | 3% per rail (32 mV) | 2.06 / 3.11 mV | 1.77 / 1.39 mV | 1.77 / 1.39 mV | 2.06 / 1.68 mV | 1.12 / 0.80 mV |
+| Power, workload, typical | derivatives at most 60 mW, grade 75 mW | 109.0 mW | 55.05 mW | 55.06 mW | 69.98 mW | 52.92 mW |
+| Spares | under 5% of cell area, a group within 75 um of every cell | 4.50%, 0 cells beyond (layout check) | 4.68%, 0 beyond (layout check, lp-c-2); 42 to 44 free gates at each running-mean enable | 2 used, 2,278 free; 4.27% (layout check) | 4.22%, 0 beyond | 3.99%, 0 beyond |
 | Samples / link | 320 MS/s, 1900 Mb/s (grade 400, 2375) | 320.01 MS/s, 1920.1 Mb/s (bench) | the same | the same | 400.04 MS/s, 2400.2 Mb/s | 320.01 MS/s, 1920.1 Mb/s |
 | Cells | about 30,000 (estimate) | 53,609 after synthesis | 44,303 | the derivative's | 44,423 | 46,590 |
-| Sign-off | SIGNOFF PASS | base: release 1.0; B: see below | release-1.5-lp2, with the queue | release 1.2, before the mend | release-1.5-hs, with the queue | release-1.5-sp, with the queue |
+| Sign-off | SIGNOFF PASS | base: release 1.0; B: see below | release-1.5-lp2, with the queue | release-1.5-c, with the queue | release-1.5-hs, with the queue | release-1.5-sp, with the queue |
 
 B revision with the queue of closings (run release-1.5-b2, commit
 `7dec0be`, `runs/release_1_5.rst`): SIGNOFF PASS, 29 checks passed, the
@@ -101,8 +104,6 @@ release 1.0's.
 
 ## What is open
 
-* The C revision's whole sign-off on the mended derivative has not been
-  run. The next step is `make lp-c-signoff RECORD=1` on a fresh clone.
 * The speed grade's insertion delay is 2.700 ns by the clock script, with
   no margin to the limit (the sign-off's clocks check gives 2.535 ns).
 * The runs of a lane disabled for short heartbeat periods (`disable_order`,
