@@ -475,7 +475,8 @@ Insertion and skew, slow corner    2.653 ns, 0.249 ns   the derivative's tree
 Clock-pin slew, typical corner     93.4 ps              93.4 ps
 Power, workload run, typical       55.05 mW             55.06 mW
 Static IR drop, VDD and VSS        1.77 mV, 1.39 mV     1.77 mV, 1.39 mV
-Routed wire                        3,905,180 um (csv)   3,905,147 um
+Routed wire                        3,905,180 um,        3,905,147 um
+                                   rounded
 Free spare gates and flip-flops    2,280                2,278
 =================================  ===================  ===================
 

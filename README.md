@@ -114,6 +114,11 @@ release 1.0's.
   run on the RTL only; the B netlist is tied to its RTL by the equivalence
   check. They disable lanes 1 to 3 together only, keep the link ready, and
   drive no core reset while closings wait.
+* The layout check gives the same 2,850 spare cells as 4.68% of the cell
+  area on the derivative and 4.27% on the C revision. The cause of the
+  difference was not looked into. Both are under the 5% limit.
+* Release 1.5's sign-offs ran on the commits named above, not again on the
+  release commit, which changes only documents and run records.
 * The B revision's queue reaches spares up to 400 um from its anchor, since
   changes 1 and 2 took most spares beside each lane's capture.
 * The base revision keeps the fault. Base chips must keep `adc_valid`
