@@ -124,10 +124,14 @@ An access is a four-phase handshake on ``reg_clk``:
 The port captures the address and data when it takes the request, so they
 may change once ``reg_ack`` is 1. An access takes at most 7 ``reg_clk``
 cycles from the first edge that samples ``reg_req`` at 1 to the edge that
-sets ``reg_ack``, and so does the first access after a reset of either
-domain. The last 5 of them follow the edge at which the port takes the
-request. The port takes it at once unless the last access's handshake is
-still clearing inside it, or its acknowledge synchronizer after a reset.
+sets ``reg_ack``, and so does the first access after a register reset. The
+last 5 of them follow the edge at which the port takes the request. The
+port takes it at once unless the last access's handshake is still clearing
+inside it, or its acknowledge synchronizer after a reset.
+
+After a core reset the port takes no request before the fifth ``reg_clk``
+edge after ``core_rst_n`` rises (the third in test mode). A request that it
+sees earlier is taken at that edge and acknowledged 5 cycles later.
 
 Resets and the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,7 +144,7 @@ Event                                      Outcome
 register reset during an access            the access ends; a write takes effect whole or not at all, no other register changes; ``reg_ack`` is 0
 core reset during an access                the core's registers clear; if ``reg_req`` is still 1 at the fifth ``reg_clk`` edge after ``core_rst_n`` rises (the third in test mode), the access is performed then and acknowledged; lowered earlier, it is not performed, ``reg_ack`` stays 0 and the register keeps its reset value
 core reset during an access in test mode   as above, and ``reg_ack`` falls at once if it was 1
-request in the first cycle after a reset   accepted; it waits, if need be, until the last access's handshake has cleared inside the port
+request in the first cycle after a reset   accepted; it waits, if need be, until the last access's handshake has cleared inside the port, and after a core reset until the fifth ``reg_clk`` edge after ``core_rst_n`` rises (the third in test mode)
 =========================================  ============================================================
 
 No access is lost without ``reg_ack`` staying 0, and no ``reg_ack`` comes for
