@@ -125,13 +125,15 @@ The port captures the address and data when it takes the request, so they
 may change once ``reg_ack`` is 1. An access takes at most 7 ``reg_clk``
 cycles from the first edge that samples ``reg_req`` at 1 to the edge that
 sets ``reg_ack``, and so does the first access after a register reset. The
-last 5 of them follow the edge at which the port takes the request. The
-port takes it at once unless the last access's handshake is still clearing
-inside it, or its acknowledge synchronizer after a reset.
+last 5 of them (4 in the speed grade) follow the edge at which the port
+takes the request. The port takes it at once unless the last access's
+handshake is still clearing inside it, or its acknowledge synchronizer after
+a reset.
 
 After a core reset the port takes no request before the fifth ``reg_clk``
 edge after ``core_rst_n`` rises (the third in test mode). A request that it
-sees earlier is taken at that edge and acknowledged 5 cycles later.
+sees earlier is taken at that edge and acknowledged 5 cycles later (4 in
+the speed grade).
 
 Resets and the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
